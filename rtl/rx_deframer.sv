@@ -1,0 +1,341 @@
+// ----------------------------------------------------------------------------
+// rx_deframer.sv    PHY beats to checked flits and link state
+// ----------------------------------------------------------------------------
+
+module rx_deframer
+  import riverton_pkg::*;
+(
+  input  logic                     clock,
+  input  logic                     run,
+  input  logic                     reset_n,
+  input  logic                     block_reset_n,
+  input  logic                     test_enable,
+  output logic                     quiescent,
+
+  input  logic                     stop_request,
+
+  input  logic [63:0]              phy_rx_data,
+  input  logic                     phy_rx_start,
+  input  logic                     phy_rx_valid,
+
+  output logic                     flit_valid,
+  output logic                     flit_good,
+  output logic [HEADER_DATA-1:0]   flit_header,
+  output logic [PAYLOAD_WIDTH-1:0] flit_payload,
+
+  output logic                     rx_locked,
+  output logic                     link_up,
+  output logic                     partner_up,
+  output logic                     partner_restart,
+
+  output logic [3*SEQ_WIDTH-1:0]   partner_ack_gray,
+
+  output logic                     nak_received_valid,
+  input  logic                     nak_received_ready,
+  output logic [SEQ_WIDTH-1:0]     nak_received_seq,
+
+  input  logic                     inject_header_valid,
+  input  logic [4:0]               inject_header_bit,
+
+  output logic                     crc_error,
+  output logic                     header_corrected,
+  output logic                     header_uncorrectable,
+  output logic                     nak_dropped
+);
+
+  localparam int LOCK_FLITS = 4;
+
+  logic                     gated_input_clock;
+  logic                     gated_clock;
+  logic                     activity;
+  logic                     pulses_pending;
+
+  logic                     beat_valid;
+  logic                     beat_start;
+  logic [63:0]              beat_data;
+
+  logic [1:0]               beat_count;
+  logic [63:0]              beat0_hold;
+  logic [63:0]              beat1_hold;
+  logic [31:0]              last_word_hold;
+
+  logic                     inject_pending;
+  logic [4:0]               inject_bit;
+
+  logic [1:0]               streak;
+  logic                     partner_restarted;
+  logic [SEQ_WIDTH-1:0]     ack_target;
+  logic [SEQ_WIDTH-1:0]     ack_sent;
+
+  logic                     start_beat;
+  logic                     complete;
+  logic [31:0]              header_code;
+  logic [31:0]              header_checked;
+  logic [PAYLOAD_WIDTH-1:0] payload;
+  logic [31:0]              crc;
+  logic                     crc_ok;
+  logic [HEADER_DATA-1:0]   header_data;
+  logic                     header_fixed;
+  logic                     header_bad;
+  logic                     good;
+  logic                     bad;
+
+  logic [SEQ_WIDTH-1:0]     header_ack;
+  logic                     header_nak;
+  logic                     header_link_up;
+  logic [SEQ_WIDTH-1:0]     ack_step;
+  logic                     ack_forward;
+  logic                     partner_trusted;
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  assign pulses_pending = flit_valid | nak_received_valid | partner_restart | crc_error | header_corrected | header_uncorrectable | nak_dropped;
+  assign activity       = beat_valid | (beat_count != 2'd0) | (ack_sent != ack_target) | inject_header_valid;
+
+  clock_gate u_gate_input (
+    .clock       (clock),
+    .enable      (run),
+    .test_enable (test_enable),
+    .gated_clock (gated_input_clock)
+  );
+
+  // Pulses are cleared even with run low, so a stop never holds one.
+  clock_gate u_gate_frame (
+    .clock       (clock),
+    .enable      ((run & activity) | pulses_pending),
+    .test_enable (test_enable),
+    .gated_clock (gated_clock)
+  );
+
+  // --------------------------------------------------------------------------
+  // PHY input registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge gated_input_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      beat_start <= 1'b0;
+    end
+    else begin
+      beat_valid <= phy_rx_valid;
+      beat_start <= phy_rx_start;
+    end
+  end
+
+  always_ff @(posedge gated_input_clock) begin
+    beat_data <= phy_rx_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat alignment
+  // --------------------------------------------------------------------------
+
+  // A start beat always opens a new flit. While a stop is requested the flit
+  // in progress is finished and no new one is opened.
+  assign start_beat = beat_valid & beat_start & !stop_request;
+  assign complete   = beat_valid & !beat_start & (beat_count == 2'd2);
+
+  // --------------------------------------------------------------------------
+  // CRC and header check
+  // --------------------------------------------------------------------------
+
+  assign header_code = beat0_hold[31:0];
+  assign payload     = {beat_data[31:0], beat1_hold, beat0_hold[63:32]};
+
+  crc32_flit u_crc (
+    .header  (header_code),
+    .payload (payload),
+    .crc     (crc)
+  );
+
+  assign crc_ok = (crc == beat_data[63:32]);
+
+  // Injected header errors are applied after the CRC, so they test the
+  // header code alone.
+  assign header_checked = header_code ^ ({31'd0, inject_pending} << inject_bit);
+
+  secded_decoder #(
+    .DATA_WIDTH (HEADER_DATA),
+    .CODE_WIDTH (32)
+  ) u_header_decoder (
+    .code          (header_checked),
+    .data          (header_data),
+    .corrected     (header_fixed),
+    .uncorrectable (header_bad)
+  );
+
+  assign good = complete & crc_ok & !header_bad;
+  assign bad  = complete & !good;
+
+  // --------------------------------------------------------------------------
+  // Partner fields
+  // --------------------------------------------------------------------------
+
+  assign header_ack     = header_data[HEADER_ACK_LSB +: SEQ_WIDTH];
+  assign header_nak     = header_data[HEADER_NAK];
+  assign header_link_up = header_data[HEADER_LINK_UP];
+
+  // Acknowledgments and NAKs are taken only from a partner that is up and
+  // has not restarted since the last block reset.
+  assign partner_trusted = good & header_link_up & !partner_restarted;
+  assign ack_step        = header_ack - ack_target;
+  assign ack_forward     = (ack_step != '0) & !ack_step[SEQ_WIDTH-1];
+
+  // --------------------------------------------------------------------------
+  // Flit registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_count           <= 2'd0;
+      inject_pending       <= 1'b0;
+      inject_bit           <= 5'd0;
+      flit_valid           <= 1'b0;
+      flit_good            <= 1'b0;
+      nak_received_valid   <= 1'b0;
+      nak_received_seq     <= '0;
+      crc_error            <= 1'b0;
+      header_corrected     <= 1'b0;
+      header_uncorrectable <= 1'b0;
+      nak_dropped          <= 1'b0;
+    end
+    else begin
+      if (start_beat) begin
+        beat_count <= 2'd1;
+      end
+      else if (beat_valid & !beat_start & (beat_count == 2'd1)) begin
+        beat_count <= 2'd2;
+      end
+      else begin
+        beat_count <= 2'd0;
+      end
+
+      if (inject_header_valid) begin
+        inject_pending <= 1'b1;
+        inject_bit     <= inject_header_bit;
+      end
+      else if (complete) begin
+        inject_pending <= 1'b0;
+      end
+
+      flit_valid           <= complete;
+      flit_good            <= good;
+      crc_error            <= complete & !crc_ok;
+      header_corrected     <= complete & header_fixed;
+      header_uncorrectable <= complete & header_bad;
+
+      nak_received_valid <= partner_trusted & header_nak;
+      if (partner_trusted & header_nak) begin
+        nak_received_seq <= header_ack;
+      end
+
+      nak_dropped <= nak_received_valid & !nak_received_ready;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (start_beat) begin
+      beat0_hold <= beat_data;
+    end
+
+    if (beat_valid & !beat_start & (beat_count == 2'd1)) begin
+      beat1_hold <= beat_data;
+    end
+
+    if (complete) begin
+      last_word_hold <= beat_data[31:0];
+      flit_header    <= header_data;
+    end
+  end
+
+  // The payload is read from the beat registers in the cycle of flit_valid,
+  // before the next flit's beat 0 can overwrite them.
+  assign flit_payload = {last_word_hold, beat1_hold, beat0_hold[63:32]};
+
+  // --------------------------------------------------------------------------
+  // Lock
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rx_locked <= 1'b0;
+      streak    <= 2'd0;
+    end
+    else if (!rx_locked) begin
+      if (bad) begin
+        streak <= 2'd0;
+      end
+      else if (good & (streak == 2'(LOCK_FLITS - 1))) begin
+        streak    <= 2'd0;
+        rx_locked <= 1'b1;
+      end
+      else if (good) begin
+        streak <= streak + 2'd1;
+      end
+    end
+    else begin
+      if (good) begin
+        streak <= 2'd0;
+      end
+      else if (bad & (streak == 2'(LOCK_FLITS - 1))) begin
+        streak    <= 2'd0;
+        rx_locked <= 1'b0;
+      end
+      else if (bad) begin
+        streak <= streak + 2'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link state and partner acknowledgment
+  // --------------------------------------------------------------------------
+
+  // These registers are cleared by the block reset alone: link_up and a
+  // partner restart outlive a receive reset, and the acknowledgment target
+  // must never fall behind the Gray register that follows it.
+  always_ff @(posedge gated_clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      link_up           <= 1'b0;
+      partner_up        <= 1'b0;
+      partner_restarted <= 1'b0;
+      partner_restart   <= 1'b0;
+      ack_target        <= '0;
+    end
+    else begin
+      if (rx_locked) begin
+        link_up <= 1'b1;
+      end
+
+      partner_restart <= good & !header_link_up & partner_up;
+
+      if (good & !header_link_up & partner_up) begin
+        partner_up        <= 1'b0;
+        partner_restarted <= 1'b1;
+      end
+      else if (partner_trusted) begin
+        partner_up <= 1'b1;
+      end
+
+      if (partner_trusted & !header_nak & ack_forward) begin
+        ack_target <= header_ack;
+      end
+    end
+  end
+
+  gray_pointer_send #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_ack_send (
+    .clock         (gated_clock),
+    .block_reset_n (block_reset_n),
+    .target        (ack_target),
+    .load          (1'b0),
+    .value         (ack_sent),
+    .gray          (partner_ack_gray)
+  );
+
+  assign quiescent = (beat_count == 2'd0) & !pulses_pending & (ack_sent == ack_target);
+
+endmodule

@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// sync_stage.sv    Two-flop synchronizer chain
+// ----------------------------------------------------------------------------
+
+module sync_stage #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  (* keep *) logic [WIDTH-1:0] first_stage;
+  (* keep *) logic [WIDTH-1:0] second_stage;
+
+  (* keep *)
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage  <= '0;
+      second_stage <= '0;
+    end else begin
+      first_stage  <= data_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign data_out = second_stage;
+
+endmodule

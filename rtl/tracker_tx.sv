@@ -1,0 +1,579 @@
+// ----------------------------------------------------------------------------
+// tracker_tx.sv    Transmit tracker with voted sent bitmap
+// ----------------------------------------------------------------------------
+
+module tracker_tx
+  import riverton_pkg::WINDOW;
+  import riverton_pkg::SEQ_WIDTH;
+  import riverton_pkg::INDEX_WIDTH;
+  import riverton_pkg::KIND_NONE;
+  import riverton_pkg::KIND_RESEND;
+  import riverton_pkg::KIND_NEW;
+  import riverton_pkg::window_position;
+  import riverton_pkg::window_next;
+(
+  input  logic                   clock,
+  input  logic                   run,
+  input  logic                   reset_n,
+  input  logic                   block_reset_n,
+  input  logic                   test_enable,
+  output logic                   quiescent,
+
+  input  logic [3*SEQ_WIDTH-1:0] partner_ack_gray,
+
+  input  logic                   nak_valid,
+  output logic                   nak_ready,
+  input  logic [SEQ_WIDTH-1:0]   nak_seq,
+
+  input  logic [SEQ_WIDTH-1:0]   write_pointer,
+  input  logic [SEQ_WIDTH-1:0]   free_pointer,
+  input  logic [15:0]            replay_timeout,
+
+  output logic                   candidate_valid,
+  output logic [1:0]             candidate_kind,
+  output logic [SEQ_WIDTH-1:0]   candidate_seq,
+  input  logic                   take,
+  input  logic [SEQ_WIDTH-1:0]   take_seq,
+  input  logic                   take_new,
+
+  output logic [SEQ_WIDTH-1:0]   ack_base,
+  output logic [SEQ_WIDTH-1:0]   next_new,
+
+  input  logic                   inject_valid,
+  input  logic [1:0]             inject_target,
+  input  logic [8:0]             inject_index,
+
+  output logic                   resend_timeout,
+  output logic                   nak_stale,
+  output logic                   disagree
+);
+
+  localparam logic [SEQ_WIDTH-1:0]   WINDOW_SEQ    = SEQ_WIDTH'(WINDOW);
+  localparam logic [1:0]             STARTUP_LOAD  = 2'd2;
+  localparam logic [1:0]             STARTUP_DONE  = 2'd3;
+  localparam logic [1:0]             SETTLE_CYCLES = 2'd2;
+  localparam int                     TREE_LEAVES   = 1 << INDEX_WIDTH;
+  localparam int                     SEARCH_WIDTH  = 2 * SEQ_WIDTH + INDEX_WIDTH + 3;
+  localparam int                     OFFER_WIDTH   = SEQ_WIDTH + 3;
+
+  // ---------------------------------------------------------------------------
+  // Signals
+  // ---------------------------------------------------------------------------
+
+  logic                     control_clock;
+  logic                     control_activity;
+  logic                     change;
+
+  logic [1:0]               startup;
+  logic [1:0]               startup_next;
+  logic                     started;
+  logic                     reload;
+
+  logic [SEQ_WIDTH-1:0]     base_seq;
+  logic [SEQ_WIDTH-1:0]     base_seq_next;
+  logic [INDEX_WIDTH-1:0]   base_index;
+  logic [INDEX_WIDTH-1:0]   base_index_next;
+  logic [SEQ_WIDTH-1:0]     zero_seq;
+  logic [SEQ_WIDTH-1:0]     zero_seq_next;
+  logic [SEQ_WIDTH-1:0]     new_seq;
+  logic [SEQ_WIDTH-1:0]     new_seq_next;
+  logic [INDEX_WIDTH-1:0]   new_index;
+  logic [INDEX_WIDTH-1:0]   new_index_next;
+  logic [SEQ_WIDTH-1:0]     outstanding;
+  logic                     window_full;
+  logic                     window_empty;
+
+  logic [SEQ_WIDTH-1:0]     reload_distance;
+  logic [SEQ_WIDTH-1:0]     reload_count;
+
+  logic [SEQ_WIDTH-1:0]     partner_ack;
+  logic [SEQ_WIDTH-1:0]     partner_distance;
+  logic                     ack_step;
+
+  logic [15:0]              replay_timer;
+  logic [15:0]              replay_timer_next;
+  logic [15:0]              replay_timer_plus;
+  logic                     timer_active;
+  logic                     timer_expired;
+
+  logic [SEQ_WIDTH-1:0]     take_distance;
+  logic                     take_resend;
+  logic                     take_fresh;
+
+  logic                     nak_capture;
+  logic                     nak_held_valid;
+  logic [SEQ_WIDTH-1:0]     nak_held_seq;
+  logic [SEQ_WIDTH-1:0]     nak_distance;
+  logic                     nak_in_range;
+
+  logic [2*SEQ_WIDTH-1:0]   ack_delay;
+  logic [2*SEQ_WIDTH-1:0]   ack_delay_next;
+
+  logic [1:0]               settle;
+  logic [1:0]               settle_next;
+
+  logic                     set_valid;
+  logic [INDEX_WIDTH-1:0]   set_index;
+  logic                     clear_valid;
+  logic                     clear2_valid;
+  logic [INDEX_WIDTH-1:0]   clear2_index;
+  logic                     inject_bitmap;
+  logic [SEQ_WIDTH-1:0]     base_upset;
+  logic [SEQ_WIDTH-1:0]     new_upset;
+  logic [WINDOW-1:0]        sent_bits;
+  logic                     sent_disagree;
+
+  logic [WINDOW-1:0]        nak_clear;
+  logic [WINDOW-1:0]        open_bits;
+  logic [WINDOW-1:0]        at_or_above_base;
+  logic [WINDOW-1:0]        below_new;
+  logic                     window_wrapped;
+  logic [WINDOW-1:0]        open_high;
+  logic [WINDOW-1:0]        open_low;
+  logic                     high_found;
+  logic [INDEX_WIDTH-1:0]   high_index;
+  logic                     low_found;
+  logic [INDEX_WIDTH-1:0]   low_index;
+  logic                     new_allowed;
+
+  logic [SEARCH_WIDTH-1:0]  search_next;
+  logic [SEARCH_WIDTH-1:0]  search;
+  logic                     search_hit;
+  logic                     search_wrapped;
+  logic [INDEX_WIDTH-1:0]   search_index;
+  logic [SEQ_WIDTH-1:0]     search_zero_seq;
+  logic                     search_new_allowed;
+  logic [SEQ_WIDTH-1:0]     search_new_seq;
+  logic [SEQ_WIDTH-1:0]     resend_seq;
+
+  logic [OFFER_WIDTH-1:0]   offer_next;
+  logic [OFFER_WIDTH-1:0]   offer;
+
+  logic [11:0]              register_disagree;
+
+  // ---------------------------------------------------------------------------
+  // Lowest set bit, as a tree of two-way choices
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [INDEX_WIDTH:0] lowest_set(input logic [WINDOW-1:0] vector);
+    logic [TREE_LEAVES-1:0] found;
+    logic [INDEX_WIDTH-1:0] index [TREE_LEAVES];
+    found = '0;
+    found[WINDOW-1:0] = vector;
+    for (int leaf = 0; leaf < TREE_LEAVES; leaf++) begin
+      index[leaf] = '0;
+    end
+    for (int level = 0; level < INDEX_WIDTH; level++) begin
+      for (int node = 0; node < (TREE_LEAVES >> (level + 1)); node++) begin
+        if (found[2*node]) begin
+          index[node] = index[2*node];
+        end else begin
+          index[node] = index[2*node+1] | (INDEX_WIDTH'(1) << level);
+        end
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // Positions at or above a start position, built one index bit at a time
+  function automatic logic [WINDOW-1:0] at_or_above(input logic [INDEX_WIDTH-1:0] start);
+    logic [WINDOW-1:0] result;
+    result    = '0;
+    result[0] = 1'b1;
+    for (int level = 0; level < INDEX_WIDTH; level++) begin
+      for (int position = 1 << level; position < (2 << level) && position < WINDOW; position++) begin
+        result[position] = !start[level] | result[position - (1 << level)];
+      end
+      for (int position = 0; position < (1 << level); position++) begin
+        result[position] = !start[level] & result[position];
+      end
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+
+  // The gate opens for every event that changes state, then for SETTLE_CYCLES
+  // more so that the search pipeline and the delayed base catch up. The
+  // replay timer keeps it open while flits are outstanding.
+  assign change = !started
+                | take
+                | nak_capture
+                | ack_step
+                | inject_valid
+                | (new_allowed != search_new_allowed);
+
+  assign control_activity = change
+                          | (settle != 2'd0)
+                          | timer_active
+                          | (replay_timer != 16'd0)
+                          | (|register_disagree);
+
+  clock_gate u_gate_control (
+    .clock       (clock),
+    .enable      (run & control_activity),
+    .test_enable (test_enable),
+    .gated_clock (control_clock)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Start after reset
+  // ---------------------------------------------------------------------------
+
+  // The tracker waits three cycles after its reset, then reloads its pointers
+  // from the replay buffer's published pointers.
+  assign started      = (startup == STARTUP_DONE);
+  assign reload       = (startup == STARTUP_LOAD);
+  assign startup_next = started ? startup : startup + 2'd1;
+
+  voted_register #(
+    .WIDTH (2)
+  ) u_startup (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (startup_next),
+    .upset    ('0),
+    .data_out (startup),
+    .disagree (register_disagree[0])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Window pointers
+  // ---------------------------------------------------------------------------
+
+  assign outstanding  = new_seq - base_seq;
+  assign window_full  = (outstanding == WINDOW_SEQ);
+  assign window_empty = (outstanding == '0);
+
+  // Partner acknowledgment
+  gray_pointer_receive #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_partner_ack (
+    .clock         (clock),
+    .block_reset_n (block_reset_n),
+    .gray          (partner_ack_gray),
+    .value         (partner_ack)
+  );
+
+  assign partner_distance = partner_ack - base_seq;
+  assign ack_step         = started & (partner_distance != '0) & (partner_distance <= outstanding);
+
+  // Reload count, capped at the window
+  assign reload_distance = write_pointer - free_pointer;
+  assign reload_count    = (reload_distance > WINDOW_SEQ) ? WINDOW_SEQ : reload_distance;
+
+  // Base walk
+  always_comb begin
+    base_seq_next   = base_seq;
+    base_index_next = base_index;
+    zero_seq_next   = zero_seq;
+    if (reload) begin
+      base_seq_next   = free_pointer;
+      base_index_next = '0;
+      zero_seq_next   = free_pointer;
+    end else if (ack_step) begin
+      base_seq_next   = base_seq + 1'b1;
+      base_index_next = window_next(base_index);
+      if (base_index == INDEX_WIDTH'(WINDOW - 1)) begin
+        zero_seq_next = base_seq + 1'b1;
+      end
+    end
+  end
+
+  // New pointer
+  always_comb begin
+    new_seq_next   = new_seq;
+    new_index_next = new_index;
+    if (reload) begin
+      new_seq_next   = free_pointer + reload_count;
+      new_index_next = window_position(reload_count);
+    end else if (take_fresh) begin
+      new_seq_next   = new_seq + 1'b1;
+      new_index_next = window_next(new_index);
+    end
+  end
+
+  voted_register #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_base_seq (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (base_seq_next),
+    .upset    (base_upset),
+    .data_out (base_seq),
+    .disagree (register_disagree[1])
+  );
+
+  voted_register #(
+    .WIDTH (INDEX_WIDTH)
+  ) u_base_index (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (base_index_next),
+    .upset    ('0),
+    .data_out (base_index),
+    .disagree (register_disagree[2])
+  );
+
+  voted_register #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_zero_seq (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (zero_seq_next),
+    .upset    ('0),
+    .data_out (zero_seq),
+    .disagree (register_disagree[3])
+  );
+
+  voted_register #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_new_seq (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (new_seq_next),
+    .upset    (new_upset),
+    .data_out (new_seq),
+    .disagree (register_disagree[4])
+  );
+
+  voted_register #(
+    .WIDTH (INDEX_WIDTH)
+  ) u_new_index (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (new_index_next),
+    .upset    ('0),
+    .data_out (new_index),
+    .disagree (register_disagree[5])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Replay timer
+  // ---------------------------------------------------------------------------
+
+  assign timer_active      = started & !window_empty & (replay_timeout != 16'd0);
+  assign replay_timer_plus = replay_timer + 16'd1;
+  assign timer_expired     = timer_active & !ack_step & (replay_timer_plus >= replay_timeout);
+
+  always_comb begin
+    replay_timer_next = replay_timer_plus;
+    if (!timer_active || ack_step || timer_expired) begin
+      replay_timer_next = '0;
+    end
+  end
+
+  voted_register #(
+    .WIDTH (16)
+  ) u_replay_timer (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (replay_timer_next),
+    .upset    ('0),
+    .data_out (replay_timer),
+    .disagree (register_disagree[6])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Take
+  // ---------------------------------------------------------------------------
+
+  assign take_distance = take_seq - base_seq;
+  assign take_resend   = started & take & !take_new & (take_distance < outstanding);
+  assign take_fresh    = started & take & take_new & (take_seq == new_seq) & !window_full;
+
+  // ---------------------------------------------------------------------------
+  // NAK intake
+  // ---------------------------------------------------------------------------
+
+  // A NAK is captured from the FIFO into a register first, then applied to
+  // the bitmap in the next cycle.
+  assign nak_ready   = run & started;
+  assign nak_capture = nak_valid & nak_ready;
+
+  voted_register #(
+    .WIDTH (1)
+  ) u_nak_valid (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (nak_capture),
+    .upset    ('0),
+    .data_out (nak_held_valid),
+    .disagree (register_disagree[7])
+  );
+
+  voted_register #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_nak_seq (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (nak_capture),
+    .data_in  (nak_seq),
+    .upset    ('0),
+    .data_out (nak_held_seq),
+    .disagree (register_disagree[8])
+  );
+
+  assign nak_distance = nak_held_seq - base_seq;
+  assign nak_in_range = nak_distance < outstanding;
+
+  // ---------------------------------------------------------------------------
+  // Sent bitmap
+  // ---------------------------------------------------------------------------
+
+  assign set_valid     = take_resend | take_fresh;
+  assign set_index     = take_new ? new_index : window_position(take_seq - zero_seq);
+  assign clear_valid   = ack_step | timer_expired;
+  assign clear2_valid  = nak_held_valid & nak_in_range;
+  assign clear2_index  = window_position(nak_held_seq - zero_seq);
+  assign inject_bitmap = inject_valid & (inject_target == 2'd0) & (inject_index < 9'(WINDOW));
+  assign base_upset    = (inject_valid & (inject_target == 2'd1)) ? (SEQ_WIDTH'(1) << inject_index) : '0;
+  assign new_upset     = (inject_valid & (inject_target == 2'd2)) ? (SEQ_WIDTH'(1) << inject_index) : '0;
+
+  voted_bitmap #(
+    .BITS (WINDOW)
+  ) u_sent (
+    .clock          (clock),
+    .run            (run),
+    .test_enable    (test_enable),
+    .reset_n        (reset_n),
+    .clear_all      (1'b0),
+    .set_valid      (set_valid),
+    .set_index      (set_index),
+    .clear_valid    (clear_valid),
+    .clear_index    (base_index),
+    .clear2_valid   (clear2_valid),
+    .clear2_index   (clear2_index),
+    .inject_valid   (inject_bitmap),
+    .inject_index   (inject_index[INDEX_WIDTH-1:0]),
+    .bits           (sent_bits),
+    .disagree_event (sent_disagree)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Search, first stage: lowest clear bit in the window
+  // ---------------------------------------------------------------------------
+
+  // The window runs from base_index up to new_index and may wrap past the
+  // last position. Its upper part is searched first.
+  assign at_or_above_base = at_or_above(base_index);
+  assign below_new        = ~at_or_above(new_index);
+
+  // The NAK being applied to the bitmap in this cycle is also applied to the
+  // search, which saves one cycle of the resend loop.
+  for (genvar position = 0; position < WINDOW; position++) begin : g_nak_clear
+    assign nak_clear[position] = clear2_valid & (clear2_index == INDEX_WIDTH'(position));
+  end
+
+  assign open_bits      = ~sent_bits | nak_clear;
+  assign window_wrapped = (new_index < base_index) | ((new_index == base_index) & !window_empty);
+  assign open_high      = open_bits & at_or_above_base & (below_new | {WINDOW{window_wrapped}});
+  assign open_low       = open_bits & below_new & {WINDOW{window_wrapped}};
+
+  assign {high_found, high_index} = lowest_set(open_high);
+  assign {low_found, low_index}   = lowest_set(open_low);
+
+  assign new_allowed = started & !window_full & (new_seq != write_pointer);
+
+  assign search_next = {started & (high_found | low_found),
+                        !high_found,
+                        high_found ? high_index : low_index,
+                        zero_seq,
+                        new_allowed,
+                        new_seq};
+
+  voted_register #(
+    .WIDTH (SEARCH_WIDTH)
+  ) u_search (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (search_next),
+    .upset    ('0),
+    .data_out (search),
+    .disagree (register_disagree[9])
+  );
+
+  assign {search_hit,
+          search_wrapped,
+          search_index,
+          search_zero_seq,
+          search_new_allowed,
+          search_new_seq} = search;
+
+  // ---------------------------------------------------------------------------
+  // Search, second stage: candidate
+  // ---------------------------------------------------------------------------
+
+  // A position below the base lies in the wrapped part of the window, one
+  // WINDOW further on in sequence.
+  assign resend_seq = search_zero_seq + SEQ_WIDTH'(search_index) + (search_wrapped ? WINDOW_SEQ : '0);
+
+  always_comb begin
+    offer_next = {1'b0, KIND_NONE, search_new_seq};
+    if (search_hit) begin
+      offer_next = {1'b1, KIND_RESEND, resend_seq};
+    end else if (search_new_allowed) begin
+      offer_next = {1'b1, KIND_NEW, search_new_seq};
+    end
+  end
+
+  voted_register #(
+    .WIDTH (OFFER_WIDTH)
+  ) u_candidate (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (offer_next),
+    .upset    ('0),
+    .data_out (offer),
+    .disagree (register_disagree[10])
+  );
+
+  assign {candidate_valid, candidate_kind, candidate_seq} = offer;
+
+  // ---------------------------------------------------------------------------
+  // Published base and settle count
+  // ---------------------------------------------------------------------------
+
+  // The base given to the replay buffer lags by two cycles, so the replay
+  // entry of a candidate shown now cannot have been freed.
+  assign ack_delay_next = reload ? {free_pointer, free_pointer} : {ack_delay[SEQ_WIDTH-1:0], base_seq};
+  assign settle_next    = change ? SETTLE_CYCLES : ((settle != 2'd0) ? settle - 2'd1 : 2'd0);
+
+  voted_register #(
+    .WIDTH (2*SEQ_WIDTH + 2)
+  ) u_delay (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  ({settle_next, ack_delay_next}),
+    .upset    ('0),
+    .data_out ({settle, ack_delay}),
+    .disagree (register_disagree[11])
+  );
+
+  assign ack_base = started ? ack_delay[2*SEQ_WIDTH-1:SEQ_WIDTH] : free_pointer;
+  assign next_new = new_seq;
+
+  // ---------------------------------------------------------------------------
+  // Status and events
+  // ---------------------------------------------------------------------------
+
+  assign quiescent      = started & !take & !nak_capture & !nak_held_valid & !ack_step & (settle == 2'd0);
+  assign resend_timeout = run & timer_expired;
+  assign nak_stale      = run & nak_held_valid & !nak_in_range;
+  assign disagree       = sent_disagree | (run & (|register_disagree));
+
+endmodule

@@ -1,0 +1,141 @@
+// ----------------------------------------------------------------------------
+// voted_bitmap.sv    Triplicated bitmap with vote, refresh and gate
+// ----------------------------------------------------------------------------
+
+module voted_bitmap #(
+  parameter int BITS = 256
+) (
+  input  logic                    clock,
+  input  logic                    run,
+  input  logic                    test_enable,
+  input  logic                    reset_n,
+  input  logic                    clear_all,
+  input  logic                    set_valid,
+  input  logic [$clog2(BITS)-1:0] set_index,
+  input  logic                    clear_valid,
+  input  logic [$clog2(BITS)-1:0] clear_index,
+  input  logic                    clear2_valid,
+  input  logic [$clog2(BITS)-1:0] clear2_index,
+  input  logic                    inject_valid,
+  input  logic [$clog2(BITS)-1:0] inject_index,
+  output logic [BITS-1:0]         bits,
+  output logic                    disagree_event
+);
+
+  import riverton_pkg::REFRESH_CYCLES;
+
+  localparam int REFRESH_WIDTH = $clog2(REFRESH_CYCLES);
+
+  // ---------------------------------------------------------------------------
+  // Refresh timer
+  // ---------------------------------------------------------------------------
+
+  logic                     refresh_clock;
+  logic [REFRESH_WIDTH-1:0] refresh_count;
+  logic                     refresh_disagree;
+  logic                     refresh;
+
+  clock_gate u_gate_refresh (
+    .clock       (clock),
+    .enable      (run),
+    .test_enable (test_enable),
+    .gated_clock (refresh_clock)
+  );
+
+  voted_register #(
+    .WIDTH (REFRESH_WIDTH)
+  ) u_refresh (
+    .clock    (refresh_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (refresh_count + 1'b1),
+    .upset    ('0),
+    .data_out (refresh_count),
+    .disagree (refresh_disagree)
+  );
+
+  assign refresh = (refresh_count == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
+
+  // ---------------------------------------------------------------------------
+  // Bitmap clock gate
+  // ---------------------------------------------------------------------------
+
+  logic bitmap_clock;
+  logic update;
+  logic write;
+
+  assign update = clear_all | set_valid | clear_valid | clear2_valid | inject_valid;
+  assign write  = update | refresh;
+
+  clock_gate u_gate_bitmap (
+    .clock       (clock),
+    .enable      (run & write),
+    .test_enable (test_enable),
+    .gated_clock (bitmap_clock)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Copies, vote and next value
+  // ---------------------------------------------------------------------------
+
+  (* keep *) logic [BITS-1:0] copy_a;
+  (* keep *) logic [BITS-1:0] copy_b;
+  (* keep *) logic [BITS-1:0] copy_c;
+
+  logic [BITS-1:0] set_hit;
+  logic [BITS-1:0] clear_hit;
+  logic [BITS-1:0] clear2_hit;
+  logic [BITS-1:0] inject_hit;
+  logic [BITS-1:0] next_bits;
+  logic [BITS-1:0] differ;
+
+  assign bits   = (copy_a & copy_b) | (copy_a & copy_c) | (copy_b & copy_c);
+  assign differ = (copy_a ^ copy_b) | (copy_a ^ copy_c);
+
+  // Index decoders
+  for (genvar i = 0; i < BITS; i++) begin : g_decode
+    assign set_hit[i]    = set_valid & (set_index == ($clog2(BITS))'(i));
+    assign clear_hit[i]  = clear_valid & (clear_index == ($clog2(BITS))'(i));
+    assign clear2_hit[i] = clear2_valid & (clear2_index == ($clog2(BITS))'(i));
+    assign inject_hit[i] = inject_valid & (inject_index == ($clog2(BITS))'(i));
+  end
+
+  // A set wins over a clear of the same bit in one cycle.
+  assign next_bits = clear_all ? '0 : ((bits & ~clear_hit & ~clear2_hit) | set_hit);
+
+  (* keep *)
+  always_ff @(posedge bitmap_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_a <= '0;
+    end else begin
+      copy_a <= next_bits;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge bitmap_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_b <= '0;
+    end else begin
+      copy_b <= next_bits ^ inject_hit;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge bitmap_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_c <= '0;
+    end else begin
+      copy_c <= next_bits;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Disagreement
+  // ---------------------------------------------------------------------------
+
+  // Every write rewrites all copies with the voted value, so each upset is
+  // seen once, in the write that repairs it.
+  assign disagree_event = run & ((write & (|differ)) | refresh_disagree);
+
+endmodule
