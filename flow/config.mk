@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# config.mk    Flow settings of the riverton_d2d block
+# ----------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+VIEWS        := $(PROJECT_ROOT)/build/flow/views
+KIT_LIBS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+
+export DESIGN_NAME     = riverton_d2d
+export DESIGN_NICKNAME = riverton_d2d
+export PLATFORM        = sky130hd
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Run-time SRAM views written by flow/sram_views.tcl
+export ADDITIONAL_LEFS = $(VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+export SDC_FILE     = $(PROJECT_ROOT)/constraints/riverton_d2d_func.sdc
+export RIVERTON_SDC = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The behavioural clock gate is replaced by the cell-based one in flow/.
+RTL_FILES = $(filter-out %/clock_gate.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES          ?= $(RTL_FILES) $(FLOW_SCRIPTS)/clock_gate.sv
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_SCRIPTS)/synth_keep.tcl
+
+# The flow would read the first period of the SDC as picoseconds.
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is computed from the synthesized netlist by the hook.
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met5
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.50
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair runs in the hook after
+# the SDC is read again.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/legalize.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# legalize.tcl    Supply connections and tie padding before legalization
+# ----------------------------------------------------------------------------
+
+# Buffers added by timing repair join the supply nets.
+global_connect
+
+# conb_1 abutting some cells (o21ai_0, and3_1) breaks npc.2, so every tie
+# cell keeps one site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
