@@ -1,0 +1,204 @@
+==========================
+Riverton-D2D Design Review
+==========================
+
+1 Findings
+==========
+
+Before design work started, the plan was checked by working concrete cases
+through it step by step (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans and the
+design's own hazards) and by recomputing its budgets. Every finding below has
+a failing case that can be shown. The plan was then fixed. Findings R15 to
+R19 were found later, by reading the fixed plan against its own rules.
+
+Severity is serious where the case loses, corrupts or hangs data or misses a
+limit of the specification, and minor where it costs performance or margin
+only. Bench runs are named by their plusarg (``+test=NAME``), flow checks by
+script name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One flit is lost, and the partner's cumulative acknowledgment goes
+       from 2 to 4. Its Gray register changes two bits in one clk_lrx cycle,
+       clk_ltx samples 5, frees flit 4 and ignores every NAK for it. Its
+       words are lost and the link deadlocks.
+     - serious
+     - Every Gray-coded crossing register moves one step per cycle of its
+       own clock. A value that jumps is walked toward its target.
+     - ``+test=review`` (lost flits both ways at plus and minus 300 ppm,
+       checked end to end), ``+test=link_errors``, message model
+       (acknowledgment jumps)
+   * - R2
+     - The relayed acknowledgment stays at 2 while the core is stopped and
+       jumps to 4 at the restart. The same torn sample, loss and deadlock
+       follow.
+     - serious
+     - The relay register is walked like every other jumping value.
+     - ``+test=review`` (a flit lost while the core is stopped, both
+       directions), ``+test=stops``
+   * - R3
+     - The replay buffer is full. The scrubber reads entry e (sequence s)
+       with one upset bit and asks for the lock. Meanwhile s is acknowledged
+       and the packer writes s+512 into e. The write-back restores the old
+       payload with a valid code. The reorder scrubber races the deframer in
+       the same way.
+     - serious
+     - The write-back is cancelled if port 0 wrote the entry, or the entry
+       left the live range, after the scrub read.
+     - ``+test=inject`` (single-bit errors injected while the buffers are
+       full, checked end to end)
+   * - R4
+     - Six fabric words are sent and the fabric then waits for a reply.
+       Words 5 and 6 stay in the packer, because only a stop flushes a
+       partial flit, so request and response traffic hangs.
+     - serious
+     - The packer flushes a partial flit after FLUSH_CYCLES core cycles
+       without a word.
+     - ``+test=review`` (bursts of 1 to 11 words, gaps longer and shorter
+       than the flush time)
+   * - R5
+     - A burst corrupts flits g and g+1. Only g is NAKed, and g+1 waits for
+       the NAK retry time, hundreds of flit times without new data.
+     - minor
+     - Every missing flit of a gap is NAKed when the gap is first seen, and
+       the head is NAKed as soon as it stops on a clear bit with a set bit
+       above it.
+     - ``+test=link_errors`` (multi-flit bursts, stall time printed)
+   * - R6
+     - A timer resend of s reads entry e on port 1 while the acknowledgment
+       walk passes s. The free pointer crosses and the packer writes s+512
+       into e during the read.
+     - minor
+     - The published free pointer is held at or below the sequence of every
+       port 1 read in flight.
+     - Assertion in the SRAM wrapper, active in every run, that no port 0
+       write and port 1 read of one entry overlap
+   * - R7
+     - A receive reset clears the head's Gray register to 0 while the core
+       runs. The core reads a torn value, then hundreds of stale entries, and
+       relays a torn acknowledgment. The same holds for every Gray register,
+       and for a domain's own synchronizer stages after its reset.
+     - serious
+     - Crossing registers (the Gray registers sent and the synchronizer
+       stages received) are cleared by rst_n and link reset only. A domain
+       reloads its binary pointers from its own Gray registers and keeps its
+       ports and pointer logic idle for 3 cycles after its reset.
+     - ``+test=resets`` (each domain reset alone in mid-traffic, at its
+       minimum length, in each cycle of a transfer between clocks),
+       ``+test=review``
+   * - R8
+     - A 25 MHz toggle of clk_lrx sampled at 25 MHz aliases, so a running
+       clk_lrx with no offset is declared lost and the receive domain is
+       stopped under traffic.
+     - serious
+     - The monitor divides clk_lrx by 16 with a Gray counter on the ungated
+       root, synchronizes the top bit and declares a loss after 16 clk_apb
+       cycles without a change.
+     - ``+test=review`` (clk_lrx at plus and minus 300 ppm with no false
+       loss, a pause shorter than the loss time), ``+test=stops`` (clk_lrx
+       removed)
+   * - R9
+     - Synthesis merges the three bitmap copies, whose inputs are equal, into
+       one flip-flop. One upset then passes the vote, and equivalence
+       accepts the merge.
+     - serious
+     - Keep attributes and distinct names on every copy and voter, and a
+       count of 3W flip-flops per bitmap in the synthesized netlist.
+     - ``tmr_count.tcl`` on the synthesized netlist, ``+test=inject`` (one
+       copy upset, disagreement counter checked)
+   * - R10
+     - A reorder scrub lock is granted when clk_lrx stops, so the core cannot
+       release that entry, or any after it, for the whole partner sleep.
+     - minor
+     - A granted lock lapses when the clk_lrx monitor reports the clock
+       lost.
+     - ``+test=review`` (clk_lrx removed while the reorder scrubber works on
+       injected errors)
+   * - R11
+     - With the east column flush with the core edge, the port 1 select and
+       five address pins on the macros' east edges (met3, 18 pins) cannot be
+       reached.
+     - serious
+     - Every column has a routing gap on both sides, and the east column
+       keeps a channel of 60 um to the core edge.
+     - ``floorplan_check.tcl`` in continuous integration (macro spacing and
+       edge channel), global route without overflow
+   * - R12
+     - With a stop gate followed by an activity gate, insertion delay is
+       about 3.25 ns on the link clocks to channel B (limit 3.0) and 3.9 ns
+       on clk_core to the corners of channel A (limit 3.5).
+     - serious
+     - One gate level per register group, with run and activity together,
+       and clock pins at the mouths of the paths to the farthest channel.
+     - Insertion delay and skew measured at the slow corner on the first
+       clock tree. The floorplan changes if they miss.
+   * - R13
+     - Taps add about 0.07 mm2, so a core sized at 45% reads 46% in the
+       sign-off utilization figure.
+     - minor
+     - Utilization is defined as synthesized cell area plus macro area over
+       core area, before taps, which is what the project measures.
+     - ``floorplan_check.tcl`` in continuous integration
+   * - R14
+     - The SRAM address and mask pins carry a 0.04 ns transition limit that
+       no sky130hd cell meets at ss, so repair stops.
+     - minor
+     - The flow uses a run-time copy of the Liberty view without that limit,
+       the constraints set a transition limit on those pins, and the
+       sign-off configuration lists them as macro pins.
+     - Sign-off electrical timing check (slew on the macro pins)
+   * - R15
+     - Only the bitmaps are triplicated. An upset in a tracker pointer
+       (ack_base, next_new, head) or a Gray pointer register silently frees
+       or skips flits, and their words are lost.
+     - serious
+     - All tracker state is triplicated and voted. Gray pointers cross as
+       three copies, each with its own synchronizer, voted after the
+       synchronizers.
+     - ``+test=review`` (pointer copy upsets under traffic),
+       ``+test=inject`` (bitmap and pointer copies, checked end to end)
+   * - R16
+     - A transmit reset forgets next_new. A later acknowledgment then
+       overtakes next_new, and the link hangs.
+     - serious
+     - After a transmit reset the sent bitmap is cleared and next_new =
+       min(write pointer, ack_base + W).
+     - ``+test=review`` (ltx reset while the partner holds later flits),
+       ``+test=resets``, message model
+   * - R17
+     - A forced reset that asserts while the clock runs can tear the Gray
+       registers and SRAM address registers that survive the reset.
+     - serious
+     - A forced reset asserts only after the domain's gates have closed or
+       while its clock is absent.
+     - ``+test=review`` (forced core stop and the reset after it),
+       ``+test=resets``, ``+test=stops``
+   * - R18
+     - The reorder scrub lock lapses on a clk_lrx loss, but the pending
+       write-back is still made when the clock returns, over an entry that
+       may have been released and rewritten.
+     - serious
+     - The lrx domain is held in reset from the loss until the clock
+       returns, which clears the pending write-back.
+     - ``+test=review`` (clk_lrx removed during reorder scrub locks)
+   * - R19
+     - A die reset of one end alone leaves the two ends on different
+       sequence numbers, and the partner accepts old flits as new ones.
+     - serious
+     - A partner restart is detected by the link-state bit and raises an
+       interrupt. Only idle flits are sent until a link reset at both ends.
+       Words not acknowledged are lost and their flits are counted in
+       OUTSTANDING.
+     - ``+test=restart``, message model
+
+The counterexamples of the protocol models, and the runs that cover them, are
+listed in the Protocol Models document.

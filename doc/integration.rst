@@ -1,0 +1,175 @@
+==============================
+Riverton-D2D Integration Notes
+==============================
+
+1 Block
+=======
+
+``riverton_d2d`` is a flat hard block in sky130hd with ten SRAM macros. It
+connects one 64-bit parallel chiplet PHY to the on-die fabric and is placed
+once for each neighbouring die. The PHY ports are on the north edge, the
+fabric ports on the south edge and the APB, reset and test ports on the west
+edge. The Specification describes the design, and the Interface Specification
+lists every port and register.
+
+2 Clocks
+========
+
+The block takes four functional clocks, all asynchronous to each other. No
+clock is generated, divided or multiplexed inside the block. The clocks are
+listed below.
+
+==========  ==========  ========================================  =======  ===================
+Clock       Frequency   Source                                    Edge     Insertion delay
+==========  ==========  ========================================  =======  ===================
+clk_core    75 MHz      fabric PLL                                south    at most 3.5 ns
+clk_ltx     50 MHz      link PLL                                  north    at most 3.0 ns
+clk_lrx     50 MHz      forwarded by the partner die through the  north    at most 3.0 ns
+            +/-300 ppm  PHY. Stops when the partner sleeps.
+clk_apb     25 MHz      system controller. Must never stop.       west     at most 3.5 ns
+==========  ==========  ========================================  =======  ===================
+
+Skew is at most 0.6 ns within each domain. The chip's clock tree for
+clk_core and clk_apb is balanced to the block's insertion delay, because the
+fabric and APB ports are timed against the mean clock arrival at the port
+registers. clk_ltx and clk_lrx need no balancing, because the PHY ports are
+timed at the pins.
+
+In scan shift the chip's test controller drives all four clock pins from one
+test clock of 20 MHz.
+
+3 Reset
+=======
+
+``rst_n`` is active low and asynchronous, with a minimum pulse of 100 ns. It
+needs no synchronization outside the block, since each domain releases it
+through its own voted synchronizer. It may be asserted with any clock
+stopped. After ``rst_n`` every domain runs and the link comes up without
+software action, because CONTROL.enable resets to 1 (Interface
+Specification, section 3.3).
+
+Resets of a single domain and the link reset are requested over APB and need
+no chip-level signal.
+
+4 Test
+======
+
+The test ports are listed below.
+
+============  ============================================================
+Port          Connection
+============  ============================================================
+test_mode     1 throughout scan test, 0 in functional use. Holds every
+              domain reset inactive.
+scan_en       1 during scan shift. Selects the scan path and holds every
+              clock gate open.
+scan_in[i]    input of chain i from the test controller
+scan_out[i]   output of chain i to the test controller
+============  ============================================================
+
+The block has 8 chains, two per domain, as follows.
+
+=========  ========
+Chains     Domain
+=========  ========
+0, 1       core
+2, 3       ltx
+4, 5       lrx
+6, 7       apb
+=========  ========
+
+Chains never cross a domain and never end on a synchronizer's first stage.
+The SRAMs are not scanned. Each domain's flip-flops are split evenly between
+its two chains at scan insertion.
+
+5 Timing at the pins
+====================
+
+5.1 PHY
+-------
+
+The PHY ports are timed against the clock at the block's pin, as follows.
+
+==============  ==========  ================================================================
+Ports           Clock       Requirement at the pin
+==============  ==========  ================================================================
+phy_tx_*        clk_ltx     the block's output changes no earlier than 1.0 ns and settles
+                            no later than 12.0 ns after the rising edge, giving the PHY
+                            8.0 ns of setup and 1.0 ns of hold
+phy_rx_*        clk_lrx     the PHY's data must be valid from 1.0 ns to 9.0 ns after the
+                            rising edge at the pin
+==============  ==========  ================================================================
+
+The PHY's windows already allow for the block's 3.0 ns of link clock
+insertion delay. Hold buffers on the receive inputs are inside the block.
+
+5.2 Fabric and APB
+------------------
+
+The fabric and APB ports are timed against the mean clock arrival at the
+port registers, as follows.
+
+==============  ==========  ================================================================
+Ports           Clock       Requirement
+==============  ==========  ================================================================
+fab_*           clk_core    6.0 ns input delay and 6.0 ns output delay
+apb_*           clk_apb     20 ns input delay and 20 ns output delay
+==============  ==========  ================================================================
+
+The PHY ports are driven by a buf_4 and loaded with 20 fF in the block's
+constraints, and the other ports by a buf_2 with 30 fF.
+
+6 Power
+=======
+
+The block has one supply pair, VDD and VSS, on its met5 horizontal straps,
+which are its supply pins. The SRAM macros are connected to the block's grid
+inside the block. There are no power switches, and no retention. Idle power
+is reduced by clock gating only. Static IR drop inside the block is held to
+3% of each rail with each SRAM counted at 5 mW, so the chip's grid must keep
+its own share of the drop to the straps.
+
+7 Stop and restart
+==================
+
+The core, ltx and lrx domains stop, restart and reset independently on APB
+requests, and the lrx domain also on the loss of clk_lrx. No chip-level
+signal is involved. The chip must keep clk_apb running, and may stop
+clk_lrx at any time. clk_core and clk_ltx must run whenever their domain is
+asked to stop or reset, since a stop completes on the domain's clock and a
+reset is released through synchronizers on it.
+
+The per-domain state machine, the reset lengths, what each reset clears and
+the software sequences for stop, restart, reset, partner sleep and partner
+restart are given in the Stop and Restart Specification. A partner restart
+needs a link reset at both ends, coordinated by the system controller.
+
+8 Hand-off views
+================
+
+``make handoff`` builds the views below from the final database into
+``build/riverton_d2d/``.
+
+==============  ====================================================================
+View            Contents
+==============  ====================================================================
+GDS             layout with the SRAM macros merged
+LEF             abstract with pins, obstructions and the met5 supply straps
+Liberty         timing model of the block at the slow and fast corners
+Netlist         gate-level Verilog after routing
+SPEF            extracted parasitics at each corner
+SDC             constraints for the functional mode and the scan shift mode
+==============  ====================================================================
+
+9 Known limits
+==============
+
+* The SRAM macro has a typical-only timing view (tt, 1.8 V, 25 C). Its delays
+  and checks are derated by 10% at every corner. Every timing figure that
+  involves an SRAM pin, the buffer read half cycle in particular, is
+  therefore an estimate.
+* The IR drop counts each SRAM at 5 mW, which is an estimate as well.
+* The block's Liberty view is generated from its own timing at the slow and
+  fast corners, and inherits the estimate on SRAM paths.
+* A partner restart loses the words that were not acknowledged when it was
+  detected. OUTSTANDING reports how many flits were lost.
