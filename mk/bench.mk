@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# bench.mk    Top-level testbench runs under Verilator
+# ----------------------------------------------------------------------------
+
+BENCH_WORK    := $(BUILD)/bench
+BENCH_JOBS    := 4
+BENCH_PERIOD  := 13.333
+BENCH_TOP     := riverton_d2d_tb
+BENCH_BINARY  := $(BENCH_WORK)/obj/V$(BENCH_TOP)
+TEST          ?= workload
+ARGS          ?=
+
+# Sources and runs are read from design.json, as signoff reads them.
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+# The SRAM simulation model stands where signoff puts the macro's model.
+BENCH_SOURCES  = $(call design_field,d["files"]) $(wildcard tb/models/*.sv) \
+                 $(call design_field,d["bench"]["files"])
+BENCH_INCLUDES = $(call design_field,["-I" + p for p in d["inc"] + d["bench"]["inc"]])
+
+VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -j $(BENCH_JOBS)
+
+.PHONY: bench bench-build bench-run bench-model
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv tests/cases/*.svh)
+	mkdir -p $(BENCH_WORK)
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) $(BENCH_INCLUDES) $(BENCH_SOURCES) \
+	  -Mdir $(BENCH_WORK)/obj > $(BENCH_WORK)/build.log 2>&1 || (tail -40 $(BENCH_WORK)/build.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Every run of design.json, then one run
+# ----------------------------------------------------------------------------
+
+# Each run's log is build/bench/NAME.log; the run passes on a last line of
+# BENCH PASS with no failure line.
+bench: bench-build
+	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BENCH_WORK)/runs.txt
+	@failed=0; start=$$(date +%s.%N); \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_WORK)/$$name.log; \
+	  begin=$$(date +%s.%N); \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || \
+	     { grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; }; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-28s %-5s %6.2f s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done < $(BENCH_WORK)/runs.txt; \
+	printf 'total %.2f s, %d failed\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)" $$failed; \
+	test $$failed -eq 0
+
+bench-run: bench-build
+	$(BENCH_BINARY) +test=$(TEST) $(ARGS) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_WORK)/$(TEST).log
+
+# ----------------------------------------------------------------------------
+# Reference model self-test in loopback
+# ----------------------------------------------------------------------------
+
+bench-model:
+	mkdir -p $(BENCH_WORK)/model
+	$(VERILATOR_BENCH) --top-module reference_model_tb tb/reference_model.sv tb/reference_model_tb.sv \
+	  -Mdir $(BENCH_WORK)/model > $(BENCH_WORK)/model/build.log 2>&1 || (tail -40 $(BENCH_WORK)/model/build.log; exit 1)
+	$(BENCH_WORK)/model/Vreference_model_tb | tee $(BENCH_WORK)/model/run.log
+	test "$$(grep -v '^- ' $(BENCH_WORK)/model/run.log | tail -n 1)" = "BENCH PASS"

@@ -1,0 +1,1008 @@
+// ----------------------------------------------------------------------------
+// riverton_d2d_tests.svh    Test sequences of the top-level testbench
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Helpers shared by the tests
+  // ==========================================================================
+
+  function automatic realtime watchdog_limit(string name);
+    case (name)
+      "workload": return 700_000.0;
+      "idle":     return 700_000.0;
+      default:    return 1_500_000.0;
+    endcase
+  endfunction
+
+  function automatic int plusarg_ppm(int default_ppm);
+    int ppm;
+    if ($value$plusargs("ppm=%d", ppm))
+      return ppm;
+    return default_ppm;
+  endfunction
+
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] data;
+    apb_read(address, data);
+    value = longint'(data);
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input string name,
+                                input longint low, input longint high);
+    longint value;
+    read_counter(address, value);
+    if (value < low || value > high)
+      fail($sformatf("counter %s is %0d, expected %0d to %0d", name, value, low, high));
+    else
+      note($sformatf("counter %s = %0d", name, value));
+  endtask
+
+  // Wait for a settled link: every word delivered, every flit acknowledged.
+  task automatic settle(input realtime timeout_ns);
+    int saved_dut;
+    int saved_partner;
+    int saved_sink;
+    saved_dut     = source_mode;
+    saved_partner = partner_source_mode;
+    saved_sink    = sink_mode;
+    drain(timeout_ns);
+    source_mode         = saved_dut;
+    partner_source_mode = saved_partner;
+    sink_mode           = saved_sink;
+  endtask
+
+  task automatic stop_clk_lrx(input realtime length);
+    wait (!clk_lrx);
+    lrx_running = 1'b0;
+    #(length);
+    lrx_running = 1'b1;
+  endtask
+
+  // Words of flits that the design has acknowledged must reach fab_out
+  // while clk_lrx is away: nothing in the core may wait on the lrx side.
+  task automatic check_release_without_lrx(input realtime length, input string what);
+    longint acknowledged;
+    acknowledged = partner.acknowledged_words(partner.ack_base);
+    wait (!clk_lrx);
+    lrx_running = 1'b0;
+    #(length);
+    if (from_partner.consumed < acknowledged)
+      fail($sformatf("%s: %0d acknowledged words not released during a %0.0f ns clk_lrx stop",
+                     what, acknowledged - from_partner.consumed, length));
+    lrx_running = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // workload: sustained full rate both ways
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint  to_start;
+    longint  from_start;
+    longint  words;
+    longint  figure;
+    realtime start;
+    int      window_cycles;
+    rtt_flits      = 160;
+    replay_timeout = 2048;
+    nak_retry      = 1024;
+    start_up(plusarg_ppm(300));
+    traffic(FULL, FULL, FULL);
+    poll_enable = 1'b1;
+
+    // warm-up covers the 160-flit round trip
+    core_wait(3000);
+    window_cycles = 20000;
+    to_start   = to_partner.consumed;
+    from_start = from_partner.consumed;
+    start      = $realtime;
+    core_wait(window_cycles);
+    words = to_partner.consumed - to_start;
+    if (from_partner.consumed - from_start < words)
+      words = from_partner.consumed - from_start;
+    figure = (1000 * words) / window_cycles;
+    note($sformatf("workload: %0d words to the partner, %0d from it, in %0d core cycles",
+                   to_partner.consumed - to_start, from_partner.consumed - from_start,
+                   window_cycles));
+    $display("FIGURE words_per_kcycle %0d", figure);
+    $display("FIGURE workload_start_ns %0d", longint'(start));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    if (figure < 888)
+      fail($sformatf("throughput %0d words per 1000 core cycles is below 888", figure));
+    poll_enable = 1'b0;
+    drain(60000.0);
+  endtask
+
+  // ==========================================================================
+  // idle: link up on idle flits, clk_lrx at 0 and +-300 ppm
+  // ==========================================================================
+
+  task automatic test_idle();
+    realtime     start;
+    logic [31:0] value;
+    start_up(plusarg_ppm(0));
+    traffic(OFF, OFF, FULL);
+    poll_enable = 1'b1;
+    core_wait(500);
+
+    start = $realtime;
+    $display("FIGURE idle_start_ns %0d", longint'(start));
+    core_wait(6000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (dut_data_flits != 0 || partner.data_sent != 0 || from_partner.consumed != 0)
+      fail("data moved during the idle window");
+    apb_expect(STATUS, 32'h7, 32'hF, "idle link status");
+
+    // no false clk_lrx loss at either offset
+    set_lrx_ppm(300);
+    core_wait(4000);
+    set_lrx_ppm(-300);
+    core_wait(4000);
+    poll_enable = 1'b0;
+    apb_read(DOMAIN_STATE, value);
+    if (value[8] || value[5:0] != 6'd0)
+      fail($sformatf("DOMAIN_STATE 0x%08h after the idle run", value));
+    apb_expect(IRQ_STATUS, 32'h0, 32'hF, "no interrupt on an idle link");
+    apb_expect(STATUS, 32'h7, 32'hF, "idle link status at the end");
+  endtask
+
+  // ==========================================================================
+  // stops: each domain stopped ten times under traffic, in every order
+  // ==========================================================================
+
+  int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+  task automatic stop_round(input int stop_order, input int restart_order, input bit overlap);
+    for (int i = 0; i < 3; i++) begin
+      domain_request(1 << orders[stop_order][i], REQUEST_STOP);
+      if (!overlap)
+        wait_states(1 << orders[stop_order][i], STOPPED, 60000.0, "stop");
+    end
+    wait_states(7, STOPPED, 60000.0, "stop all");
+    #(40.0 * ($urandom % 40));
+    for (int i = 0; i < 3; i++) begin
+      domain_request(1 << orders[restart_order][i], REQUEST_RESTART);
+      if (!overlap)
+        wait_states(1 << orders[restart_order][i], RUNNING, 60000.0, "restart");
+    end
+    wait_states(7, RUNNING, 60000.0, "restart all");
+  endtask
+
+  task automatic test_stops();
+    logic [31:0] value;
+    start_up(plusarg_ppm(300));
+    traffic(RANDOM, RANDOM, RANDOM);
+    poll_enable = 1'b1;
+    core_wait(1000);
+
+    // ten rounds: every stop order and every restart order
+    for (int round = 0; round < 10; round++) begin
+      stop_round(round % 6, (round * 5 + 2) % 6, round[0]);
+      core_wait(150 + $urandom % 300);
+    end
+
+    // single domains, with a flit lost while the core is stopped
+    for (int d = 0; d < 3; d++) begin
+      domain_request(1 << d, REQUEST_STOP);
+      wait_states(1 << d, STOPPED, 60000.0, "single stop");
+      if (d == CORE) begin
+        corruption_queue.push_back(DROP);
+        core_wait(200);
+      end
+      domain_request(1 << d, REQUEST_RESTART);
+      wait_states(1 << d, RUNNING, 60000.0, "single restart");
+      core_wait(200);
+    end
+
+    // clk_lrx stops: detected, receive domain restarted, no word lost
+    for (int i = 0; i < 3; i++) begin
+      expect_lrx_clock = 1'b0;
+      irq_allowed      = 1'b1;
+      wait (!clk_lrx);
+      lrx_running = 1'b0;
+      #(2000.0 + 100.0 * i);
+      apb_read(DOMAIN_STATE, value);
+      if (!value[8])
+        fail($sformatf("clk_lrx stopped for 2 us but DOMAIN_STATE is 0x%08h", value));
+      apb_read(IRQ_STATUS, value);
+      if (!value[1])
+        fail($sformatf("clk_lrx stopped but IRQ_STATUS is 0x%08h", value));
+      lrx_running = 1'b1;
+      wait_states(7, RUNNING, 60000.0, "clk_lrx back");
+      core_wait(100);
+      apb_read(DOMAIN_STATE, value);
+      if (value[8])
+        fail("clk_lrx still reported lost after it returned");
+      apb_write(IRQ_STATUS, 32'h2);
+      core_wait(4);
+      irq_allowed      = 1'b0;
+      expect_lrx_clock = 1'b1;
+      core_wait(300);
+    end
+
+    poll_enable = 1'b0;
+    drain(100000.0);
+  endtask
+
+  // ==========================================================================
+  // resets: each domain alone and together, and rst_n, in mid-traffic
+  // ==========================================================================
+
+  // Accesses back to back from the first clk_apb cycle after the release:
+  // refused with pslverr while the apb domain is in reset, then taken.
+  task automatic first_access_after_rst_n();
+    int          ticket;
+    int          refused;
+    bit          taken;
+    logic [31:0] last_written;
+    ticket = apb_tickets;
+    apb_tickets++;
+    while (apb_serving != ticket || apb_busy)
+      @(apb_release);
+    apb_busy     = 1'b1;
+    refused      = 0;
+    taken        = 1'b0;
+    last_written = 32'd64;
+    for (int k = 0; k < 12; k++) begin
+      @(negedge clk_apb);
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = !k[0];
+      apb_paddr   = k[0] ? ID : FLUSH_CYCLES;
+      apb_pwdata  = 32'(100 + k);
+      apb_pstrb   = 4'hF;
+      @(negedge clk_apb);
+      apb_penable = 1'b1;
+      #(apb_half - 1.0);
+      if (apb_pslverr) begin
+        if (taken)
+          fail($sformatf("access %0d after rst_n refused after an earlier one was taken", k));
+        if (k[0] && apb_prdata != 32'd0)
+          fail($sformatf("refused read after rst_n returned 0x%08h", apb_prdata));
+        refused++;
+      end else begin
+        taken = 1'b1;
+        if (k[0] && apb_prdata != ID_VALUE)
+          fail($sformatf("ID read after rst_n returned 0x%08h", apb_prdata));
+        if (!k[0])
+          last_written = 32'(100 + k);
+      end
+    end
+    @(negedge clk_apb);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_busy    = 1'b0;
+    apb_serving++;
+    -> apb_release;
+    if (!taken)
+      fail("no APB access taken within 24 clk_apb cycles of rst_n");
+    note($sformatf("after rst_n: %0d accesses refused, then taken", refused));
+    apb_expect(FLUSH_CYCLES, last_written, 32'hFFFF_FFFF, "last write after rst_n");
+  endtask
+
+  task automatic domain_reset(input int mask, input bit stay);
+    domain_request(mask, stay ? REQUEST_RESET_STAY : REQUEST_RESET);
+    if (stay) begin
+      wait_states(mask, STOPPED, 80000.0, "reset and stay");
+      core_wait($urandom % 100);
+      domain_request(mask, REQUEST_RESTART);
+    end
+    wait_states(7, RUNNING, 80000.0, "reset and restart");
+  endtask
+
+  task automatic test_resets();
+    realtime phase;
+    int      masks[8] = '{1, 2, 4, 3, 5, 6, 7, 1};
+    start_up(plusarg_ppm(300));
+    traffic(FULL, RANDOM, FULL);
+    poll_enable = 1'b1;
+    core_wait(800);
+
+    // each domain alone, pairs and all three; the request phase steps
+    // through the clock periods so each reset lands in another cycle of
+    // the crossings under way
+    for (int i = 0; i < 24; i++) begin
+      phase = 1.37 * i;
+      #(phase);
+      domain_reset(i < 9 ? (1 << (i % 3)) : masks[i % 8], i >= 20);
+      if (i % 4 == 3)
+        traffic(RANDOM, FULL, RANDOM);
+      else
+        traffic(FULL, RANDOM, FULL);
+      core_wait(100 + $urandom % 250);
+    end
+    settle(80000.0);
+
+    // rst_n at its minimum length, in different phases
+    for (int i = 0; i < 6; i++) begin
+      traffic(FULL, FULL, FULL);
+      core_wait(300 + $urandom % 200);
+      #(2.3 * i);
+      block_reset(100.0);
+      first_access_after_rst_n();
+      configure();
+      wait_link_up(40000.0);
+      poll_enable = 1'b1;
+      core_wait(300);
+    end
+
+    poll_enable = 1'b0;
+    drain(100000.0);
+  endtask
+
+  // ==========================================================================
+  // resend: NAK to resend loop time
+  // ==========================================================================
+
+  task automatic test_resend();
+    longint naks_sent_start;
+    int     worst;
+    start_up(plusarg_ppm(300));
+    clear_counters();
+    naks_sent_start = partner.naks_sent;
+    traffic(FULL, OFF, FULL);
+    core_wait(600);
+    for (int i = 0; i < SEQUENCES; i++)
+      nak_pending[i] = 1'b0;
+    measure_resend = 1'b1;
+
+    // one lost flit at a time, spaced beyond the loop time
+    for (int i = 0; i < 40; i++) begin
+      if (i == 20)
+        traffic(FULL, FULL, FULL);
+      core_wait(90 + $urandom % 60);
+      #(0.7 * i);
+      loss_queue = 1;
+    end
+    core_wait(400);
+    measure_resend = 1'b0;
+    worst = int'($ceil(resend_worst));
+    note($sformatf("resend loop: %0d samples, worst %0.2f link cycles", resend_samples, resend_worst));
+    $display("FIGURE resend_link_cycles %0d", worst);
+    if (resend_samples < 30)
+      fail($sformatf("only %0d resends measured", resend_samples));
+    if (worst > 16)
+      fail($sformatf("resend loop takes %0d link cycles, more than 16", worst));
+
+    drain(60000.0);
+    expect_counter(RESENDS,       "RESENDS",       dut_resends, dut_resends);
+    expect_counter(NAKS_RECEIVED, "NAKS_RECEIVED", partner.naks_sent - naks_sent_start,
+                   partner.naks_sent - naks_sent_start);
+    expect_counter(NAKS_SENT,     "NAKS_SENT",     dut_nak_flits, dut_nak_flits);
+  endtask
+
+  // ==========================================================================
+  // link_errors: drops, corruptions and bursts
+  // ==========================================================================
+
+  task automatic burst(input int length, input corruption_t kind, output realtime stall);
+    seq_t    first;
+    seq_t    last;
+    realtime start;
+    // a burst of data flits
+    while (corruption_queue.size() != 0 || partner_beat != 0)
+      @(posedge clk_lrx);
+    first = partner.next_new;
+    for (int i = 0; i < length; i++)
+      corruption_queue.push_back(kind == CLEAN ? (i % 2 ? CRC_FLIP : DROP) : kind);
+    start = $realtime;
+    while (corruption_queue.size() != 0)
+      @(posedge clk_lrx);
+    @(posedge clk_lrx);
+    last = partner.next_new - 1'b1;
+    while (!seq_before(last, partner.ack_base) && $realtime - start < 50000.0)
+      @(posedge clk_lrx);
+    stall = ($realtime - start) / 20.0;
+    note($sformatf("burst of %0d flits from %0d to %0d: acknowledged after %0.0f link cycles",
+                   length, first, last, stall));
+  endtask
+
+  task automatic test_link_errors();
+    realtime stall;
+    realtime worst;
+    longint  naks_start;
+    longint  dut_naks_start;
+    longint  resends_start;
+    longint  counts_start[8];
+    start_up(plusarg_ppm(-300));
+    clear_counters();
+    for (int i = 0; i < 8; i++)
+      counts_start[i] = injected[i];
+    naks_start     = partner.naks_sent;
+    dut_naks_start = dut_nak_flits;
+    resends_start  = dut_resends;
+    traffic(RANDOM, RANDOM, RANDOM);
+    poll_enable = 1'b1;
+
+    // single errors of every kind, both ways; uncorrectable headers raise
+    // IRQ_STATUS.uncorrectable
+    irq_allowed    = 1'b1;
+    error_kinds    = 8'hFE;
+    error_permille = 25;
+    loss_permille  = 10;
+    core_wait(9000);
+    error_permille = 0;
+    loss_permille  = 0;
+
+    // bursts of two to six flits at full rate
+    traffic(FULL, FULL, FULL);
+    core_wait(300);
+    worst = 0;
+    for (int length = 2; length <= 6; length++) begin
+      burst(length, length == 4 ? CRC_FLIP : CLEAN, stall);
+      if (stall > worst)
+        worst = stall;
+      core_wait(200);
+    end
+    $display("FIGURE burst_stall_link_cycles %0d", longint'($ceil(worst)));
+    if (worst >= nak_retry)
+      fail($sformatf("a burst waited %0.0f link cycles, as long as the NAK retry time", worst));
+
+    // the partner withholds acknowledgments past the replay timeout
+    partner.freeze_ack = 1'b1;
+    core_wait(replay_timeout * 3);
+    partner.freeze_ack = 1'b0;
+    core_wait(500);
+
+    poll_enable = 1'b0;
+    drain(80000.0);
+    expect_counter(CRC_ERRORS, "CRC_ERRORS", injected[CRC_FLIP] - counts_start[CRC_FLIP],
+                   injected[CRC_FLIP] - counts_start[CRC_FLIP]);
+    expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED",
+                   injected[HEADER_SINGLE] - counts_start[HEADER_SINGLE],
+                   injected[HEADER_SINGLE] - counts_start[HEADER_SINGLE]);
+    expect_counter(HEADER_UNCORRECTABLE, "HEADER_UNCORRECTABLE",
+                   injected[HEADER_DOUBLE] - counts_start[HEADER_DOUBLE],
+                   injected[HEADER_DOUBLE] - counts_start[HEADER_DOUBLE]);
+    expect_counter(DUPLICATES, "DUPLICATES",
+                   injected[STALE_DUPLICATE] - counts_start[STALE_DUPLICATE], 1 << 30);
+    expect_counter(NAKS_SENT, "NAKS_SENT", dut_nak_flits - dut_naks_start,
+                   dut_nak_flits - dut_naks_start);
+    expect_counter(RESENDS, "RESENDS", dut_resends - resends_start, dut_resends - resends_start);
+    expect_counter(NAKS_RECEIVED, "NAKS_RECEIVED", 1, partner.naks_sent - naks_start);
+    expect_counter(TIMEOUTS, "TIMEOUTS", 1, 1 << 30);
+  endtask
+
+  // ==========================================================================
+  // inject: APB error injection into buffers, bitmaps, pointers, header
+  // ==========================================================================
+
+  task automatic inject_and_count(input int target, input logic [11:0] counter, input string name,
+                                  input int count, input bit idle);
+    longint before_count;
+    longint after_count;
+    read_counter(counter, before_count);
+    for (int i = 0; i < count; i++) begin
+      inject(target, target == INJECT_HEADER ? $urandom % 32 :
+                     target <= INJECT_REORDER ? $urandom % 160 : $urandom % WINDOW);
+      core_wait(idle ? 200 : 60 + $urandom % 60);
+      if (idle && target >= INJECT_SENT && target <= INJECT_RX_POINTER) begin
+        // a few flits rewrite pointer copies
+        traffic(RANDOM, RANDOM, FULL);
+        core_wait(40);
+        traffic(OFF, OFF, FULL);
+        core_wait(200);
+      end
+    end
+    if (!idle)
+      core_wait(1500);
+    read_counter(counter, after_count);
+    if (after_count <= before_count)
+      fail($sformatf("INJECT target %0d: %s did not move (%0d)", target, name, after_count));
+    else
+      note($sformatf("INJECT target %0d: %s moved from %0d to %0d", target, name,
+                     before_count, after_count));
+  endtask
+
+  task automatic test_inject();
+    scrub_interval = 16;
+    start_up(plusarg_ppm(300));
+    traffic(RANDOM, RANDOM, RANDOM);
+    poll_enable = 1'b1;
+    core_wait(500);
+
+    // buffers and header under traffic
+    inject_and_count(INJECT_REPLAY,  REPLAY_CORRECTED,  "REPLAY_CORRECTED",  6, 1'b0);
+    inject_and_count(INJECT_REORDER, REORDER_CORRECTED, "REORDER_CORRECTED", 6, 1'b0);
+    inject_and_count(INJECT_HEADER,  HEADER_CORRECTED,  "HEADER_CORRECTED",  4, 1'b0);
+
+    // bitmaps and pointers on a quiet link, where only the refresh finds them
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    inject_and_count(INJECT_SENT,       SENT_DISAGREE,     "SENT_DISAGREE",     3, 1'b1);
+    inject_and_count(INJECT_RECEIVED,   RECEIVED_DISAGREE, "RECEIVED_DISAGREE", 3, 1'b1);
+    inject_and_count(INJECT_TX_POINTER, SENT_DISAGREE,     "SENT_DISAGREE",     3, 1'b1);
+    inject_and_count(INJECT_RX_POINTER, RECEIVED_DISAGREE, "RECEIVED_DISAGREE", 3, 1'b1);
+
+    // the same upsets under traffic: words still correct
+    traffic(RANDOM, RANDOM, RANDOM);
+    for (int i = 0; i < 12; i++) begin
+      inject(INJECT_SENT + i % 4, $urandom % WINDOW);
+      core_wait(80 + $urandom % 80);
+    end
+
+    // replay buffer full: acknowledgments withheld, then released at once
+    traffic(FULL, RANDOM, FULL);
+    for (int i = 0; i < 3; i++) begin
+      partner.freeze_ack = 1'b1;
+      core_wait(1500);
+      inject(INJECT_REPLAY, $urandom % 160);
+      core_wait(40 * i);
+      partner.freeze_ack = 1'b0;
+      core_wait(300 + 50 * i);
+    end
+
+    // reorder buffer full: the fabric sink stops, then resumes
+    traffic(RANDOM, FULL, OFF);
+    for (int i = 0; i < 3; i++) begin
+      sink_mode = OFF;
+      core_wait(2500);
+      inject(INJECT_REORDER, $urandom % 160);
+      core_wait(40 * i);
+      sink_mode = FULL;
+      core_wait(300 + 50 * i);
+    end
+
+    poll_enable = 1'b0;
+    drain(80000.0);
+    expect_counter(REPLAY_UNCORRECTABLE,  "REPLAY_UNCORRECTABLE",  0, 0);
+    expect_counter(REORDER_UNCORRECTABLE, "REORDER_UNCORRECTABLE", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // apb: every register
+  // ==========================================================================
+
+  task automatic expect_slverr(input bit write, input logic [11:0] address, input bit expected,
+                               input string what);
+    logic [31:0] data;
+    logic        error;
+    apb_transfer(write, address, 32'hFFFF_FFFF, 4'hF, data, error);
+    if (error !== expected)
+      fail($sformatf("%s: pslverr %b on a %s of 0x%03h, expected %b", what, error,
+                     write ? "write" : "read", address, expected));
+  endtask
+
+  task automatic test_apb();
+    logic [11:0] config_registers[5] = '{FLUSH_CYCLES, REPLAY_TIMEOUT, NAK_RETRY, SCRUB_INTERVAL, STOP_TIMEOUT};
+    logic [31:0] defaults[5]         = '{32'd64, 32'd2048, 32'd1024, 32'd256, 32'd1024};
+    logic [31:0] patterns[4]         = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+    logic [11:0] read_only[4]        = '{ID, DOMAIN_STATE, STATUS, OUTSTANDING};
+    logic [11:0] unmapped[6]         = '{12'h01C, 12'h03C, 12'h07C, 12'h080, 12'h400, 12'hFFC};
+    logic [11:0] write_only[4]       = '{DOMAIN_REQ, LINK_RESET, INJECT, COUNTER_CLEAR};
+    logic [31:0] value;
+    logic [31:0] error_flag;
+    logic        error;
+
+    // reset values, before the partner sends anything
+    set_lrx_ppm(plusarg_ppm(300));
+    partner_hold = 1'b1;
+    rst_n        = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    repeat (12) @(posedge clk_apb);
+    apb_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    for (int i = 0; i < 5; i++)
+      apb_expect(config_registers[i], defaults[i], 32'hFFFF_FFFF, "reset value");
+    apb_expect(DOMAIN_STATE, 32'h0, 32'h13F, "DOMAIN_STATE reset value");
+    apb_expect(CONTROL,      32'h0, 32'hFFFF_FFFF, "CONTROL reset value");
+    apb_expect(STATUS,       32'h0, 32'hF,   "STATUS reset value");
+    apb_expect(IRQ_STATUS,   32'h0, 32'hF,   "IRQ_STATUS reset value");
+    for (logic [11:0] a = CRC_ERRORS; a <= OUTSTANDING; a += 4)
+      apb_expect(a, 32'h0, 32'hFFFF_FFFF, "counter reset value");
+    if (apb_irq)
+      fail("apb_irq set after reset");
+
+    // read and write, with byte strobes
+    for (int i = 0; i < 5; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        apb_write(config_registers[i], patterns[p]);
+        apb_expect(config_registers[i], patterns[p] & 32'hFFFF, 32'hFFFF_FFFF, "16-bit register");
+      end
+      apb_write(config_registers[i], 32'h0000_1234);
+      apb_transfer(1'b1, config_registers[i], 32'hFFFF_ABCD, 4'b0001, value, error);
+      apb_expect(config_registers[i], 32'h0000_12CD, 32'hFFFF_FFFF, "byte strobe 0");
+      apb_transfer(1'b1, config_registers[i], 32'hFFFF_EF00, 4'b0010, value, error);
+      apb_expect(config_registers[i], 32'h0000_EFCD, 32'hFFFF_FFFF, "byte strobe 1");
+      apb_transfer(1'b1, config_registers[i], 32'h0000_0000, 4'b0000, value, error);
+      apb_expect(config_registers[i], 32'h0000_EFCD, 32'hFFFF_FFFF, "no strobe");
+      apb_write(config_registers[i], defaults[i]);
+    end
+    apb_write(CONTROL, 32'h0);
+    apb_expect(CONTROL, 32'h0, 32'h3, "CONTROL clear");
+    apb_write(CONTROL, 32'hFFFF_FFFF);
+    apb_expect(CONTROL, 32'h3, 32'hFFFF_FFFF, "CONTROL set");
+    apb_write(CONTROL, 32'h2);
+    apb_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL irq_enable only");
+
+    // pslverr: unmapped addresses and writes to read-only registers
+    for (int i = 0; i < 6; i++) begin
+      expect_slverr(1'b0, unmapped[i], 1'b1, "unmapped read");
+      expect_slverr(1'b1, unmapped[i], 1'b1, "unmapped write");
+    end
+    for (int i = 0; i < 4; i++)
+      expect_slverr(1'b1, read_only[i], 1'b1, "read-only write");
+    for (logic [11:0] a = CRC_ERRORS; a <= OUTSTANDING; a += 4)
+      expect_slverr(1'b1, a, 1'b1, "counter write");
+    for (int i = 0; i < 4; i++) begin
+      expect_slverr(1'b0, write_only[i], 1'b0, "write-only read");
+      apb_expect(write_only[i], 32'h0, 32'hFFFF_FFFF, "write-only read value");
+    end
+    for (int i = 0; i < 4; i++)
+      expect_slverr(1'b0, read_only[i], 1'b0, "read-only read");
+    apb_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    for (int i = 0; i < 5; i++)
+      apb_expect(config_registers[i], defaults[i], 32'hFFFF_FFFF, "kept after refused writes");
+
+    // link up, with the partner and the counters
+    partner.reset();
+    partner_configure();
+    partner_hold = 1'b0;
+    configure();
+    wait_link_up(20000.0);
+    traffic(RANDOM, RANDOM, RANDOM);
+    for (int i = 0; i < 5; i++) begin
+      corruption_queue.push_back(CRC_FLIP);
+      core_wait(60);
+    end
+    for (int i = 0; i < 3; i++) begin
+      corruption_queue.push_back(HEADER_SINGLE);
+      core_wait(60);
+    end
+    irq_allowed = 1'b1;
+    corruption_queue.push_back(HEADER_DOUBLE);
+    core_wait(400);
+    apb_read(IRQ_STATUS, value);
+    if (value[3:0] != 4'b0100)
+      fail($sformatf("IRQ_STATUS 0x%08h after an uncorrectable header, expected bit 2", value));
+    if (!apb_irq)
+      fail("apb_irq low after an uncorrectable header with irq_enable set");
+    apb_write(IRQ_STATUS, 32'h4);
+    apb_expect(IRQ_STATUS, 32'h0, 32'hF, "uncorrectable cleared");
+    core_wait(4);
+    irq_allowed = 1'b0;
+    expect_counter(CRC_ERRORS,           "CRC_ERRORS",           5, 5);
+    expect_counter(HEADER_CORRECTED,     "HEADER_CORRECTED",     3, 3);
+    expect_counter(HEADER_UNCORRECTABLE, "HEADER_UNCORRECTABLE", 1, 1);
+    expect_counter(NAKS_SENT,            "NAKS_SENT",            1, 1 << 30);
+    clear_counters();
+    core_wait(10);
+    expect_counter(CRC_ERRORS,           "CRC_ERRORS",           0, 0);
+    expect_counter(HEADER_CORRECTED,     "HEADER_CORRECTED",     0, 0);
+    expect_counter(HEADER_UNCORRECTABLE, "HEADER_UNCORRECTABLE", 0, 0);
+
+    // INJECT without go does nothing
+    inject(INJECT_HEADER, 3);
+    apb_write(INJECT, 32'h0000_0307);
+    core_wait(300);
+    expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED after one go", 1, 1);
+
+    // W1C: a stop that times out
+    apb_write(STOP_TIMEOUT, 32'd40);
+    irq_allowed = 1'b1;
+    traffic(FULL, FULL, OFF);
+    core_wait(400);
+    forced_window = 1'b1;
+    to_partner.allow_loss(to_partner.produced - 3, to_partner.produced, 3);
+    from_partner.allow_loss(from_partner.consumed, from_partner.consumed + 3, 3);
+    domain_request(1 << CORE, REQUEST_STOP);
+    wait_states(1 << CORE, STOPPED, 20000.0, "forced stop");
+    apb_read(IRQ_STATUS, value);
+    if (!value[3])
+      fail($sformatf("stop timeout not in IRQ_STATUS (0x%08h)", value));
+    if (!apb_irq)
+      fail("apb_irq low with irq_enable and a stop timeout");
+    apb_write(CONTROL, 32'h1);
+    core_wait(20);
+    if (apb_irq)
+      fail("apb_irq high with irq_enable clear");
+    apb_write(IRQ_STATUS, 32'h0);
+    apb_expect(IRQ_STATUS, 32'h8, 32'h8, "W1C with zero keeps the bit");
+    apb_write(IRQ_STATUS, 32'h8);
+    apb_expect(IRQ_STATUS, 32'h0, 32'hF, "W1C clears");
+    apb_write(CONTROL, 32'h3);
+    domain_request(1 << CORE, REQUEST_RESTART);
+    wait_states(1 << CORE, RUNNING, 20000.0, "restart after forced stop");
+    core_wait(10);
+    forced_window = 1'b0;
+    traffic(RANDOM, RANDOM, FULL);
+    core_wait(50);
+    irq_allowed = 1'b0;
+    apb_write(STOP_TIMEOUT, 32'd1024);
+
+    // CONTROL.enable clear: no data flit is sent
+    apb_write(CONTROL, 32'h2);
+    core_wait(40);
+    begin
+      longint data_flits;
+      data_flits = dut_data_flits;
+      core_wait(600);
+      if (dut_data_flits > data_flits + 1)
+        fail("data flits sent with CONTROL.enable clear");
+    end
+    apb_write(CONTROL, 32'h3);
+
+    // LINK_RESET keeps the register values
+    apb_write(FLUSH_CYCLES, 32'd99);
+    note("LINK_RESET with the partner reset alongside");
+    link_reset(value);
+    apb_expect(FLUSH_CYCLES, 32'd99, 32'hFFFF, "FLUSH_CYCLES kept by LINK_RESET");
+    apb_expect(CONTROL, 32'h3, 32'h3, "CONTROL kept by LINK_RESET");
+    apb_write(FLUSH_CYCLES, 32'(flush_cycles));
+    drain(60000.0);
+  endtask
+
+  // ==========================================================================
+  // restart: the partner restarts alone
+  // ==========================================================================
+
+  // Link reset at both ends in the order of the software sequence: both
+  // framers quiet, LINK_RESET, interrupt cleared, both enabled again.
+  task automatic link_reset(output logic [31:0] outstanding_flits);
+    logic [31:0] value;
+    realtime     start;
+    apb_write(CONTROL, 32'h2);
+    partner_enable = 1'b0;
+    start = $realtime;
+    while ($realtime - last_phy_tx_valid < 200.0 && $realtime - start < 5000.0)
+      core_wait(10);
+    if (phy_tx_valid)
+      fail("phy_tx_valid still high 5 us after CONTROL.enable was cleared");
+    apb_read(OUTSTANDING, outstanding_flits);
+
+    to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+    apb_write(LINK_RESET, 32'h1);
+    start = $realtime;
+    do
+      apb_read(DOMAIN_STATE, value);
+    while (value[5:0] == 6'd0 && $realtime - start < 2000.0);
+    if (value[5:0] == 6'd0)
+      fail("DOMAIN_STATE never left RUNNING after LINK_RESET");
+    to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+    wait_states(7, RUNNING, 80000.0, "link reset done");
+
+    // the partner's own link reset
+    partner.reset();
+    partner_configure();
+    partner_said_up   = 1'b0;
+    frontier_valid    = 1'b0;
+    previous_flit_nak = 1'b0;
+    data_flit_allowed = 1'b1;
+    expected_restarts = partner.restarts_seen;
+    from_partner.allow_loss(from_partner.consumed, partner.packed_words, 1 << 30);
+    for (int i = 0; i < SEQUENCES; i++)
+      nak_pending[i] = 1'b0;
+
+    apb_write(IRQ_STATUS, 32'h1);
+    apb_expect(STATUS, 32'h0, 32'h8, "partner_restart cleared");
+    partner_enable = 1'b1;
+    apb_write(CONTROL, 32'h3);
+    wait_link_up(40000.0);
+  endtask
+
+  task automatic test_restart();
+    logic [31:0] value;
+    logic [31:0] outstanding_flits;
+    longint      acknowledged;
+    int          lower;
+    realtime     start;
+    start_up(plusarg_ppm(300));
+    traffic(RANDOM, RANDOM, RANDOM);
+    core_wait(2000);
+
+    for (int round = 0; round < 2; round++) begin
+      // The partner restarts alone. Words that the design acknowledged
+      // must still reach fab_out; the rest may be lost.
+      acknowledged = partner.acknowledged_words(partner.ack_base);
+      lower        = distance(partner.frozen_ack, dut_frontier);
+      irq_allowed  = 1'b1;
+      from_partner.allow_loss(acknowledged, partner.packed_words, 1 << 30);
+      to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+      partner.reset();
+      partner_configure();
+      partner.hold_link_down = 1'b1;
+      start = $realtime;
+      while (!apb_irq && $realtime - start < 20000.0)
+        @(posedge clk_apb);
+      if (!apb_irq)
+        fail("no interrupt after the partner restarted");
+      apb_read(STATUS, value);
+      if (!value[3] || value[2])
+        fail($sformatf("STATUS 0x%08h after the partner restart", value));
+      data_flit_allowed = 1'b0;
+      apb_read(IRQ_STATUS, value);
+      if (!value[0])
+        fail($sformatf("IRQ_STATUS 0x%08h after the partner restart", value));
+      core_wait(400);
+
+      link_reset(outstanding_flits);
+      note($sformatf("OUTSTANDING %0d, at least %0d from the partner's view", outstanding_flits, lower));
+      if (int'(outstanding_flits) < lower || int'(outstanding_flits) > WINDOW)
+        fail($sformatf("OUTSTANDING %0d outside %0d to %0d", outstanding_flits, lower, WINDOW));
+      apb_expect(STATUS, 32'h7, 32'hF, "status after the link reset");
+      apb_expect(IRQ_STATUS, 32'h0, 32'h1, "interrupt cleared");
+      irq_allowed = 1'b0;
+      traffic(RANDOM, RANDOM, RANDOM);
+      core_wait(2500);
+    end
+    drain(60000.0);
+  endtask
+
+  // ==========================================================================
+  // review: cases from the design review
+  // ==========================================================================
+
+  task automatic test_review();
+    logic [31:0] value;
+    realtime     stall;
+    seq_t        hole;
+    start_up(plusarg_ppm(300));
+    scrub_interval = 8;
+    configure();
+    poll_enable = 1'b1;
+
+    // R4: word counts not multiples of four, gaps around the flush time
+    note("R4: bursts of 1 to 11 words with gaps around the flush time");
+    burst_words_max = 11;
+    gap_cycles_max  = 3 * flush_cycles;
+    gap_check       = 1'b1;
+    traffic(BURST, BURST, FULL);
+    core_wait(8000);
+    gap_check = 1'b0;
+    settle(40000.0);
+
+    // R1: lost flits both ways at +300 and -300 ppm force acknowledgment jumps
+    note("R1: lost flits with acknowledgment jumps at both offsets");
+    traffic(FULL, FULL, FULL);
+    error_kinds = 1 << DROP;
+    for (int i = 0; i < 2; i++) begin
+      set_lrx_ppm(i == 0 ? 300 : -300);
+      error_permille = 40;
+      loss_permille  = 40;
+      core_wait(3000);
+      error_permille = 0;
+      loss_permille  = 0;
+      settle(40000.0);
+    end
+    set_lrx_ppm(300);
+
+    // R2: a flit lost while the core is stopped, both directions
+    note("R2: a flit lost while the core is stopped");
+    traffic(RANDOM, RANDOM, RANDOM);
+    for (int i = 0; i < 3; i++) begin
+      core_wait(300);
+      domain_request(1 << CORE, REQUEST_STOP);
+      wait_states(1 << CORE, STOPPED, 40000.0, "R2 stop");
+      corruption_queue.push_back(DROP);
+      loss_queue = 1;
+      core_wait(300 + 200 * i);
+      domain_request(1 << CORE, REQUEST_RESTART);
+      wait_states(1 << CORE, RUNNING, 40000.0, "R2 restart");
+    end
+    settle(40000.0);
+
+    // R7: each domain reset alone in mid-traffic at full rate
+    note("R7: each domain reset alone at full rate");
+    traffic(FULL, FULL, FULL);
+    for (int d = 0; d < 3; d++) begin
+      core_wait(400 + $urandom % 100);
+      domain_reset(1 << d, 1'b0);
+    end
+    core_wait(800);
+    settle(60000.0);
+
+    // (a) transmit reset while the partner holds later flits
+    note("(a) transmit reset while the partner holds later flits");
+    traffic(FULL, RANDOM, FULL);
+    core_wait(500);
+    partner.hold_naks  = 1'b1;
+    partner.nak_retry  = 0;
+    loss_queue         = 1;
+    core_wait(1200);
+    domain_reset(1 << LTX, 1'b0);
+    core_wait(100);
+    partner.hold_naks  = 1'b0;
+    partner.nak_retry  = nak_retry;
+    core_wait(1500);
+    settle(60000.0);
+
+    // (b) one upset in a tracker pointer copy is outvoted
+    note("(b) pointer copy upsets under traffic");
+    traffic(RANDOM, RANDOM, RANDOM);
+    for (int i = 0; i < 8; i++) begin
+      inject(i % 2 ? INJECT_RX_POINTER : INJECT_TX_POINTER, $urandom % 256);
+      core_wait(150);
+    end
+    settle(40000.0);
+
+    // (c) a stop that times out, then the forced reset after it
+    note("(c) forced stop of the core and the reset after it");
+    apb_write(STOP_TIMEOUT, 32'd50);
+    irq_allowed = 1'b1;
+    traffic(FULL, FULL, OFF);
+    core_wait(600);
+    forced_window = 1'b1;
+    to_partner.allow_loss(to_partner.produced - 3, to_partner.produced, 3);
+    from_partner.allow_loss(from_partner.consumed, from_partner.consumed + 3, 3);
+    domain_request(1 << CORE, REQUEST_STOP);
+    wait_states(1 << CORE, STOPPED, 20000.0, "(c) forced stop");
+    apb_read(IRQ_STATUS, value);
+    if (!value[3])
+      fail($sformatf("(c) stop timeout not reported, IRQ_STATUS 0x%08h", value));
+    domain_request(1 << CORE, REQUEST_RESET);
+    wait_states(7, RUNNING, 40000.0, "(c) reset after forced stop");
+    core_wait(10);
+    forced_window = 1'b0;
+    apb_write(IRQ_STATUS, 32'hF);
+    apb_write(STOP_TIMEOUT, 32'(stop_timeout));
+    traffic(FULL, FULL, FULL);
+    core_wait(20);
+    irq_allowed = 1'b0;
+    core_wait(600);
+    settle(60000.0);
+
+    // R10 and (d): clk_lrx removed while the reorder scrubber works
+    note("R10: clk_lrx removed during reorder scrubbing");
+    traffic(RANDOM, RANDOM, FULL);
+    for (int i = 0; i < 6; i++) begin
+      inject(INJECT_REORDER, $urandom % 160);
+      core_wait(100 + 37 * i);
+      expect_lrx_clock = 1'b0;
+      irq_allowed      = 1'b1;
+      check_release_without_lrx(2500.0, "R10");
+      wait_states(7, RUNNING, 60000.0, "R10 clk_lrx back");
+      apb_write(IRQ_STATUS, 32'h2);
+      core_wait(4);
+      irq_allowed      = 1'b0;
+      expect_lrx_clock = 1'b1;
+      core_wait(200);
+    end
+
+    // R8: a stop of clk_lrx shorter than the loss time is not reported
+    note("R8: short clk_lrx pause");
+    wait (!clk_lrx);
+    lrx_running = 1'b0;
+    #(200.0);
+    lrx_running = 1'b1;
+    core_wait(200);
+    apb_read(IRQ_STATUS, value);
+    if (value[1])
+      fail("a 200 ns clk_lrx pause was reported as a loss");
+
+    poll_enable = 1'b0;
+    drain(80000.0);
+  endtask
+
+  // ==========================================================================
+  // cases: counterexamples of the protocol models
+  // ==========================================================================
+
+  task automatic test_cases();
+    start_up(plusarg_ppm(300));
+    note("no protocol model counterexamples yet");
+    traffic(RANDOM, RANDOM, RANDOM);
+    core_wait(2000);
+    drain(40000.0);
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "stops":       test_stops();
+      "resets":      test_resets();
+      "resend":      test_resend();
+      "link_errors": test_link_errors();
+      "inject":      test_inject();
+      "apb":         test_apb();
+      "restart":     test_restart();
+      "review":      test_review();
+      "cases":       test_cases();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
