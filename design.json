@@ -62,7 +62,7 @@
   "model": "tb/reference_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/riverton_d2d.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/riverton_d2d_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -173,3 +173,9 @@ SDC             constraints for the functional mode and the scan shift mode
   fast corners, and inherits the estimate on SRAM paths.
 * A partner restart loses the words that were not acknowledged when it was
   detected. OUTSTANDING reports how many flits were lost.
+* A double error in a replay entry cannot be corrected. Its flit is resent
+  with an inverted CRC each time, the partner's delivery stops at that flit,
+  and software must apply a link reset. REPLAY_UNCORRECTABLE and the
+  uncorrectable interrupt report it.
+* A double error in a reorder entry is delivered to the fabric as read, and
+  is reported by REORDER_UNCORRECTABLE and the uncorrectable interrupt only.

@@ -328,8 +328,8 @@ both 1. The fabric ports follow these rules.
 * The block takes one word per core cycle while fab_in_ready is 1. The
   fabric may change or withdraw fab_in_data and fab_in_valid at any edge.
 * fab_in_ready is 0 while the core domain's run enable is 0 or a core stop
-  is requested, and while the packer's output register waits for a full
-  replay buffer.
+  is requested, and while the packer holds 3 words and its output register
+  still waits for a full replay buffer.
 * Once fab_out_valid is 1, fab_out_valid and fab_out_data hold until the
   word is taken, unless the core domain's run enable falls (a forced stop).
   fab_out_valid is then 0 while run is 0.

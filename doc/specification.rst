@@ -479,6 +479,17 @@ n+2. The data is decoded combinationally from the capture register and is
 valid in cycle n+2 together with its corrected, uncorrectable and tag
 mismatch flags. The reader registers it.
 
+Both buffers register the inputs of port 0 (select, write enable, address
+and the data to be encoded) before the macros, because a scrub write-back
+decodes and re-encodes an entry, which does not fit with the macro's setup in
+one cycle. A write or scrub access taken in cycle n therefore reaches the
+macros at edge n+2, and a scrub read is captured at edge n+3. This stage is
+cleared by the block reset alone, so a write once taken is stored even
+across a domain reset or a stop. The replay buffer's full flag and the free
+pointer that its scrubber uses are registered once more, so they lag the
+true free pointer by a cycle and the buffer may look full one cycle longer,
+never shorter.
+
 7.4 Entry ownership
 -------------------
 
