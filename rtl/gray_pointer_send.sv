@@ -16,22 +16,22 @@ module gray_pointer_send #(
   (* keep *) logic [WIDTH-1:0] copy_a;
   (* keep *) logic [WIDTH-1:0] copy_b;
   (* keep *) logic [WIDTH-1:0] copy_c;
+  (* keep *) logic [WIDTH-1:0] binary_a;
+  (* keep *) logic [WIDTH-1:0] binary_b;
+  (* keep *) logic [WIDTH-1:0] binary_c;
 
-  logic [WIDTH-1:0] voted_gray;
   logic [WIDTH-1:0] distance;
   logic             target_ahead;
   logic [WIDTH-1:0] next_value;
   logic [WIDTH-1:0] next_gray;
 
   // ---------------------------------------------------------------------------
-  // Vote and decode
+  // Vote
   // ---------------------------------------------------------------------------
 
-  assign voted_gray = (copy_a & copy_b) | (copy_a & copy_c) | (copy_b & copy_c);
-
-  for (genvar i = 0; i < WIDTH; i++) begin : g_decode
-    assign value[i] = ^voted_gray[WIDTH-1:i];
-  end
+  // The value is kept in binary as well, so that no Gray decode lies in the
+  // walk loop of a core-clock sender.
+  assign value = (binary_a & binary_b) | (binary_a & binary_c) | (binary_b & binary_c);
 
   // ---------------------------------------------------------------------------
   // Walk
@@ -56,11 +56,38 @@ module gray_pointer_send #(
   assign next_gray = next_value ^ (next_value >> 1);
 
   // ---------------------------------------------------------------------------
-  // Gray copies
+  // Copies
   // ---------------------------------------------------------------------------
 
-  // All three are rewritten from the vote every cycle and leave the domain
-  // straight from their flops.
+  // All copies are rewritten from the vote every cycle. The Gray copies leave
+  // the domain straight from their flops.
+  (* keep *)
+  always_ff @(posedge clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      binary_a <= '0;
+    end else begin
+      binary_a <= next_value;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      binary_b <= '0;
+    end else begin
+      binary_b <= next_value;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      binary_c <= '0;
+    end else begin
+      binary_c <= next_value;
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clock or negedge block_reset_n) begin
     if (!block_reset_n) begin

@@ -65,7 +65,8 @@ module reorder_buffer
   typedef enum logic [2:0] {
     SCRUB_IDLE,
     SCRUB_READ,
-    SCRUB_WAIT,
+    SCRUB_ACCESS,
+    SCRUB_CAPTURE,
     SCRUB_CHECK,
     SCRUB_LOCK,
     SCRUB_WRITE,
@@ -74,6 +75,7 @@ module reorder_buffer
 
   // lrx side
   logic                     write_clock;
+  logic                     stage_clock;
   logic                     scrub_clock;
   logic [1:0]               lrx_start_count;
   logic                     lrx_started;
@@ -84,7 +86,6 @@ module reorder_buffer
   logic [SEQ_WIDTH-1:0]     write_offset;
   logic                     inject_armed;
   logic [7:0]               inject_index;
-  logic [ENTRY_BITS-1:0]    inject_mask;
 
   scrub_state_t             scrub_state;
   logic [15:0]              scrub_count;
@@ -101,14 +102,17 @@ module reorder_buffer
   logic                     scrub_found_corrected;
   logic                     scrub_found_uncorrectable;
 
-  logic [PAYLOAD_WIDTH-1:0] source_payload;
-  logic [CONTROL_WIDTH-1:0] source_control;
+  logic                     stage_load;
+  logic                     stage_select;
+  logic                     stage_write;
+  logic                     stage_capture;
+  logic [ENTRY_WIDTH-1:0]   stage_address;
+  logic [PAYLOAD_WIDTH-1:0] stage_payload;
+  logic [CONTROL_WIDTH-1:0] stage_control;
+  logic                     stage_inject;
+  logic [7:0]               stage_inject_index;
+  logic [ENTRY_BITS-1:0]    encoded_entry;
   logic [ENTRY_BITS-1:0]    write_entry;
-  logic [ENTRY_BITS-1:0]    stored_entry;
-  logic                     select0;
-  logic                     write0;
-  logic [ENTRY_WIDTH-1:0]   address0;
-  logic                     capture0;
   logic [ENTRY_BITS-1:0]    read_entry0;
 
   logic [PAYLOAD_WIDTH-1:0] scrub_payload;
@@ -120,9 +124,10 @@ module reorder_buffer
   logic                     read_clock;
   logic [1:0]               core_start_count;
   logic                     core_started;
+  logic [SEQ_WIDTH-1:0]     release_gray_voted;
   logic [SEQ_WIDTH-1:0]     release_sender_target;
   logic                     release_hold;
-  logic [SEQ_WIDTH-1:0]     read_behind;
+  logic [SEQ_WIDTH-1:0]     read_offset;
   logic [SEQ_WIDTH-1:0]     head_distance;
   logic [SEQ_WIDTH-1:0]     ack_target;
   logic [SEQ_WIDTH-1:0]     ack_value;
@@ -153,6 +158,15 @@ module reorder_buffer
     .enable      (write_fire | inject_valid | (run_lrx & !lrx_started)),
     .test_enable (test_enable),
     .gated_clock (write_clock)
+  );
+
+  // A loaded stage is always emptied and its read captured, so an access
+  // once taken completes even if the domain stops meanwhile.
+  clock_gate u_gate_stage (
+    .clock       (clock_lrx),
+    .enable      (stage_load | stage_select | stage_capture),
+    .test_enable (test_enable),
+    .gated_clock (stage_clock)
   );
 
   clock_gate u_gate_scrub (
@@ -213,48 +227,74 @@ module reorder_buffer
   end
 
   // --------------------------------------------------------------------------
-  // Entry encoding
+  // Port 0 stage
   // --------------------------------------------------------------------------
 
-  // A scrub write-back uses the port only in cycles without a received write.
-  assign source_payload = write_fire ? write_payload : scrub_payload;
-  assign source_control = write_fire ? {write_seq[SEQ_WIDTH-1:1], write_words[1:0] - 2'd1} : scrub_control;
+  // Port 0 inputs are registered, which leaves the received write and the
+  // scrub write-back a whole cycle each before the encoder and the macro. A
+  // received write has the port before any scrub access.
+  assign stage_load = write_fire | scrub_read_fire | writeback_fire;
+
+  // An lrx reset drops a pending access. A received write is then lost
+  // before the head could publish it, and a write-back is lost with its lock.
+  always_ff @(posedge stage_clock or negedge reset_lrx_n) begin
+    if (!reset_lrx_n) begin
+      stage_select  <= 1'b0;
+      stage_write   <= 1'b0;
+      stage_capture <= 1'b0;
+      stage_inject  <= 1'b0;
+    end
+    else begin
+      stage_select  <= stage_load;
+      stage_write   <= write_fire | writeback_fire;
+      stage_capture <= stage_select & !stage_write;
+      stage_inject  <= write_fire & inject_armed;
+    end
+  end
+
+  always_ff @(posedge stage_clock) begin
+    if (write_fire) begin
+      stage_address <= write_seq[ENTRY_WIDTH-1:0];
+      stage_payload <= write_payload;
+      stage_control <= {write_seq[SEQ_WIDTH-1:1], write_words[1:0] - 2'd1};
+    end
+    else begin
+      stage_address <= scrub_seq[ENTRY_WIDTH-1:0];
+      stage_payload <= scrub_payload;
+      stage_control <= scrub_control;
+    end
+    stage_inject_index <= inject_index;
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry encoding
+  // --------------------------------------------------------------------------
 
   secded_encoder #(
     .DATA_WIDTH (HALF_WIDTH),
     .CODE_WIDTH (HALF_CODE)
   ) u_encoder_low (
-    .data (source_payload[HALF_WIDTH-1:0]),
-    .code (write_entry[HALF_CODE-1:0])
+    .data (stage_payload[HALF_WIDTH-1:0]),
+    .code (encoded_entry[HALF_CODE-1:0])
   );
 
   secded_encoder #(
     .DATA_WIDTH (HALF_WIDTH),
     .CODE_WIDTH (HALF_CODE)
   ) u_encoder_high (
-    .data (source_payload[PAYLOAD_WIDTH-1:HALF_WIDTH]),
-    .code (write_entry[2*HALF_CODE-1:HALF_CODE])
+    .data (stage_payload[PAYLOAD_WIDTH-1:HALF_WIDTH]),
+    .code (encoded_entry[2*HALF_CODE-1:HALF_CODE])
   );
 
   secded_encoder #(
     .DATA_WIDTH (CONTROL_WIDTH),
     .CODE_WIDTH (CONTROL_CODE)
   ) u_encoder_control (
-    .data (source_control),
-    .code (write_entry[ENTRY_BITS-1:2*HALF_CODE])
+    .data (stage_control),
+    .code (encoded_entry[ENTRY_BITS-1:2*HALF_CODE])
   );
 
-  assign inject_mask  = (write_fire & inject_armed) ? (ENTRY_BITS'(1) << inject_index) : '0;
-  assign stored_entry = write_entry ^ inject_mask;
-
-  // --------------------------------------------------------------------------
-  // Port 0 access
-  // --------------------------------------------------------------------------
-
-  assign select0  = write_fire | scrub_read_fire | writeback_fire;
-  assign write0   = write_fire | writeback_fire;
-  assign address0 = write_fire ? write_seq[ENTRY_WIDTH-1:0] : scrub_seq[ENTRY_WIDTH-1:0];
-  assign capture0 = run_lrx & (scrub_state == SCRUB_WAIT);
+  assign write_entry = encoded_entry ^ (stage_inject ? (ENTRY_BITS'(1) << stage_inject_index) : '0);
 
   // --------------------------------------------------------------------------
   // Scrub read check
@@ -320,7 +360,8 @@ module reorder_buffer
   );
 
   // The request is cleared by the lrx reset, which is held while clk_lrx is
-  // lost, so a write-back that was waiting is dropped with it.
+  // lost, so a write-back that was waiting is dropped with it. It is held
+  // for one cycle after the write-back leaves the stage.
   always_ff @(posedge scrub_clock or negedge reset_lrx_n) begin
     if (!reset_lrx_n) begin
       scrub_state   <= SCRUB_IDLE;
@@ -348,11 +389,16 @@ module reorder_buffer
         SCRUB_READ: begin
           scrub_cancel <= cancel_now;
           if (scrub_read_fire) begin
-            scrub_state <= SCRUB_WAIT;
+            scrub_state <= SCRUB_ACCESS;
           end
         end
 
-        SCRUB_WAIT: begin
+        SCRUB_ACCESS: begin
+          scrub_cancel <= cancel_now;
+          scrub_state  <= SCRUB_CAPTURE;
+        end
+
+        SCRUB_CAPTURE: begin
           scrub_cancel <= cancel_now;
           scrub_state  <= SCRUB_CHECK;
         end
@@ -372,8 +418,7 @@ module reorder_buffer
         SCRUB_LOCK: begin
           scrub_cancel <= cancel_now;
           if (cancel_now) begin
-            scrub_state   <= SCRUB_RELEASE;
-            scrub_request <= 1'b0;
+            scrub_state <= SCRUB_RELEASE;
           end
           else if (scrub_grant) begin
             scrub_state <= SCRUB_WRITE;
@@ -383,20 +428,16 @@ module reorder_buffer
         SCRUB_WRITE: begin
           scrub_cancel <= cancel_now;
           if (cancel_now | !scrub_grant | writeback_fire) begin
-            scrub_state   <= SCRUB_RELEASE;
-            scrub_request <= 1'b0;
+            scrub_state <= SCRUB_RELEASE;
           end
         end
 
         SCRUB_RELEASE: begin
-          if (!scrub_grant) begin
+          scrub_request <= 1'b0;
+          if (!scrub_request & !scrub_grant) begin
             scrub_state <= SCRUB_IDLE;
             scrub_seq   <= scrub_seq + SEQ_WIDTH'(1);
           end
-        end
-
-        default: begin
-          scrub_state <= SCRUB_IDLE;
         end
       endcase
     end
@@ -414,9 +455,9 @@ module reorder_buffer
     end
   end
 
-  // A pending scrub lock or write-back keeps the domain running; waiting for
-  // the grant to fall afterwards does not.
-  assign quiescent_lrx = ((scrub_state == SCRUB_IDLE) | (scrub_state == SCRUB_RELEASE)) & (head_sender_target == head_pointer_lrx);
+  // A scrub lock or write-back in progress holds quiescent low. Waiting for
+  // the grant to fall after it does not.
+  assign quiescent_lrx = ((scrub_state == SCRUB_IDLE) | ((scrub_state == SCRUB_RELEASE) & !scrub_request)) & !stage_select & !stage_capture & (head_sender_target == head_pointer_lrx);
 
   // ==========================================================================
   // Banks
@@ -426,11 +467,11 @@ module reorder_buffer
     sram_512x32 u_sram (
       .test_enable (test_enable),
       .clock0      (clock_lrx),
-      .select0     (select0),
-      .write0      (write0),
-      .address0    (address0),
-      .write_data0 (stored_entry[32*index +: 32]),
-      .capture0    (capture0),
+      .select0     (stage_select),
+      .write0      (stage_write),
+      .address0    (stage_address),
+      .write_data0 (write_entry[32*index +: 32]),
+      .capture0    (stage_capture),
       .read_data0  (read_entry0[32*index +: 32]),
       .clock1      (clock_core),
       .select1     (read_fire),
@@ -469,8 +510,11 @@ module reorder_buffer
   );
 
   // The release pointer never passes a sequence whose read is requested or
-  // in flight, so port 0 cannot reuse an entry that port 1 is reading.
-  assign release_hold = (read_valid & (read_seq == release_pointer_core)) | (read_stage1 & (read_seq1 == release_pointer_core)) | (read_stage2 & (read_seq2 == release_pointer_core));
+  // in flight. Sequences are compared in Gray code with the voted sender
+  // copies, which keeps the pointer decode out of this path.
+  assign release_gray_voted = (release_gray[SEQ_WIDTH-1:0] & release_gray[2*SEQ_WIDTH-1:SEQ_WIDTH]) | (release_gray[SEQ_WIDTH-1:0] & release_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]) | (release_gray[2*SEQ_WIDTH-1:SEQ_WIDTH] & release_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]);
+
+  assign release_hold = (read_valid & ((read_seq ^ (read_seq >> 1)) == release_gray_voted)) | (read_stage1 & ((read_seq1 ^ (read_seq1 >> 1)) == release_gray_voted)) | (read_stage2 & ((read_seq2 ^ (read_seq2 >> 1)) == release_gray_voted));
 
   assign release_sender_target = (core_started & !release_hold) ? release_target : release_pointer_core;
 
@@ -490,9 +534,21 @@ module reorder_buffer
   // --------------------------------------------------------------------------
 
   // The head is acknowledged only as far as every sequence the partner may
-  // then send maps to a released entry.
+  // then send maps to a released entry. The target is registered, which
+  // keeps two pointer decodes and the comparison out of the walk.
   assign head_distance = head_pointer_core - release_pointer_core;
-  assign ack_target    = (head_distance <= SEQ_WIDTH'(ACK_LIMIT)) ? head_pointer_core : release_pointer_core + SEQ_WIDTH'(ACK_LIMIT);
+
+  always_ff @(posedge clock_core or negedge block_reset_core_n) begin
+    if (!block_reset_core_n) begin
+      ack_target <= '0;
+    end
+    else if (head_distance <= SEQ_WIDTH'(ACK_LIMIT)) begin
+      ack_target <= head_pointer_core;
+    end
+    else begin
+      ack_target <= release_pointer_core + SEQ_WIDTH'(ACK_LIMIT);
+    end
+  end
 
   gray_pointer_send #(
     .WIDTH (SEQ_WIDTH)
@@ -536,10 +592,10 @@ module reorder_buffer
 
   assign core_started = (core_start_count == 2'd3);
 
-  // A sequence behind the release pointer may already hold a new flit.
-  assign read_behind = read_seq - release_pointer_core;
-  assign read_ready  = run_core & core_started & !(lock_request & !lost) & !lock_grant & !read_behind[SEQ_WIDTH-1];
-  assign read_fire   = read_valid & read_ready;
+  // Reads follow the release pointer in order, so unlike the replay buffer
+  // no read can fall behind it, which the checks below confirm.
+  assign read_ready = run_core & core_started & !(lock_request & !lost) & !lock_grant;
+  assign read_fire  = read_valid & read_ready;
 
   always_ff @(posedge read_clock or negedge reset_core_n) begin
     if (!reset_core_n) begin
@@ -617,11 +673,13 @@ module reorder_buffer
     end
   end
 
-  // Port 1 reads only entries below the head, and the relayed acknowledgment
-  // never passes the head.
+  // Port 1 reads only entries released to it and below the head, and the
+  // relayed acknowledgment never passes the head.
+  assign read_offset = read_seq - release_pointer_core;
+
   always @(posedge clock_core) begin
     if (read_fire) begin
-      assert ((read_seq - release_pointer_core) < head_distance);
+      assert (read_offset < head_distance);
     end
     assert ((ack_value - release_pointer_core) <= head_distance);
   end

@@ -58,7 +58,8 @@ module replay_buffer
   typedef enum logic [2:0] {
     SCRUB_IDLE,
     SCRUB_READ,
-    SCRUB_WAIT,
+    SCRUB_ACCESS,
+    SCRUB_CAPTURE,
     SCRUB_CHECK,
     SCRUB_LOCK,
     SCRUB_WRITE,
@@ -67,17 +68,19 @@ module replay_buffer
 
   // Core side
   logic                     write_clock;
+  logic                     stage_clock;
   logic                     scrub_clock;
   logic [1:0]               core_start_count;
   logic                     core_started;
   logic [SEQ_WIDTH-1:0]     write_pointer;
+  logic [SEQ_WIDTH-1:0]     write_pointer_next;
   logic [3*SEQ_WIDTH-1:0]   write_gray;
   logic [SEQ_WIDTH-1:0]     free_pointer_core;
+  logic [SEQ_WIDTH-1:0]     free_core;
   logic                     full;
   logic                     write_fire;
   logic                     inject_armed;
   logic [7:0]               inject_index;
-  logic [ENTRY_BITS-1:0]    inject_mask;
 
   scrub_state_t             scrub_state;
   logic [15:0]              scrub_count;
@@ -93,27 +96,30 @@ module replay_buffer
   logic                     writeback_fire;
   logic                     scrub_found_corrected;
   logic                     scrub_found_uncorrectable;
-
-  logic [PAYLOAD_WIDTH-1:0] source_payload;
-  logic [CONTROL_WIDTH-1:0] source_control;
-  logic [ENTRY_BITS-1:0]    write_entry;
-  logic [ENTRY_BITS-1:0]    stored_entry;
-  logic                     select0;
-  logic                     write0;
-  logic [ENTRY_WIDTH-1:0]   address0;
-  logic                     capture0;
-  logic [ENTRY_BITS-1:0]    read_entry0;
-
   logic [PAYLOAD_WIDTH-1:0] scrub_payload;
   logic [CONTROL_WIDTH-1:0] scrub_control;
   logic [2:0]               scrub_fixed;
   logic [2:0]               scrub_bad;
+
+  logic                     stage_load;
+  logic                     stage_select;
+  logic                     stage_write;
+  logic                     stage_capture;
+  logic [ENTRY_WIDTH-1:0]   stage_address;
+  logic [PAYLOAD_WIDTH-1:0] stage_payload;
+  logic [CONTROL_WIDTH-1:0] stage_control;
+  logic                     stage_inject;
+  logic [7:0]               stage_inject_index;
+  logic [ENTRY_BITS-1:0]    encoded_entry;
+  logic [ENTRY_BITS-1:0]    write_entry;
+  logic [ENTRY_BITS-1:0]    read_entry0;
 
   // ltx side
   logic                     read_clock;
   logic [1:0]               ltx_start_count;
   logic                     ltx_started;
   logic [3*SEQ_WIDTH-1:0]   free_gray;
+  logic [SEQ_WIDTH-1:0]     free_gray_voted;
   logic [SEQ_WIDTH-1:0]     free_sender_target;
   logic                     free_hold;
   logic [SEQ_WIDTH-1:0]     read_behind;
@@ -143,6 +149,15 @@ module replay_buffer
     .enable      (write_fire | inject_valid | (run_core & !core_started)),
     .test_enable (test_enable),
     .gated_clock (write_clock)
+  );
+
+  // A loaded stage is always emptied and its read captured, so an access
+  // once taken completes even if the domain stops meanwhile.
+  clock_gate u_gate_stage (
+    .clock       (clock_core),
+    .enable      (stage_load | stage_select | stage_capture),
+    .test_enable (test_enable),
+    .gated_clock (stage_clock)
   );
 
   clock_gate u_gate_scrub (
@@ -176,22 +191,42 @@ module replay_buffer
     .value         (free_pointer_core)
   );
 
-  assign core_started = (core_start_count == 2'd3);
+  assign core_started       = (core_start_count == 2'd3);
+  assign write_ready        = run_core & core_started & !full;
+  assign write_fire         = write_valid & write_ready;
+  assign write_pointer_next = write_pointer + SEQ_WIDTH'(write_fire);
 
-  // The buffer is full when the write pointer is a whole lap ahead.
-  assign full        = (write_pointer[SEQ_WIDTH-1] != free_pointer_core[SEQ_WIDTH-1]) & (write_pointer[ENTRY_WIDTH-1:0] == free_pointer_core[ENTRY_WIDTH-1:0]);
-  assign write_ready = run_core & core_started & !full;
-  assign write_fire  = write_valid & write_ready;
+  // The free pointer is registered once more and the full flag is computed
+  // a cycle ahead, which keeps the Gray decode out of the write path. Both
+  // only lag the true free pointer, so the buffer may look full one cycle
+  // longer and never the other way.
+  always_ff @(posedge clock_core or negedge block_reset_core_n) begin
+    if (!block_reset_core_n) begin
+      free_core <= '0;
+    end
+    else begin
+      free_core <= free_pointer_core;
+    end
+  end
 
-  // The write pointer is the target of its Gray sender and, like the sender,
-  // is cleared by the block reset alone. A core reset therefore keeps it in
-  // step with the value the ltx side has seen.
+  always_ff @(posedge clock_core or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      full <= 1'b1;
+    end
+    else begin
+      full <= (write_pointer_next[SEQ_WIDTH-1] != free_core[SEQ_WIDTH-1]) & (write_pointer_next[ENTRY_WIDTH-1:0] == free_core[ENTRY_WIDTH-1:0]);
+    end
+  end
+
+  // The write pointer is the target of its Gray sender and, like the sender
+  // and the port 0 stage, is cleared by the block reset alone. A write once
+  // taken is therefore stored and published even across a core reset.
   always_ff @(posedge write_clock or negedge block_reset_core_n) begin
     if (!block_reset_core_n) begin
       write_pointer <= '0;
     end
-    else if (write_fire) begin
-      write_pointer <= write_pointer + SEQ_WIDTH'(1);
+    else begin
+      write_pointer <= write_pointer_next;
     end
   end
 
@@ -217,48 +252,72 @@ module replay_buffer
   end
 
   // --------------------------------------------------------------------------
-  // Entry encoding
+  // Port 0 stage
   // --------------------------------------------------------------------------
 
-  // A scrub write-back uses the port only in cycles without a packer write.
-  assign source_payload = write_fire ? write_payload : scrub_payload;
-  assign source_control = write_fire ? {write_pointer[SEQ_WIDTH-1:1], write_words[1:0] - 2'd1} : scrub_control;
+  // Port 0 inputs are registered, because a scrub write-back decodes and
+  // re-encodes an entry, which does not fit with the macro setup in one core
+  // cycle. A packer write has the port before any scrub access.
+  assign stage_load = write_fire | scrub_read_fire | writeback_fire;
+
+  always_ff @(posedge stage_clock or negedge block_reset_core_n) begin
+    if (!block_reset_core_n) begin
+      stage_select  <= 1'b0;
+      stage_write   <= 1'b0;
+      stage_capture <= 1'b0;
+      stage_inject  <= 1'b0;
+    end
+    else begin
+      stage_select  <= stage_load;
+      stage_write   <= write_fire | writeback_fire;
+      stage_capture <= stage_select & !stage_write;
+      stage_inject  <= write_fire & inject_armed;
+    end
+  end
+
+  always_ff @(posedge stage_clock) begin
+    if (write_fire) begin
+      stage_address <= write_pointer[ENTRY_WIDTH-1:0];
+      stage_payload <= write_payload;
+      stage_control <= {write_pointer[SEQ_WIDTH-1:1], write_words[1:0] - 2'd1};
+    end
+    else begin
+      stage_address <= scrub_seq[ENTRY_WIDTH-1:0];
+      stage_payload <= scrub_payload;
+      stage_control <= scrub_control;
+    end
+    stage_inject_index <= inject_index;
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry encoding
+  // --------------------------------------------------------------------------
 
   secded_encoder #(
     .DATA_WIDTH (HALF_WIDTH),
     .CODE_WIDTH (HALF_CODE)
   ) u_encoder_low (
-    .data (source_payload[HALF_WIDTH-1:0]),
-    .code (write_entry[HALF_CODE-1:0])
+    .data (stage_payload[HALF_WIDTH-1:0]),
+    .code (encoded_entry[HALF_CODE-1:0])
   );
 
   secded_encoder #(
     .DATA_WIDTH (HALF_WIDTH),
     .CODE_WIDTH (HALF_CODE)
   ) u_encoder_high (
-    .data (source_payload[PAYLOAD_WIDTH-1:HALF_WIDTH]),
-    .code (write_entry[2*HALF_CODE-1:HALF_CODE])
+    .data (stage_payload[PAYLOAD_WIDTH-1:HALF_WIDTH]),
+    .code (encoded_entry[2*HALF_CODE-1:HALF_CODE])
   );
 
   secded_encoder #(
     .DATA_WIDTH (CONTROL_WIDTH),
     .CODE_WIDTH (CONTROL_CODE)
   ) u_encoder_control (
-    .data (source_control),
-    .code (write_entry[ENTRY_BITS-1:2*HALF_CODE])
+    .data (stage_control),
+    .code (encoded_entry[ENTRY_BITS-1:2*HALF_CODE])
   );
 
-  assign inject_mask  = (write_fire & inject_armed) ? (ENTRY_BITS'(1) << inject_index) : '0;
-  assign stored_entry = write_entry ^ inject_mask;
-
-  // --------------------------------------------------------------------------
-  // Port 0 access
-  // --------------------------------------------------------------------------
-
-  assign select0  = write_fire | scrub_read_fire | writeback_fire;
-  assign write0   = write_fire | writeback_fire;
-  assign address0 = write_fire ? write_pointer[ENTRY_WIDTH-1:0] : scrub_seq[ENTRY_WIDTH-1:0];
-  assign capture0 = run_core & (scrub_state == SCRUB_WAIT);
+  assign write_entry = encoded_entry ^ (stage_inject ? (ENTRY_BITS'(1) << stage_inject_index) : '0);
 
   // --------------------------------------------------------------------------
   // Scrub read check
@@ -303,8 +362,8 @@ module replay_buffer
   // --------------------------------------------------------------------------
 
   // Live entries are those written and not yet freed.
-  assign scrub_span   = write_pointer - free_pointer_core;
-  assign scrub_offset = scrub_seq - free_pointer_core;
+  assign scrub_span   = write_pointer - free_core;
+  assign scrub_offset = scrub_seq - free_core;
   assign scrub_due    = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1);
 
   // The write-back is dropped once port 0 has rewritten the entry or the
@@ -323,6 +382,7 @@ module replay_buffer
     .data_out (scrub_grant)
   );
 
+  // The request is held for one cycle after the write-back leaves the stage.
   always_ff @(posedge scrub_clock or negedge reset_core_n) begin
     if (!reset_core_n) begin
       scrub_state   <= SCRUB_IDLE;
@@ -341,7 +401,7 @@ module replay_buffer
             if (scrub_span != '0) begin
               scrub_state <= SCRUB_READ;
               if (scrub_offset >= scrub_span) begin
-                scrub_seq <= free_pointer_core;
+                scrub_seq <= free_core;
               end
             end
           end
@@ -350,11 +410,16 @@ module replay_buffer
         SCRUB_READ: begin
           scrub_cancel <= cancel_now;
           if (scrub_read_fire) begin
-            scrub_state <= SCRUB_WAIT;
+            scrub_state <= SCRUB_ACCESS;
           end
         end
 
-        SCRUB_WAIT: begin
+        SCRUB_ACCESS: begin
+          scrub_cancel <= cancel_now;
+          scrub_state  <= SCRUB_CAPTURE;
+        end
+
+        SCRUB_CAPTURE: begin
           scrub_cancel <= cancel_now;
           scrub_state  <= SCRUB_CHECK;
         end
@@ -374,8 +439,7 @@ module replay_buffer
         SCRUB_LOCK: begin
           scrub_cancel <= cancel_now;
           if (cancel_now) begin
-            scrub_state   <= SCRUB_RELEASE;
-            scrub_request <= 1'b0;
+            scrub_state <= SCRUB_RELEASE;
           end
           else if (scrub_grant) begin
             scrub_state <= SCRUB_WRITE;
@@ -385,20 +449,16 @@ module replay_buffer
         SCRUB_WRITE: begin
           scrub_cancel <= cancel_now;
           if (cancel_now | !scrub_grant | writeback_fire) begin
-            scrub_state   <= SCRUB_RELEASE;
-            scrub_request <= 1'b0;
+            scrub_state <= SCRUB_RELEASE;
           end
         end
 
         SCRUB_RELEASE: begin
-          if (!scrub_grant) begin
+          scrub_request <= 1'b0;
+          if (!scrub_request & !scrub_grant) begin
             scrub_state <= SCRUB_IDLE;
             scrub_seq   <= scrub_seq + SEQ_WIDTH'(1);
           end
-        end
-
-        default: begin
-          scrub_state <= SCRUB_IDLE;
         end
       endcase
     end
@@ -416,9 +476,9 @@ module replay_buffer
     end
   end
 
-  // A pending scrub lock or write-back keeps the domain running; waiting for
-  // the grant to fall afterwards does not.
-  assign quiescent_core = ((scrub_state == SCRUB_IDLE) | (scrub_state == SCRUB_RELEASE)) & (write_pointer_core == write_pointer);
+  // A scrub lock or write-back in progress holds quiescent low. Waiting for
+  // the grant to fall after it does not.
+  assign quiescent_core = ((scrub_state == SCRUB_IDLE) | ((scrub_state == SCRUB_RELEASE) & !scrub_request)) & !stage_select & !stage_capture & (write_pointer_core == write_pointer);
 
   // ==========================================================================
   // Banks
@@ -428,11 +488,11 @@ module replay_buffer
     sram_512x32 u_sram (
       .test_enable (test_enable),
       .clock0      (clock_core),
-      .select0     (select0),
-      .write0      (write0),
-      .address0    (address0),
-      .write_data0 (stored_entry[32*index +: 32]),
-      .capture0    (capture0),
+      .select0     (stage_select),
+      .write0      (stage_write),
+      .address0    (stage_address),
+      .write_data0 (write_entry[32*index +: 32]),
+      .capture0    (stage_capture),
       .read_data0  (read_entry0[32*index +: 32]),
       .clock1      (clock_ltx),
       .select1     (read_fire),
@@ -471,8 +531,11 @@ module replay_buffer
   );
 
   // The free pointer never passes a sequence whose read is requested or in
-  // flight, so port 0 cannot reuse an entry that port 1 is reading.
-  assign free_hold = (read_valid & (read_seq == free_pointer_ltx)) | (read_stage1 & (read_seq1 == free_pointer_ltx)) | (read_stage2 & (read_seq2 == free_pointer_ltx));
+  // flight. Sequences are compared in Gray code with the voted sender copies,
+  // which keeps the pointer decode out of this path.
+  assign free_gray_voted = (free_gray[SEQ_WIDTH-1:0] & free_gray[2*SEQ_WIDTH-1:SEQ_WIDTH]) | (free_gray[SEQ_WIDTH-1:0] & free_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]) | (free_gray[2*SEQ_WIDTH-1:SEQ_WIDTH] & free_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]);
+
+  assign free_hold = (read_valid & ((read_seq ^ (read_seq >> 1)) == free_gray_voted)) | (read_stage1 & ((read_seq1 ^ (read_seq1 >> 1)) == free_gray_voted)) | (read_stage2 & ((read_seq2 ^ (read_seq2 >> 1)) == free_gray_voted));
 
   assign free_sender_target = (ltx_started & !free_hold) ? free_target : free_pointer_ltx;
 

@@ -26,6 +26,10 @@ module sram_512x32 (
   logic        capture_clock1;
   logic [31:0] dout0;
   logic [31:0] dout1;
+  logic        write_start0;
+  logic [8:0]  write_address0;
+  logic        read_window1;
+  logic [8:0]  read_address1;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -96,28 +100,31 @@ module sram_512x32 (
   // Port collision check
   // --------------------------------------------------------------------------
 
-  // A port 0 write and a port 1 read each occupy the entry for one cycle of
-  // their own clock from the edge that starts them. Two such windows overlap
-  // exactly when one starts inside the other. These registers feed only the
-  // assertions and are removed with them in synthesis.
-  logic       write_window0;
-  logic [8:0] write_address0;
-  logic       read_window1;
-  logic [8:0] read_address1;
-
+  // A write holds its entry while clock0 is high after the edge that takes
+  // it, and a read holds its entry for the whole clock1 cycle. Two accesses
+  // overlap exactly when one starts inside the other. A write window closes
+  // at the falling edge, so a clock that parks low leaves no stale window.
+  // These registers feed only the assertions and are removed with them in
+  // synthesis.
   always_ff @(posedge clock0) begin
-    write_window0  <= select0 & write0;
+    write_start0   <= select0 & write0;
     write_address0 <= address0;
-    if (select0 & write0) begin
-      assert (!(read_window1 && (read_address1 == address0)));
-    end
   end
 
   always_ff @(posedge clock1) begin
     read_window1  <= select1;
     read_address1 <= address1;
+  end
+
+  always @(posedge clock0) begin
+    if (select0 & write0) begin
+      assert (!(read_window1 && (read_address1 == address0)));
+    end
+  end
+
+  always @(posedge clock1) begin
     if (select1) begin
-      assert (!(write_window0 && (write_address0 == address1)));
+      assert (!(clock0 && write_start0 && (write_address0 == address1)));
     end
   end
 

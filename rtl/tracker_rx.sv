@@ -133,13 +133,12 @@ module tracker_rx
   // ---------------------------------------------------------------------------
 
   // The control gate opens while a flit is in the pipeline, the head or the
-  // NAK generators can move, the head is stopped, or a copy is repaired. A
-  // stop ends only through an accepted flit, so the retry timer is cleared
-  // while the write of that flit keeps the gate open.
+  // NAK generators can move, the head is stopped, or a copy is repaired. An
+  // accepted flit makes the head step or stop in the next cycle, so that
+  // cycle also clears the write and, at the end of a stop, the retry timer.
   assign control_activity = !started
                           | flit_load
                           | flit_held_valid
-                          | write_held
                           | head_step
                           | walker_active
                           | head_stopped
