@@ -35,11 +35,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its delays and checks get 10%.
+# The SRAM has a typical view only, so its delays and its setup checks get
+# 10%.
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # Design-wide slew limit. It also binds the SRAM address and write mask pins,

@@ -17,15 +17,13 @@ set summary [open $report_dir/$::env(REPORT_STAGE)_timing_summary.txt w]
 # Slack per capture clock and check
 # ----------------------------------------------------------------------------
 
-# Every violating endpoint, worst path each, grouped by the clock that
-# captures it and by what the check is (setup, recovery, crossing bound).
+# Every endpoint's worst path, grouped by the clock that captures it and by
+# the kind of check (setup, recovery, output, crossing bound).
 set paths [find_timing_paths -corner $corner -path_delay max -group_path_count 1000000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
 set stats {}
-set worst_paths {}
 foreach path $paths {
   set slack [get_property $path slack]
-  set end   [get_property $path endpoint]
   set clock [get_property $path endpoint_clock]
   set clock [expr {$clock eq "NULL" || $clock eq "" ? "unclocked" : [get_property $clock name]}]
   set kind  [$path check_role]

@@ -21,7 +21,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: views synth floorplan place cts route final place-report
-.PHONY: global-place floorplan-check tmr-count ci-flow
+.PHONY: place-congestion global-place floorplan-check tmr-count ci-flow
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -67,12 +67,14 @@ final: route
 # Reports
 # ----------------------------------------------------------------------------
 
-FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/$(FLOW_VARIANT)
-
 place-report:
 	REPORT_STAGE=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
 	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_IMAGE=$(FLOW_WORK)/$(TOP)_$(FLOW_VARIANT)_placed.png \
 	  openroad -no_splash -exit flow/layout_image.tcl
+
+# Global routing of the placed design, without the clock tree
+place-congestion:
+	REPORT_STAGE=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/congestion_report.tcl RUN_LOG_NAME_STEM=3_place_congestion
 
 # ----------------------------------------------------------------------------
 # Own checks
