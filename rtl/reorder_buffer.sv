@@ -124,7 +124,6 @@ module reorder_buffer
   logic                     read_clock;
   logic [1:0]               core_start_count;
   logic                     core_started;
-  logic [SEQ_WIDTH-1:0]     release_gray_voted;
   logic [SEQ_WIDTH-1:0]     release_sender_target;
   logic                     release_hold;
   logic [SEQ_WIDTH-1:0]     read_offset;
@@ -510,11 +509,8 @@ module reorder_buffer
   );
 
   // The release pointer never passes a sequence whose read is requested or
-  // in flight. Sequences are compared in Gray code with the voted sender
-  // copies, which keeps the pointer decode out of this path.
-  assign release_gray_voted = (release_gray[SEQ_WIDTH-1:0] & release_gray[2*SEQ_WIDTH-1:SEQ_WIDTH]) | (release_gray[SEQ_WIDTH-1:0] & release_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]) | (release_gray[2*SEQ_WIDTH-1:SEQ_WIDTH] & release_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]);
-
-  assign release_hold = (read_valid & ((read_seq ^ (read_seq >> 1)) == release_gray_voted)) | (read_stage1 & ((read_seq1 ^ (read_seq1 >> 1)) == release_gray_voted)) | (read_stage2 & ((read_seq2 ^ (read_seq2 >> 1)) == release_gray_voted));
+  // in flight, so port 0 cannot reuse an entry that port 1 is reading.
+  assign release_hold = (read_valid & (read_seq == release_pointer_core)) | (read_stage1 & (read_seq1 == release_pointer_core)) | (read_stage2 & (read_seq2 == release_pointer_core));
 
   assign release_sender_target = (core_started & !release_hold) ? release_target : release_pointer_core;
 
@@ -566,12 +562,21 @@ module reorder_buffer
   // --------------------------------------------------------------------------
 
   sync_stage #(
-    .WIDTH (2)
+    .WIDTH (1)
   ) u_request_sync (
     .clock    (clock_core),
     .reset_n  (block_reset_core_n),
-    .data_in  ({clock_lost, scrub_request}),
-    .data_out ({lost, lock_request})
+    .data_in  (scrub_request),
+    .data_out (lock_request)
+  );
+
+  sync_stage #(
+    .WIDTH (1)
+  ) u_lost_sync (
+    .clock    (clock_core),
+    .reset_n  (block_reset_core_n),
+    .data_in  (clock_lost),
+    .data_out (lost)
   );
 
   // The grant is given once no read is in flight, and reads stay off until

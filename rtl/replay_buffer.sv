@@ -119,7 +119,6 @@ module replay_buffer
   logic [1:0]               ltx_start_count;
   logic                     ltx_started;
   logic [3*SEQ_WIDTH-1:0]   free_gray;
-  logic [SEQ_WIDTH-1:0]     free_gray_voted;
   logic [SEQ_WIDTH-1:0]     free_sender_target;
   logic                     free_hold;
   logic [SEQ_WIDTH-1:0]     read_behind;
@@ -531,11 +530,8 @@ module replay_buffer
   );
 
   // The free pointer never passes a sequence whose read is requested or in
-  // flight. Sequences are compared in Gray code with the voted sender copies,
-  // which keeps the pointer decode out of this path.
-  assign free_gray_voted = (free_gray[SEQ_WIDTH-1:0] & free_gray[2*SEQ_WIDTH-1:SEQ_WIDTH]) | (free_gray[SEQ_WIDTH-1:0] & free_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]) | (free_gray[2*SEQ_WIDTH-1:SEQ_WIDTH] & free_gray[3*SEQ_WIDTH-1:2*SEQ_WIDTH]);
-
-  assign free_hold = (read_valid & ((read_seq ^ (read_seq >> 1)) == free_gray_voted)) | (read_stage1 & ((read_seq1 ^ (read_seq1 >> 1)) == free_gray_voted)) | (read_stage2 & ((read_seq2 ^ (read_seq2 >> 1)) == free_gray_voted));
+  // flight, so port 0 cannot reuse an entry that port 1 is reading.
+  assign free_hold = (read_valid & (read_seq == free_pointer_ltx)) | (read_stage1 & (read_seq1 == free_pointer_ltx)) | (read_stage2 & (read_seq2 == free_pointer_ltx));
 
   assign free_sender_target = (ltx_started & !free_hold) ? free_target : free_pointer_ltx;
 

@@ -28,9 +28,12 @@ sdc  = ["constraints/riverton_d2d_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The run-time LEF adds the antenna gate area that the kit's LEF leaves out.
+# The simulation model keeps the kit macro's timing without its per-access
+# messages.
 [[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[timing.macro_pin]]
 name   = ["u_*.bank*.u_sram.u_macro/addr0*", "u_*.bank*.u_sram.u_macro/addr1*", "u_*.bank*.u_sram.u_macro/wmask0*"]

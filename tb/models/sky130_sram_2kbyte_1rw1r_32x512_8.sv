@@ -2,10 +2,10 @@
 // sky130_sram_2kbyte_1rw1r_32x512_8.sv    Behavioural model of the kit SRAM's timing
 // ----------------------------------------------------------------------------
 
-// Same ports and timing as the kit's Verilog model, without its per-access
-// messages: inputs are registered at the rising edge, a write lands and read
-// data appears 3 ns after the falling edge, and a port's data goes unknown
-// 1 ns after its next rising edge.
+// Same ports and timing as the kit's Verilog model, without its message on
+// every access. Inputs are registered at the rising edge. A write lands and
+// read data appears 3 ns after the falling edge, and a port's data goes
+// unknown 1 ns after its next rising edge.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
