@@ -61,8 +61,12 @@
   // Words of flits that the design has acknowledged must reach fab_out
   // while clk_lrx is away: nothing in the core may wait on the lrx side.
   task automatic check_release_without_lrx(input realtime length, input string what);
-    longint acknowledged;
+    longint  acknowledged;
+    realtime drain_time;
     acknowledged = partner.acknowledged_words(partner.ack_base);
+    drain_time   = (acknowledged - from_partner.consumed + 150) * (core_high + core_low);
+    if (drain_time > length)
+      length = drain_time;
     wait (!clk_lrx);
     lrx_running = 1'b0;
     #(length);
@@ -194,6 +198,38 @@
       core_wait(200);
     end
 
+    // reset_stay taken in STOPPED
+    domain_request(1 << LTX, REQUEST_STOP);
+    wait_states(1 << LTX, STOPPED, 60000.0, "stop before reset_stay");
+    domain_request(1 << LTX, REQUEST_RESET_STAY);
+    core_wait(100);
+    wait_states(1 << LTX, STOPPED, 60000.0, "reset_stay from stopped");
+    domain_request(1 << LTX, REQUEST_RESTART);
+    wait_states(7, RUNNING, 60000.0, "restart after reset_stay");
+    core_wait(200);
+
+    // An lrx stop request written while clk_lrx is lost. The two
+    // specifications differ on whether it is kept, so either outcome
+    // is accepted and the domain is restarted if it ended stopped.
+    expect_lrx_clock = 1'b0;
+    irq_allowed      = 1'b1;
+    wait (!clk_lrx);
+    lrx_running = 1'b0;
+    #(1500.0);
+    domain_request(1 << LRX, REQUEST_STOP);
+    #(500.0);
+    lrx_running = 1'b1;
+    core_wait(300);
+    apb_read(DOMAIN_STATE, value);
+    if (domain_field(value, LRX) == STOPPED)
+      domain_request(1 << LRX, REQUEST_RESTART);
+    wait_states(7, RUNNING, 60000.0, "lrx after a request during loss");
+    apb_write(IRQ_STATUS, 32'h2);
+    core_wait(4);
+    irq_allowed      = 1'b0;
+    expect_lrx_clock = 1'b1;
+    core_wait(300);
+
     // clk_lrx stops: detected, receive domain restarted, no word lost
     for (int i = 0; i < 3; i++) begin
       expect_lrx_clock = 1'b0;
@@ -235,14 +271,18 @@
     int          refused;
     bit          taken;
     logic [31:0] last_written;
+    int          first_taken;
+    bit          early_reported;
     ticket = apb_tickets;
     apb_tickets++;
     while (apb_serving != ticket || apb_busy)
-      @(apb_release);
+      @(negedge clk_apb);
     apb_busy     = 1'b1;
     refused      = 0;
     taken        = 1'b0;
-    last_written = 32'd64;
+    last_written   = 32'd64;
+    first_taken    = 0;
+    early_reported = 1'b0;
     for (int k = 0; k < 12; k++) begin
       @(negedge clk_apb);
       apb_psel    = 1'b1;
@@ -254,6 +294,12 @@
       @(negedge clk_apb);
       apb_penable = 1'b1;
       #(apb_half - 1.0);
+      // two synchronizer edges and three idle cycles refuse an access
+      if (!apb_pslverr && apb_edges_since_reset + 1 <= 4 && !early_reported) begin
+        fail($sformatf("APB access completing on clk_apb edge %0d after rst_n was taken, not refused",
+                       apb_edges_since_reset + 1));
+        early_reported = 1'b1;
+      end
       if (apb_pslverr) begin
         if (taken)
           fail($sformatf("access %0d after rst_n refused after an earlier one was taken", k));
@@ -261,6 +307,8 @@
           fail($sformatf("refused read after rst_n returned 0x%08h", apb_prdata));
         refused++;
       end else begin
+        if (!taken)
+          first_taken = apb_edges_since_reset + 1;
         taken = 1'b1;
         if (k[0] && apb_prdata != ID_VALUE)
           fail($sformatf("ID read after rst_n returned 0x%08h", apb_prdata));
@@ -274,10 +322,10 @@
     apb_pwrite  = 1'b0;
     apb_busy    = 1'b0;
     apb_serving++;
-    -> apb_release;
     if (!taken)
       fail("no APB access taken within 24 clk_apb cycles of rst_n");
-    note($sformatf("after rst_n: %0d accesses refused, then taken", refused));
+    note($sformatf("after rst_n: %0d accesses refused, the first taken completes on clk_apb edge %0d",
+                   refused, first_taken));
     apb_expect(FLUSH_CYCLES, last_written, 32'hFFFF_FFFF, "last write after rst_n");
   endtask
 
@@ -318,8 +366,7 @@
     for (int i = 0; i < 6; i++) begin
       traffic(FULL, FULL, FULL);
       core_wait(300 + $urandom % 200);
-      #(2.3 * i);
-      block_reset(100.0);
+      block_reset(100.0, 0.5 + 6.1 * i);
       first_access_after_rst_n();
       configure();
       wait_link_up(40000.0);
@@ -435,6 +482,14 @@
         worst = stall;
       core_wait(200);
     end
+    // lock lost after four bad flits, relock interrupted by a fifth
+    for (int i = 0; i < 5; i++)
+      corruption_queue.push_back(CRC_FLIP);
+    corruption_queue.push_back(CLEAN);
+    corruption_queue.push_back(CLEAN);
+    corruption_queue.push_back(CRC_FLIP);
+    core_wait(600);
+
     $display("FIGURE burst_stall_link_cycles %0d", longint'($ceil(worst)));
     if (worst >= nak_retry)
       fail($sformatf("a burst waited %0.0f link cycles, as long as the NAK retry time", worst));
@@ -468,14 +523,24 @@
   // inject: APB error injection into buffers, bitmaps, pointers, header
   // ==========================================================================
 
+  // Entry bits 0 to 159, header bits 0 to 31, bitmap positions below the
+  // window, pointer bits 0 to 9
+  function automatic int inject_index(int target);
+    case (target)
+      INJECT_REPLAY, INJECT_REORDER:       return $urandom % 160;
+      INJECT_SENT, INJECT_RECEIVED:        return $urandom % WINDOW;
+      INJECT_TX_POINTER, INJECT_RX_POINTER: return $urandom % 10;
+      default:                             return $urandom % 32;
+    endcase
+  endfunction
+
   task automatic inject_and_count(input int target, input logic [11:0] counter, input string name,
                                   input int count, input bit idle);
     longint before_count;
     longint after_count;
     read_counter(counter, before_count);
     for (int i = 0; i < count; i++) begin
-      inject(target, target == INJECT_HEADER ? $urandom % 32 :
-                     target <= INJECT_REORDER ? $urandom % 160 : $urandom % WINDOW);
+      inject(target, inject_index(target));
       core_wait(idle ? 200 : 60 + $urandom % 60);
       if (idle && target >= INJECT_SENT && target <= INJECT_RX_POINTER) begin
         // a few flits rewrite pointer copies
@@ -518,16 +583,25 @@
     // the same upsets under traffic: words still correct
     traffic(RANDOM, RANDOM, RANDOM);
     for (int i = 0; i < 12; i++) begin
-      inject(INJECT_SENT + i % 4, $urandom % WINDOW);
+      inject(INJECT_SENT + i % 4, inject_index(INJECT_SENT + i % 4));
       core_wait(80 + $urandom % 80);
     end
 
-    // replay buffer full: acknowledgments withheld, then released at once
+    // Replay buffer full: acknowledgments withheld, then released at once.
+    // The injected entry is written early and stays live while the
+    // scrubber passes over it.
+    apb_write(SCRUB_INTERVAL, 32'd2);
     traffic(FULL, RANDOM, FULL);
     for (int i = 0; i < 3; i++) begin
       partner.freeze_ack = 1'b1;
-      core_wait(1500);
-      inject(INJECT_REPLAY, $urandom % 160);
+      for (int k = 0; k < 16; k++)
+        inject(INJECT_REPLAY, $urandom % 160);
+      core_wait(2400);
+      if ($realtime - last_fab_in_ready < 1000.0)
+        fail("scenario: the replay buffer did not fill while acknowledgments were withheld");
+      if (distance(partner.frozen_ack, dut_frontier) != WINDOW)
+        fail($sformatf("the design sent %0d flits beyond its acknowledgment, the bench assumes a window of %0d",
+                       distance(partner.frozen_ack, dut_frontier), WINDOW));
       core_wait(40 * i);
       partner.freeze_ack = 1'b0;
       core_wait(300 + 50 * i);
@@ -537,13 +611,29 @@
     traffic(RANDOM, FULL, OFF);
     for (int i = 0; i < 3; i++) begin
       sink_mode = OFF;
-      core_wait(2500);
-      inject(INJECT_REORDER, $urandom % 160);
+      for (int k = 0; k < 16; k++)
+        inject(INJECT_REORDER, $urandom % 160);
+      core_wait(2800);
+      if (partner.outstanding() < WINDOW)
+        fail($sformatf("scenario: the reorder buffer did not fill (partner has %0d flits outstanding)",
+                       partner.outstanding()));
       core_wait(40 * i);
       sink_mode = FULL;
       core_wait(300 + 50 * i);
     end
 
+    // Full rate with a long round trip and a scrub read every cycle: about
+    // half the entries carry an error, so write-backs meet writes and
+    // releases of the same entries.
+    partner.ack_delay_flits = 160;
+    apb_write(SCRUB_INTERVAL, 32'd1);
+    traffic(FULL, FULL, RANDOM);
+    core_wait(1500);
+    for (int k = 0; k < 120; k++)
+      inject(k[0] ? INJECT_REORDER : INJECT_REPLAY, $urandom % 160);
+    partner.ack_delay_flits = rtt_flits;
+
+    apb_write(SCRUB_INTERVAL, 32'(scrub_interval));
     poll_enable = 1'b0;
     drain(80000.0);
     expect_counter(REPLAY_UNCORRECTABLE,  "REPLAY_UNCORRECTABLE",  0, 0);
@@ -711,6 +801,16 @@
     irq_allowed = 1'b0;
     apb_write(STOP_TIMEOUT, 32'd1024);
 
+    // reset_stay wins over stop in one byte; stop while stopped is ignored
+    domain_request(1 << LTX, REQUEST_STOP | REQUEST_RESET_STAY);
+    wait_states(1 << LTX, STOPPED, 20000.0, "stop with reset_stay");
+    domain_request(1 << LTX, REQUEST_STOP);
+    core_wait(150);
+    apb_expect(DOMAIN_STATE, 32'h8, 32'h3F, "stop while stopped is ignored");
+    domain_request(1 << LTX, REQUEST_RESTART);
+    wait_states(7, RUNNING, 20000.0, "restart after reset_stay");
+    core_wait(300);
+
     // CONTROL.enable clear: no data flit is sent
     apb_write(CONTROL, 32'h2);
     core_wait(40);
@@ -726,7 +826,7 @@
     // LINK_RESET keeps the register values
     apb_write(FLUSH_CYCLES, 32'd99);
     note("LINK_RESET with the partner reset alongside");
-    link_reset(value);
+    link_reset(1'b0, value);
     apb_expect(FLUSH_CYCLES, 32'd99, 32'hFFFF, "FLUSH_CYCLES kept by LINK_RESET");
     apb_expect(CONTROL, 32'h3, 32'h3, "CONTROL kept by LINK_RESET");
     apb_write(FLUSH_CYCLES, 32'(flush_cycles));
@@ -739,7 +839,7 @@
 
   // Link reset at both ends in the order of the software sequence: both
   // framers quiet, LINK_RESET, interrupt cleared, both enabled again.
-  task automatic link_reset(output logic [31:0] outstanding_flits);
+  task automatic link_reset(input bit stop_ltx_first, output logic [31:0] outstanding_flits);
     logic [31:0] value;
     realtime     start;
     apb_write(CONTROL, 32'h2);
@@ -750,6 +850,12 @@
     if (phy_tx_valid)
       fail("phy_tx_valid still high 5 us after CONTROL.enable was cleared");
     apb_read(OUTSTANDING, outstanding_flits);
+
+    // a stopped domain joins the link reset
+    if (stop_ltx_first) begin
+      domain_request(1 << LTX, REQUEST_STOP);
+      wait_states(1 << LTX, STOPPED, 20000.0, "stop before link reset");
+    end
 
     to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
     apb_write(LINK_RESET, 32'h1);
@@ -816,7 +922,7 @@
         fail($sformatf("IRQ_STATUS 0x%08h after the partner restart", value));
       core_wait(400);
 
-      link_reset(outstanding_flits);
+      link_reset(round[0], outstanding_flits);
       note($sformatf("OUTSTANDING %0d, at least %0d from the partner's view", outstanding_flits, lower));
       if (int'(outstanding_flits) < lower || int'(outstanding_flits) > WINDOW)
         fail($sformatf("OUTSTANDING %0d outside %0d to %0d", outstanding_flits, lower, WINDOW));
@@ -892,26 +998,47 @@
     core_wait(800);
     settle(60000.0);
 
-    // (a) transmit reset while the partner holds later flits
+    // (a) transmit reset while the partner holds later flits. The replay
+    // timer is off, so the window fills behind one lost flit. Graceful
+    // resets land during the hold; forced resets land while the
+    // acknowledgment walks across the window after the NAK is let through.
     note("(a) transmit reset while the partner holds later flits");
+    apb_write(REPLAY_TIMEOUT, 32'd0);
     traffic(FULL, RANDOM, FULL);
-    core_wait(500);
-    partner.hold_naks  = 1'b1;
-    partner.nak_retry  = 0;
-    loss_queue         = 1;
-    core_wait(1200);
-    domain_reset(1 << LTX, 1'b0);
-    core_wait(100);
-    partner.hold_naks  = 1'b0;
-    partner.nak_retry  = nak_retry;
-    core_wait(1500);
+    for (int round = 0; round < 6; round++) begin
+      core_wait(300);
+      partner.hold_naks = 1'b1;
+      partner.nak_retry = 0;
+      loss_queue        = 1;
+      core_wait(1500);
+      if (round < 2) begin
+        domain_reset(1 << LTX, 1'b0);
+        partner.hold_naks = 1'b0;
+        partner.nak_retry = nak_retry;
+      end else begin
+        apb_write(STOP_TIMEOUT, 32'd0);
+        irq_allowed       = 1'b1;
+        cut_allowed       = 1'b1;
+        partner.hold_naks = 1'b0;
+        partner.nak_retry = nak_retry;
+        core_wait(50 + 75 * (round - 2));
+        domain_reset(1 << LTX, 1'b0);
+        apb_write(STOP_TIMEOUT, 32'(stop_timeout));
+        apb_write(IRQ_STATUS, 32'hF);
+        core_wait(4);
+        cut_allowed = 1'b0;
+        irq_allowed = 1'b0;
+      end
+      core_wait(1200);
+    end
+    apb_write(REPLAY_TIMEOUT, 32'(replay_timeout));
     settle(60000.0);
 
     // (b) one upset in a tracker pointer copy is outvoted
     note("(b) pointer copy upsets under traffic");
     traffic(RANDOM, RANDOM, RANDOM);
     for (int i = 0; i < 8; i++) begin
-      inject(i % 2 ? INJECT_RX_POINTER : INJECT_TX_POINTER, $urandom % 256);
+      inject(i % 2 ? INJECT_RX_POINTER : INJECT_TX_POINTER, inject_index(INJECT_TX_POINTER));
       core_wait(150);
     end
     settle(40000.0);
@@ -943,11 +1070,17 @@
     settle(60000.0);
 
     // R10 and (d): clk_lrx removed while the reorder scrubber works
+    // The sink holds the injected entry live while the scrubber finds it;
+    // the sink resumes as clk_lrx stops.
     note("R10: clk_lrx removed during reorder scrubbing");
+    apb_write(SCRUB_INTERVAL, 32'd2);
     traffic(RANDOM, RANDOM, FULL);
     for (int i = 0; i < 6; i++) begin
+      sink_mode = OFF;
+      core_wait(20);
       inject(INJECT_REORDER, $urandom % 160);
-      core_wait(100 + 37 * i);
+      core_wait(500 + 97 * i);
+      sink_mode = FULL;
       expect_lrx_clock = 1'b0;
       irq_allowed      = 1'b1;
       check_release_without_lrx(2500.0, "R10");
@@ -958,6 +1091,8 @@
       expect_lrx_clock = 1'b1;
       core_wait(200);
     end
+
+    apb_write(SCRUB_INTERVAL, 32'(scrub_interval));
 
     // R8: a stop of clk_lrx shorter than the loss time is not reported
     note("R8: short clk_lrx pause");
@@ -978,12 +1113,53 @@
   // cases: counterexamples of the protocol models
   // ==========================================================================
 
+  // Random stops, restarts, resets and clk_lrx pauses under link errors
+  // both ways, in the order a random draw gives them.
+  task automatic combined_events(input int events);
+    int choice;
+    int domain;
+    irq_allowed    = 1'b1;
+    error_kinds    = (1 << DROP) | (1 << CRC_FLIP) | (1 << HEADER_SINGLE) | (1 << START_CUT);
+    error_permille = 10;
+    loss_permille  = 10;
+    traffic(RANDOM, RANDOM, RANDOM);
+    for (int i = 0; i < events; i++) begin
+      core_wait(150 + $urandom % 400);
+      choice = $urandom % 4;
+      domain = $urandom % 3;
+      case (choice)
+        0: begin
+          domain_request(1 << domain, REQUEST_STOP);
+          wait_states(1 << domain, STOPPED, 60000.0, "combined stop");
+          core_wait($urandom % 200);
+          domain_request(1 << domain, REQUEST_RESTART);
+          wait_states(7, RUNNING, 60000.0, "combined restart");
+        end
+        1: domain_reset(1 << domain, 1'b0);
+        2: domain_reset(7, 1'b0);
+        default: begin
+          expect_lrx_clock = 1'b0;
+          stop_clk_lrx(200.0 + ($urandom % 2) * 2000.0);
+          wait_states(7, RUNNING, 60000.0, "combined clk_lrx return");
+          core_wait(50);
+          expect_lrx_clock = 1'b1;
+        end
+      endcase
+    end
+    error_permille = 0;
+    loss_permille  = 0;
+    core_wait(600);
+    apb_write(IRQ_STATUS, 32'hF);
+    core_wait(4);
+    irq_allowed = 1'b0;
+  endtask
+
   task automatic test_cases();
     start_up(plusarg_ppm(300));
-    note("no protocol model counterexamples yet");
-    traffic(RANDOM, RANDOM, RANDOM);
-    core_wait(2000);
-    drain(40000.0);
+    poll_enable = 1'b1;
+    combined_events(16);
+    poll_enable = 1'b0;
+    drain(80000.0);
   endtask
 
   // ==========================================================================
