@@ -146,6 +146,8 @@ module apb_registers (
   localparam int IRQ_UNCORRECTABLE   = 2;
   localparam int IRQ_STOP_TIMEOUT    = 3;
 
+  logic [2:0]  settle;
+  logic        accepting;
   logic [11:0] address;
   logic        setup;
   logic        write;
@@ -211,12 +213,28 @@ module apb_registers (
   logic        uncorrectable_pulse;
 
   // ==========================================================================
+  // Refusal after reset
+  // ==========================================================================
+
+  // Accesses are refused while the domain is in reset and for 3 cycles after
+  // its release. An access phase is taken only while settle[2] is high.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      settle <= 3'b000;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
+    end
+  end
+
+  assign accepting = settle[2];
+
+  // ==========================================================================
   // Bus decode
   // ==========================================================================
 
   assign address = {paddr[11:2], 2'b00};
   assign setup   = psel && !penable;
-  assign write   = psel && penable && pwrite && mapped && !read_only;
+  assign write   = psel && penable && pwrite && mapped && !read_only && accepting;
   assign pready  = 1'b1;
 
   always_comb begin
@@ -293,14 +311,15 @@ module apb_registers (
   end
 
   // Read data and error are taken in the setup phase, so the access phase
-  // drives them from flip-flops with no wait state.
+  // drives them from flip-flops with no wait state. The capture reads
+  // settle[1], which is the value of accepting in the access phase.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       prdata  <= 32'd0;
-      pslverr <= 1'b0;
+      pslverr <= 1'b1;
     end else if (setup) begin
-      prdata  <= pwrite ? 32'd0 : read_value;
-      pslverr <= !mapped || (pwrite && read_only);
+      prdata  <= (pwrite || !settle[1]) ? 32'd0 : read_value;
+      pslverr <= !settle[1] || !mapped || (pwrite && read_only);
     end
   end
 
@@ -375,6 +394,8 @@ module apb_registers (
   // Interrupt
   // ==========================================================================
 
+  // An uncorrectable header is only counted, because the partner resends
+  // the flit.
   assign uncorrectable_pulse = replay_scrub_uncorrectable_pulse || replay_read_uncorrectable_pulse || reorder_scrub_uncorrectable_pulse || unpacker_uncorrectable_pulse;
 
   assign irq_set[IRQ_PARTNER_RESTART] = partner_restart_pulse;
