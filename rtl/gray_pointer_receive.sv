@@ -15,6 +15,11 @@ module gray_pointer_receive #(
   logic [WIDTH-1:0] synced_b;
   logic [WIDTH-1:0] synced_c;
   logic [WIDTH-1:0] voted_gray;
+  logic [WIDTH-1:0] decoded;
+
+  (* keep *) logic [WIDTH-1:0] copy_a;
+  (* keep *) logic [WIDTH-1:0] copy_b;
+  (* keep *) logic [WIDTH-1:0] copy_c;
 
   // ---------------------------------------------------------------------------
   // One chain per copy
@@ -54,7 +59,43 @@ module gray_pointer_receive #(
   assign voted_gray = (synced_a & synced_b) | (synced_a & synced_c) | (synced_b & synced_c);
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_decode
-    assign value[i] = ^voted_gray[WIDTH-1:i];
+    assign decoded[i] = ^voted_gray[WIDTH-1:i];
   end
+
+  // ---------------------------------------------------------------------------
+  // Decoded copies
+  // ---------------------------------------------------------------------------
+
+  // The decoded value is registered, in three copies voted at the output, so
+  // that the vote and the decode take a cycle of their own. The value is
+  // therefore one cycle older than the second synchronizer stage.
+  (* keep *)
+  always_ff @(posedge clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      copy_a <= '0;
+    end else begin
+      copy_a <= decoded;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      copy_b <= '0;
+    end else begin
+      copy_b <= decoded;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
+      copy_c <= '0;
+    end else begin
+      copy_c <= decoded;
+    end
+  end
+
+  assign value = (copy_a & copy_b) | (copy_a & copy_c) | (copy_b & copy_c);
 
 endmodule

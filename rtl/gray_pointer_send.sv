@@ -9,9 +9,12 @@ module gray_pointer_send #(
   input  logic               block_reset_n,
   input  logic [WIDTH-1:0]   target,
   input  logic               load,
+  input  logic               hold,
   output logic [WIDTH-1:0]   value,
   output logic [3*WIDTH-1:0] gray
 );
+
+  localparam logic [WIDTH-1:0] HALF = WIDTH'(1) << (WIDTH - 1);
 
   (* keep *) logic [WIDTH-1:0] copy_a;
   (* keep *) logic [WIDTH-1:0] copy_b;
@@ -19,9 +22,16 @@ module gray_pointer_send #(
   (* keep *) logic [WIDTH-1:0] binary_a;
   (* keep *) logic [WIDTH-1:0] binary_b;
   (* keep *) logic [WIDTH-1:0] binary_c;
+  (* keep *) logic             ahead_a;
+  (* keep *) logic             ahead_b;
+  (* keep *) logic             ahead_c;
 
+  logic             ahead;
+  logic             step;
   logic [WIDTH-1:0] distance;
-  logic             target_ahead;
+  logic             ahead_one;
+  logic             ahead_two;
+  logic             ahead_next;
   logic [WIDTH-1:0] next_value;
   logic [WIDTH-1:0] next_gray;
 
@@ -32,15 +42,17 @@ module gray_pointer_send #(
   // The value is kept in binary as well, so that no Gray decode lies in the
   // walk loop of a core-clock sender.
   assign value = (binary_a & binary_b) | (binary_a & binary_c) | (binary_b & binary_c);
+  assign ahead = (ahead_a & ahead_b) | (ahead_a & ahead_c) | (ahead_b & ahead_c);
 
   // ---------------------------------------------------------------------------
   // Walk
   // ---------------------------------------------------------------------------
 
-  // The value steps only toward a target that is ahead by less than half the
-  // space. A target that is behind, such as a reset value, leaves it still.
-  assign distance     = target - value;
-  assign target_ahead = (distance != '0) & !distance[WIDTH-1];
+  // The value steps toward the target of the previous cycle, and only while
+  // that target is ahead by less than half the space. A target that is
+  // behind, such as a reset value, leaves it still. Hold stops the step of
+  // the current cycle.
+  assign step = ahead & !hold;
 
   // Load jumps straight to the target, so it is used only while the receiving
   // side is held in reset.
@@ -48,12 +60,24 @@ module gray_pointer_send #(
     next_value = value;
     if (load) begin
       next_value = target;
-    end else if (target_ahead) begin
+    end else if (step) begin
       next_value = value + 1'b1;
     end
   end
 
   assign next_gray = next_value ^ (next_value >> 1);
+
+  // ---------------------------------------------------------------------------
+  // Comparison for the next cycle
+  // ---------------------------------------------------------------------------
+
+  // The target is compared with the value of this cycle, and the step taken
+  // now is allowed for by asking for a distance of two, so that the adder
+  // runs in parallel with the walk instead of after it.
+  assign distance   = target - value;
+  assign ahead_one  = (distance != '0) & !distance[WIDTH-1];
+  assign ahead_two  = (ahead_one & (distance != WIDTH'(1))) | (distance == HALF);
+  assign ahead_next = !load & (step ? ahead_two : ahead_one);
 
   // ---------------------------------------------------------------------------
   // Copies
@@ -65,8 +89,10 @@ module gray_pointer_send #(
   always_ff @(posedge clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       binary_a <= '0;
+      ahead_a  <= 1'b0;
     end else begin
       binary_a <= next_value;
+      ahead_a  <= ahead_next;
     end
   end
 
@@ -74,8 +100,10 @@ module gray_pointer_send #(
   always_ff @(posedge clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       binary_b <= '0;
+      ahead_b  <= 1'b0;
     end else begin
       binary_b <= next_value;
+      ahead_b  <= ahead_next;
     end
   end
 
@@ -83,8 +111,10 @@ module gray_pointer_send #(
   always_ff @(posedge clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       binary_c <= '0;
+      ahead_c  <= 1'b0;
     end else begin
       binary_c <= next_value;
+      ahead_c  <= ahead_next;
     end
   end
 

@@ -91,8 +91,12 @@ module reorder_buffer
   logic [15:0]              scrub_count;
   logic                     scrub_due;
   logic [SEQ_WIDTH-1:0]     scrub_seq;
-  logic [SEQ_WIDTH-1:0]     scrub_span;
-  logic [SEQ_WIDTH-1:0]     scrub_offset;
+  logic [SEQ_WIDTH-1:0]     scrub_above_release;
+  logic [SEQ_WIDTH-1:0]     scrub_below_head;
+  logic                     scrub_live;
+  logic                     scrub_inside;
+  logic                     scrub_settled;
+  logic                     scrub_passed;
   logic                     scrub_cancel;
   logic                     cancel_now;
   logic                     scrub_request;
@@ -128,6 +132,9 @@ module reorder_buffer
   logic                     release_hold;
   logic [SEQ_WIDTH-1:0]     read_offset;
   logic [SEQ_WIDTH-1:0]     head_distance;
+  logic [SEQ_WIDTH-1:0]     relay_distance;
+  logic [SEQ_WIDTH-1:0]     relay_head;
+  logic [SEQ_WIDTH-1:0]     relay_cap;
   logic [SEQ_WIDTH-1:0]     ack_target;
   logic [SEQ_WIDTH-1:0]     ack_value;
   logic                     lost;
@@ -189,6 +196,7 @@ module reorder_buffer
     .block_reset_n (block_reset_lrx_n),
     .target        (head_sender_target),
     .load          (1'b0),
+    .hold          (1'b0),
     .value         (head_pointer_lrx),
     .gray          (head_gray)
   );
@@ -337,14 +345,34 @@ module reorder_buffer
   // Scrubber
   // --------------------------------------------------------------------------
 
-  // Live entries are those below the published head and not yet released.
-  assign scrub_span   = head_pointer_lrx - release_pointer_lrx;
-  assign scrub_offset = scrub_seq - release_pointer_lrx;
-  assign scrub_due    = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1);
+  // Live entries are those below the published head and not yet released,
+  // at most 512 of them. The scrubbed sequence is inside that range when it
+  // lies less than 512 above the release pointer and 1 to 512 below the head.
+  assign scrub_live          = (head_pointer_lrx != release_pointer_lrx);
+  assign scrub_above_release = scrub_seq - release_pointer_lrx;
+  assign scrub_below_head    = head_pointer_lrx - scrub_seq;
+  assign scrub_due           = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1) & scrub_settled;
 
-  // The write-back is dropped once port 0 has rewritten the entry or the
-  // release pointer has passed it, so it never restores a stale payload.
-  assign cancel_now = scrub_cancel | (write_fire & (write_seq[ENTRY_WIDTH-1:0] == scrub_seq[ENTRY_WIDTH-1:0])) | scrub_offset[SEQ_WIDTH-1];
+  // The range test is registered, so a sequence is chosen only from the
+  // second idle cycle on, when the test has seen the current sequence. Both
+  // registers run on the root clock to stay current while the gate is shut.
+  always_ff @(posedge clock_lrx or negedge reset_lrx_n) begin
+    if (!reset_lrx_n) begin
+      scrub_inside  <= 1'b0;
+      scrub_settled <= 1'b0;
+    end
+    else begin
+      scrub_inside  <= !scrub_above_release[SEQ_WIDTH-1] & (scrub_below_head != '0) & (!scrub_below_head[SEQ_WIDTH-1] | (scrub_below_head == SEQ_WIDTH'(512)));
+      scrub_settled <= (scrub_state == SCRUB_IDLE);
+    end
+  end
+
+  // The release pointer moves one step per cycle, so it leaves the scrubbed
+  // entry behind through the following sequence. The write-back is dropped
+  // once port 0 has rewritten the entry or the release pointer has passed
+  // it, so it never restores a stale payload.
+  assign scrub_passed = (release_pointer_lrx == scrub_seq + SEQ_WIDTH'(1));
+  assign cancel_now   = scrub_cancel | (write_fire & (write_seq[ENTRY_WIDTH-1:0] == scrub_seq[ENTRY_WIDTH-1:0])) | scrub_passed;
 
   assign scrub_read_fire = run_lrx & (scrub_state == SCRUB_READ) & !write_fire;
   assign writeback_fire  = run_lrx & (scrub_state == SCRUB_WRITE) & !write_fire & scrub_grant & !cancel_now;
@@ -376,10 +404,13 @@ module reorder_buffer
           scrub_cancel <= 1'b0;
           if (scrub_due) begin
             scrub_count <= 16'd0;
-            if (scrub_span != '0) begin
+            if (scrub_live) begin
               scrub_state <= SCRUB_READ;
-              if (scrub_offset >= scrub_span) begin
+              if (!scrub_inside) begin
                 scrub_seq <= release_pointer_lrx;
+              end
+              else begin
+                scrub_cancel <= scrub_passed;
               end
             end
           end
@@ -512,7 +543,7 @@ module reorder_buffer
   // in flight, so port 0 cannot reuse an entry that port 1 is reading.
   assign release_hold = (read_valid & (read_seq == release_pointer_core)) | (read_stage1 & (read_seq1 == release_pointer_core)) | (read_stage2 & (read_seq2 == release_pointer_core));
 
-  assign release_sender_target = (core_started & !release_hold) ? release_target : release_pointer_core;
+  assign release_sender_target = core_started ? release_target : release_pointer_core;
 
   gray_pointer_send #(
     .WIDTH (SEQ_WIDTH)
@@ -521,6 +552,7 @@ module reorder_buffer
     .block_reset_n (block_reset_core_n),
     .target        (release_sender_target),
     .load          (1'b0),
+    .hold          (release_hold),
     .value         (release_pointer_core),
     .gray          (release_gray)
   );
@@ -530,19 +562,25 @@ module reorder_buffer
   // --------------------------------------------------------------------------
 
   // The head is acknowledged only as far as every sequence the partner may
-  // then send maps to a released entry. The target is registered, which
-  // keeps two pointer decodes and the comparison out of the walk.
+  // then send maps to a released entry. The distance is registered with the
+  // head and the cap it was taken from, and the choice between them is
+  // registered again, so the subtraction and the choice each have a cycle
+  // of their own. Head and release pointer only move forward, so the target
+  // drawn from the older values never passes the current head or cap.
   assign head_distance = head_pointer_core - release_pointer_core;
 
   always_ff @(posedge clock_core or negedge block_reset_core_n) begin
     if (!block_reset_core_n) begin
-      ack_target <= '0;
-    end
-    else if (head_distance <= SEQ_WIDTH'(ACK_LIMIT)) begin
-      ack_target <= head_pointer_core;
+      relay_distance <= '0;
+      relay_head     <= '0;
+      relay_cap      <= SEQ_WIDTH'(ACK_LIMIT);
+      ack_target     <= '0;
     end
     else begin
-      ack_target <= release_pointer_core + SEQ_WIDTH'(ACK_LIMIT);
+      relay_distance <= head_distance;
+      relay_head     <= head_pointer_core;
+      relay_cap      <= release_pointer_core + SEQ_WIDTH'(ACK_LIMIT);
+      ack_target     <= (relay_distance <= SEQ_WIDTH'(ACK_LIMIT)) ? relay_head : relay_cap;
     end
   end
 
@@ -553,6 +591,7 @@ module reorder_buffer
     .block_reset_n (block_reset_core_n),
     .target        (ack_target),
     .load          (1'b0),
+    .hold          (1'b0),
     .value         (ack_value),
     .gray          (ack_gray)
   );

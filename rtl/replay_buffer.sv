@@ -76,7 +76,6 @@ module replay_buffer
   logic [SEQ_WIDTH-1:0]     write_pointer_next;
   logic [3*SEQ_WIDTH-1:0]   write_gray;
   logic [SEQ_WIDTH-1:0]     free_pointer_core;
-  logic [SEQ_WIDTH-1:0]     free_core;
   logic                     full;
   logic                     write_fire;
   logic                     inject_armed;
@@ -86,8 +85,12 @@ module replay_buffer
   logic [15:0]              scrub_count;
   logic                     scrub_due;
   logic [SEQ_WIDTH-1:0]     scrub_seq;
-  logic [SEQ_WIDTH-1:0]     scrub_span;
-  logic [SEQ_WIDTH-1:0]     scrub_offset;
+  logic [SEQ_WIDTH-1:0]     scrub_above_free;
+  logic [SEQ_WIDTH-1:0]     scrub_below_write;
+  logic                     scrub_live;
+  logic                     scrub_inside;
+  logic                     scrub_settled;
+  logic                     scrub_passed;
   logic                     scrub_cancel;
   logic                     cancel_now;
   logic                     scrub_request;
@@ -177,6 +180,7 @@ module replay_buffer
     .block_reset_n (block_reset_core_n),
     .target        (write_pointer),
     .load          (1'b0),
+    .hold          (1'b0),
     .value         (write_pointer_core),
     .gray          (write_gray)
   );
@@ -195,25 +199,15 @@ module replay_buffer
   assign write_fire         = write_valid & write_ready;
   assign write_pointer_next = write_pointer + SEQ_WIDTH'(write_fire);
 
-  // The free pointer is registered once more and the full flag is computed
-  // a cycle ahead, which keeps the Gray decode out of the write path. Both
-  // only lag the true free pointer, so the buffer may look full one cycle
-  // longer and never the other way.
-  always_ff @(posedge clock_core or negedge block_reset_core_n) begin
-    if (!block_reset_core_n) begin
-      free_core <= '0;
-    end
-    else begin
-      free_core <= free_pointer_core;
-    end
-  end
-
+  // The full flag is computed a cycle ahead. It only lags the true free
+  // pointer, so the buffer may look full one cycle longer and never the
+  // other way.
   always_ff @(posedge clock_core or negedge reset_core_n) begin
     if (!reset_core_n) begin
       full <= 1'b1;
     end
     else begin
-      full <= (write_pointer_next[SEQ_WIDTH-1] != free_core[SEQ_WIDTH-1]) & (write_pointer_next[ENTRY_WIDTH-1:0] == free_core[ENTRY_WIDTH-1:0]);
+      full <= (write_pointer_next[SEQ_WIDTH-1] != free_pointer_core[SEQ_WIDTH-1]) & (write_pointer_next[ENTRY_WIDTH-1:0] == free_pointer_core[ENTRY_WIDTH-1:0]);
     end
   end
 
@@ -360,14 +354,34 @@ module replay_buffer
   // Scrubber
   // --------------------------------------------------------------------------
 
-  // Live entries are those written and not yet freed.
-  assign scrub_span   = write_pointer - free_core;
-  assign scrub_offset = scrub_seq - free_core;
-  assign scrub_due    = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1);
+  // Live entries are those written and not yet freed, at most 512 of them.
+  // The scrubbed sequence is inside that range when it lies less than 512
+  // above the free pointer and 1 to 512 below the write pointer.
+  assign scrub_live        = (write_pointer != free_pointer_core);
+  assign scrub_above_free  = scrub_seq - free_pointer_core;
+  assign scrub_below_write = write_pointer - scrub_seq;
+  assign scrub_due         = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1) & scrub_settled;
 
-  // The write-back is dropped once port 0 has rewritten the entry or the
-  // free pointer has passed it, so it never restores a stale payload.
-  assign cancel_now = scrub_cancel | (write_fire & (write_pointer[ENTRY_WIDTH-1:0] == scrub_seq[ENTRY_WIDTH-1:0])) | scrub_offset[SEQ_WIDTH-1];
+  // The range test is registered, so a sequence is chosen only from the
+  // second idle cycle on, when the test has seen the current sequence. Both
+  // registers run on the root clock to stay current while the gate is shut.
+  always_ff @(posedge clock_core or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      scrub_inside  <= 1'b0;
+      scrub_settled <= 1'b0;
+    end
+    else begin
+      scrub_inside  <= !scrub_above_free[SEQ_WIDTH-1] & (scrub_below_write != '0) & (!scrub_below_write[SEQ_WIDTH-1] | (scrub_below_write == SEQ_WIDTH'(512)));
+      scrub_settled <= (scrub_state == SCRUB_IDLE);
+    end
+  end
+
+  // The free pointer moves one step per cycle, so it leaves the scrubbed
+  // entry behind through the following sequence. The write-back is dropped
+  // once port 0 has rewritten the entry or the free pointer has passed it, so
+  // it never restores a stale payload.
+  assign scrub_passed = (free_pointer_core == scrub_seq + SEQ_WIDTH'(1));
+  assign cancel_now   = scrub_cancel | (write_fire & (write_pointer[ENTRY_WIDTH-1:0] == scrub_seq[ENTRY_WIDTH-1:0])) | scrub_passed;
 
   assign scrub_read_fire = run_core & (scrub_state == SCRUB_READ) & !write_fire;
   assign writeback_fire  = run_core & (scrub_state == SCRUB_WRITE) & !write_fire & scrub_grant & !cancel_now;
@@ -397,10 +411,13 @@ module replay_buffer
           scrub_cancel <= 1'b0;
           if (scrub_due) begin
             scrub_count <= 16'd0;
-            if (scrub_span != '0) begin
+            if (scrub_live) begin
               scrub_state <= SCRUB_READ;
-              if (scrub_offset >= scrub_span) begin
-                scrub_seq <= free_core;
+              if (!scrub_inside) begin
+                scrub_seq <= free_pointer_core;
+              end
+              else begin
+                scrub_cancel <= scrub_passed;
               end
             end
           end
@@ -533,7 +550,7 @@ module replay_buffer
   // flight, so port 0 cannot reuse an entry that port 1 is reading.
   assign free_hold = (read_valid & (read_seq == free_pointer_ltx)) | (read_stage1 & (read_seq1 == free_pointer_ltx)) | (read_stage2 & (read_seq2 == free_pointer_ltx));
 
-  assign free_sender_target = (ltx_started & !free_hold) ? free_target : free_pointer_ltx;
+  assign free_sender_target = ltx_started ? free_target : free_pointer_ltx;
 
   gray_pointer_send #(
     .WIDTH (SEQ_WIDTH)
@@ -542,6 +559,7 @@ module replay_buffer
     .block_reset_n (block_reset_ltx_n),
     .target        (free_sender_target),
     .load          (1'b0),
+    .hold          (free_hold),
     .value         (free_pointer_ltx),
     .gray          (free_gray)
   );

@@ -83,9 +83,11 @@ module rx_deframer
   logic [SEQ_WIDTH-1:0]     header_ack;
   logic                     header_nak;
   logic                     header_link_up;
+  logic                     partner_trusted;
+  logic [SEQ_WIDTH-1:0]     flit_ack;
+  logic                     ack_trusted;
   logic [SEQ_WIDTH-1:0]     ack_step;
   logic                     ack_forward;
-  logic                     partner_trusted;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -180,8 +182,15 @@ module rx_deframer
   // Acknowledgments and NAKs are taken only from a partner that is up and
   // has not restarted since the last block reset.
   assign partner_trusted = good & header_link_up & !partner_restarted;
-  assign ack_step        = header_ack - ack_target;
-  assign ack_forward     = (ack_step != '0) & !ack_step[SEQ_WIDTH-1];
+
+  // The acknowledgment is taken from the flit registers in the cycle after
+  // the check, so that the header decode and the comparison each have a
+  // cycle. A flit that sets partner_restarted carries link_up low and is not
+  // trusted anyway, so the flag of that next cycle serves.
+  assign flit_ack    = flit_header[HEADER_ACK_LSB +: SEQ_WIDTH];
+  assign ack_trusted = flit_valid & flit_good & flit_header[HEADER_LINK_UP] & !flit_header[HEADER_NAK] & !partner_restarted;
+  assign ack_step    = flit_ack - ack_target;
+  assign ack_forward = (ack_step != '0) & !ack_step[SEQ_WIDTH-1];
 
   // --------------------------------------------------------------------------
   // Flit registers
@@ -319,8 +328,8 @@ module rx_deframer
         partner_up <= 1'b1;
       end
 
-      if (partner_trusted & !header_nak & ack_forward) begin
-        ack_target <= header_ack;
+      if (ack_trusted & ack_forward) begin
+        ack_target <= flit_ack;
       end
     end
   end
@@ -332,6 +341,7 @@ module rx_deframer
     .block_reset_n (block_reset_n),
     .target        (ack_target),
     .load          (1'b0),
+    .hold          (1'b0),
     .value         (ack_sent),
     .gray          (partner_ack_gray)
   );

@@ -49,12 +49,14 @@ module tracker_tx
 );
 
   localparam logic [SEQ_WIDTH-1:0]   WINDOW_SEQ    = SEQ_WIDTH'(WINDOW);
+  localparam logic [INDEX_WIDTH-1:0] LAST_INDEX    = INDEX_WIDTH'(WINDOW - 1);
+  localparam logic [1:0]             STARTUP_NEW   = 2'd0;
   localparam logic [1:0]             STARTUP_LOAD  = 2'd2;
   localparam logic [1:0]             STARTUP_DONE  = 2'd3;
   localparam logic [1:0]             SETTLE_CYCLES = 2'd2;
   localparam int                     TREE_LEAVES   = 1 << INDEX_WIDTH;
   localparam int                     SEARCH_WIDTH  = 2 * SEQ_WIDTH + INDEX_WIDTH + 3;
-  localparam int                     OFFER_WIDTH   = SEQ_WIDTH + 3;
+  localparam int                     OFFER_WIDTH   = SEQ_WIDTH + INDEX_WIDTH + 3;
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -67,6 +69,7 @@ module tracker_tx
   logic [1:0]               startup;
   logic [1:0]               startup_next;
   logic                     started;
+  logic                     capture_new;
   logic                     reload;
 
   logic [SEQ_WIDTH-1:0]     base_seq;
@@ -79,32 +82,49 @@ module tracker_tx
   logic [SEQ_WIDTH-1:0]     new_seq_next;
   logic [INDEX_WIDTH-1:0]   new_index;
   logic [INDEX_WIDTH-1:0]   new_index_next;
-  logic [SEQ_WIDTH-1:0]     outstanding;
+  logic                     window_wrapped;
+  logic                     window_wrapped_next;
   logic                     window_full;
   logic                     window_empty;
+  logic                     base_moves;
+  logic                     new_moves;
 
+  logic                     reload_clock;
   logic [SEQ_WIDTH-1:0]     reload_distance;
   logic [SEQ_WIDTH-1:0]     reload_count;
+  logic [SEQ_WIDTH-1:0]     reload_count_seq;
+  logic [SEQ_WIDTH-1:0]     reload_seq;
+  logic [INDEX_WIDTH-1:0]   reload_index;
+  logic                     reload_full;
+  logic                     reload_disagree;
 
   logic [SEQ_WIDTH-1:0]     partner_ack;
-  logic [SEQ_WIDTH-1:0]     partner_distance;
+  logic [SEQ_WIDTH-1:0]     ack_base_seq;
+  logic [SEQ_WIDTH-1:0]     ack_above_base;
+  logic [SEQ_WIDTH-1:0]     ack_below_new;
+  logic                     ack_in_window;
+  logic                     ack_due;
+  logic                     ack_due_next;
   logic                     ack_step;
 
   logic [15:0]              replay_timer;
   logic [15:0]              replay_timer_next;
-  logic [15:0]              replay_timer_plus;
+  logic [15:0]              timer_reload;
   logic                     timer_active;
   logic                     timer_expired;
 
-  logic [SEQ_WIDTH-1:0]     take_distance;
   logic                     take_resend;
   logic                     take_fresh;
 
   logic                     nak_capture;
+  logic [SEQ_WIDTH-1:0]     nak_above_base;
+  logic [SEQ_WIDTH-1:0]     nak_below_new;
+  logic                     nak_in_window;
+  logic                     nak_in_range_next;
+  logic [INDEX_WIDTH-1:0]   nak_index_next;
   logic                     nak_held_valid;
-  logic [SEQ_WIDTH-1:0]     nak_held_seq;
-  logic [SEQ_WIDTH-1:0]     nak_distance;
   logic                     nak_in_range;
+  logic [INDEX_WIDTH-1:0]   nak_index;
 
   logic [2*SEQ_WIDTH-1:0]   ack_delay;
   logic [2*SEQ_WIDTH-1:0]   ack_delay_next;
@@ -116,7 +136,6 @@ module tracker_tx
   logic [INDEX_WIDTH-1:0]   set_index;
   logic                     clear_valid;
   logic                     clear2_valid;
-  logic [INDEX_WIDTH-1:0]   clear2_index;
   logic                     inject_bitmap;
   logic [SEQ_WIDTH-1:0]     base_upset;
   logic [SEQ_WIDTH-1:0]     new_upset;
@@ -127,7 +146,6 @@ module tracker_tx
   logic [WINDOW-1:0]        open_bits;
   logic [WINDOW-1:0]        at_or_above_base;
   logic [WINDOW-1:0]        below_new;
-  logic                     window_wrapped;
   logic [WINDOW-1:0]        open_high;
   logic [WINDOW-1:0]        open_low;
   logic                     high_found;
@@ -144,12 +162,17 @@ module tracker_tx
   logic [SEQ_WIDTH-1:0]     search_zero_seq;
   logic                     search_new_allowed;
   logic [SEQ_WIDTH-1:0]     search_new_seq;
+  logic [SEQ_WIDTH-1:0]     resend_offset;
   logic [SEQ_WIDTH-1:0]     resend_seq;
+  logic [SEQ_WIDTH-1:0]     base_offset;
+  logic [SEQ_WIDTH-1:0]     passed_offset;
+  logic                     resend_live;
 
   logic [OFFER_WIDTH-1:0]   offer_next;
   logic [OFFER_WIDTH-1:0]   offer;
+  logic [INDEX_WIDTH-1:0]   candidate_index;
 
-  logic [11:0]              register_disagree;
+  logic [14:0]              register_disagree;
 
   // ---------------------------------------------------------------------------
   // Lowest set bit, as a tree of two-way choices
@@ -209,7 +232,7 @@ module tracker_tx
   assign control_activity = change
                           | (settle != 2'd0)
                           | timer_active
-                          | (replay_timer != 16'd0)
+                          | (replay_timer != timer_reload)
                           | (|register_disagree);
 
   clock_gate u_gate_control (
@@ -223,9 +246,12 @@ module tracker_tx
   // Start after reset
   // ---------------------------------------------------------------------------
 
-  // The tracker waits three cycles after its reset, then reloads its pointers
-  // from the replay buffer's published pointers.
+  // The new pointer is taken in the first running cycle after a reset, since
+  // an idle flit may carry it from that cycle on. The base waits three cycles
+  // and is then reloaded from the replay buffer's free pointer, which holds
+  // still until the tracker has started.
   assign started      = (startup == STARTUP_DONE);
+  assign capture_new  = (startup == STARTUP_NEW);
   assign reload       = (startup == STARTUP_LOAD);
   assign startup_next = started ? startup : startup + 2'd1;
 
@@ -245,26 +271,48 @@ module tracker_tx
   // Window pointers
   // ---------------------------------------------------------------------------
 
-  assign outstanding  = new_seq - base_seq;
-  assign window_full  = (outstanding == WINDOW_SEQ);
-  assign window_empty = (outstanding == '0);
+  // Full and empty are told apart by the sequences, so no subtraction lies in
+  // front of them.
+  assign window_empty = (new_seq == base_seq);
+  assign window_full  = (new_index == base_index) & !window_empty;
 
-  // Partner acknowledgment
-  gray_pointer_receive #(
-    .WIDTH (SEQ_WIDTH)
-  ) u_partner_ack (
-    .clock         (clock),
-    .block_reset_n (block_reset_n),
-    .gray          (partner_ack_gray),
-    .value         (partner_ack)
+  // Pointer moves at the next edge. The control clock runs in every cycle
+  // with run and a change, and both moves are changes.
+  assign base_moves = run & ack_step;
+  assign new_moves  = run & take_fresh;
+
+  // New pointer after a reset: the replay write pointer, capped at a window
+  // above the free pointer. It is registered on a clock of its own that runs
+  // until the tracker has started, so that next_new comes from a register in
+  // the first running cycle too. Run rises three cycles after the reset ends
+  // at the earliest, when the register holds the pointers of the previous
+  // cycle.
+  assign reload_distance  = write_pointer - free_pointer;
+  assign reload_count     = (reload_distance > WINDOW_SEQ) ? WINDOW_SEQ : reload_distance;
+  assign reload_count_seq = (reload_distance > WINDOW_SEQ) ? free_pointer + WINDOW_SEQ : write_pointer;
+
+  clock_gate u_gate_reload (
+    .clock       (clock),
+    .enable      (!started),
+    .test_enable (test_enable),
+    .gated_clock (reload_clock)
   );
 
-  assign partner_distance = partner_ack - base_seq;
-  assign ack_step         = started & (partner_distance != '0) & (partner_distance <= outstanding);
+  voted_register #(
+    .WIDTH (SEQ_WIDTH + INDEX_WIDTH + 1)
+  ) u_reload (
+    .clock    (reload_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  ({reload_count_seq, window_position(reload_count), reload_count == WINDOW_SEQ}),
+    .upset    ('0),
+    .data_out ({reload_seq, reload_index, reload_full}),
+    .disagree (reload_disagree)
+  );
 
-  // Reload count, capped at the window
-  assign reload_distance = write_pointer - free_pointer;
-  assign reload_count    = (reload_distance > WINDOW_SEQ) ? WINDOW_SEQ : reload_distance;
+  // The copies are no longer rewritten once the tracker has started, so a
+  // difference between them counts only before.
+  assign register_disagree[14] = reload_disagree & !started;
 
   // Base walk
   always_comb begin
@@ -278,7 +326,7 @@ module tracker_tx
     end else if (ack_step) begin
       base_seq_next   = base_seq + 1'b1;
       base_index_next = window_next(base_index);
-      if (base_index == INDEX_WIDTH'(WINDOW - 1)) begin
+      if (base_index == LAST_INDEX) begin
         zero_seq_next = base_seq + 1'b1;
       end
     end
@@ -288,12 +336,26 @@ module tracker_tx
   always_comb begin
     new_seq_next   = new_seq;
     new_index_next = new_index;
-    if (reload) begin
-      new_seq_next   = free_pointer + reload_count;
-      new_index_next = window_position(reload_count);
+    if (capture_new) begin
+      new_seq_next   = reload_seq;
+      new_index_next = reload_index;
     end else if (take_fresh) begin
       new_seq_next   = new_seq + 1'b1;
       new_index_next = window_next(new_index);
+    end
+  end
+
+  // The window wraps past the last position once the new pointer has passed
+  // it and until the base passes it too. Both passing in one cycle leave it
+  // as it was.
+  always_comb begin
+    window_wrapped_next = window_wrapped;
+    if (capture_new) begin
+      window_wrapped_next = reload_full;
+    end else begin
+      window_wrapped_next = window_wrapped
+                          ^ (take_fresh & (new_index == LAST_INDEX))
+                          ^ (ack_step & (base_index == LAST_INDEX));
     end
   end
 
@@ -357,18 +419,71 @@ module tracker_tx
     .disagree (register_disagree[5])
   );
 
+  voted_register #(
+    .WIDTH (1)
+  ) u_wrapped (
+    .clock    (control_clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (window_wrapped_next),
+    .upset    ('0),
+    .data_out (window_wrapped),
+    .disagree (register_disagree[12])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Partner acknowledgment
+  // ---------------------------------------------------------------------------
+
+  gray_pointer_receive #(
+    .WIDTH (SEQ_WIDTH)
+  ) u_partner_ack (
+    .clock         (clock),
+    .block_reset_n (block_reset_n),
+    .gray          (partner_ack_gray),
+    .value         (partner_ack)
+  );
+
+  // The base steps while the acknowledgment lies in (base, new]. That test is
+  // made one cycle ahead, on the pointers as they will be after this cycle's
+  // moves, so the bitmap clear starts from a register. It runs on the root
+  // clock, since a new acknowledgment must be seen while the gate is shut.
+  assign ack_base_seq   = reload ? free_pointer : base_seq;
+  assign ack_above_base = partner_ack - ack_base_seq;
+  assign ack_below_new  = new_seq - partner_ack;
+  assign ack_in_window  = (ack_above_base != '0) & !ack_above_base[SEQ_WIDTH-1] & !ack_below_new[SEQ_WIDTH-1];
+
+  assign ack_due_next = (ack_in_window & !(base_moves & (ack_above_base == SEQ_WIDTH'(1))))
+                      | (new_moves & (ack_below_new == '1));
+
+  voted_register #(
+    .WIDTH (1)
+  ) u_ack_due (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .enable   (1'b1),
+    .data_in  (ack_due_next),
+    .upset    ('0),
+    .data_out (ack_due),
+    .disagree (register_disagree[13])
+  );
+
+  assign ack_step = started & ack_due;
+
   // ---------------------------------------------------------------------------
   // Replay timer
   // ---------------------------------------------------------------------------
 
-  assign timer_active      = started & !window_empty & (replay_timeout != 16'd0);
-  assign replay_timer_plus = replay_timer + 16'd1;
-  assign timer_expired     = timer_active & !ack_step & (replay_timer_plus >= replay_timeout);
+  // The timer counts down from the timeout, so that expiry is a test for
+  // zero. A new timeout applies from the next restart.
+  assign timer_reload  = replay_timeout - 16'd1;
+  assign timer_active  = started & !window_empty & (replay_timeout != 16'd0);
+  assign timer_expired = timer_active & !ack_step & (replay_timer == 16'd0);
 
   always_comb begin
-    replay_timer_next = replay_timer_plus;
+    replay_timer_next = replay_timer - 16'd1;
     if (!timer_active || ack_step || timer_expired) begin
-      replay_timer_next = '0;
+      replay_timer_next = timer_reload;
     end
   end
 
@@ -388,18 +503,28 @@ module tracker_tx
   // Take
   // ---------------------------------------------------------------------------
 
-  assign take_distance = take_seq - base_seq;
-  assign take_resend   = started & take & !take_new & (take_distance < outstanding);
-  assign take_fresh    = started & take & take_new & (take_seq == new_seq) & !window_full;
+  // A resend is offered only while its sequence is inside the window, which
+  // the offer stage checks against the base of the cycle it is shown in.
+  assign take_resend = started & take & !take_new;
+  assign take_fresh  = started & take & take_new & (take_seq == new_seq) & !window_full;
 
   // ---------------------------------------------------------------------------
   // NAK intake
   // ---------------------------------------------------------------------------
 
   // A NAK is captured from the FIFO into a register first, then applied to
-  // the bitmap in the next cycle.
+  // the bitmap in the next cycle. Its range test and bitmap position are
+  // worked out on capture, against the window as it will be after this
+  // cycle's moves.
   assign nak_ready   = run & started;
   assign nak_capture = nak_valid & nak_ready;
+
+  assign nak_above_base    = nak_seq - base_seq;
+  assign nak_below_new     = new_seq - nak_seq;
+  assign nak_in_window     = !nak_above_base[SEQ_WIDTH-1] & (nak_below_new != '0) & !nak_below_new[SEQ_WIDTH-1];
+  assign nak_in_range_next = (nak_in_window & !(base_moves & (nak_seq == base_seq)))
+                           | (new_moves & (nak_seq == new_seq));
+  assign nak_index_next    = window_position(nak_seq - zero_seq);
 
   voted_register #(
     .WIDTH (1)
@@ -414,29 +539,25 @@ module tracker_tx
   );
 
   voted_register #(
-    .WIDTH (SEQ_WIDTH)
-  ) u_nak_seq (
+    .WIDTH (INDEX_WIDTH + 1)
+  ) u_nak (
     .clock    (control_clock),
     .reset_n  (reset_n),
     .enable   (nak_capture),
-    .data_in  (nak_seq),
+    .data_in  ({nak_in_range_next, nak_index_next}),
     .upset    ('0),
-    .data_out (nak_held_seq),
+    .data_out ({nak_in_range, nak_index}),
     .disagree (register_disagree[8])
   );
-
-  assign nak_distance = nak_held_seq - base_seq;
-  assign nak_in_range = nak_distance < outstanding;
 
   // ---------------------------------------------------------------------------
   // Sent bitmap
   // ---------------------------------------------------------------------------
 
   assign set_valid     = take_resend | take_fresh;
-  assign set_index     = take_new ? new_index : window_position(take_seq - zero_seq);
+  assign set_index     = take_new ? new_index : candidate_index;
   assign clear_valid   = ack_step | timer_expired;
   assign clear2_valid  = nak_held_valid & nak_in_range;
-  assign clear2_index  = window_position(nak_held_seq - zero_seq);
   assign inject_bitmap = inject_valid & (inject_target == 2'd0) & (inject_index < 9'(WINDOW));
   assign base_upset    = (inject_valid & (inject_target == 2'd1)) ? (SEQ_WIDTH'(1) << inject_index) : '0;
   assign new_upset     = (inject_valid & (inject_target == 2'd2)) ? (SEQ_WIDTH'(1) << inject_index) : '0;
@@ -454,7 +575,7 @@ module tracker_tx
     .clear_valid    (clear_valid),
     .clear_index    (base_index),
     .clear2_valid   (clear2_valid),
-    .clear2_index   (clear2_index),
+    .clear2_index   (nak_index),
     .inject_valid   (inject_bitmap),
     .inject_index   (inject_index[INDEX_WIDTH-1:0]),
     .bits           (sent_bits),
@@ -473,13 +594,12 @@ module tracker_tx
   // The NAK being applied to the bitmap in this cycle is also applied to the
   // search, which saves one cycle of the resend loop.
   for (genvar position = 0; position < WINDOW; position++) begin : g_nak_clear
-    assign nak_clear[position] = clear2_valid & (clear2_index == INDEX_WIDTH'(position));
+    assign nak_clear[position] = clear2_valid & (nak_index == INDEX_WIDTH'(position));
   end
 
-  assign open_bits      = ~sent_bits | nak_clear;
-  assign window_wrapped = (new_index < base_index) | ((new_index == base_index) & !window_empty);
-  assign open_high      = open_bits & at_or_above_base & (below_new | {WINDOW{window_wrapped}});
-  assign open_low       = open_bits & below_new & {WINDOW{window_wrapped}};
+  assign open_bits = ~sent_bits | nak_clear;
+  assign open_high = open_bits & at_or_above_base & (below_new | {WINDOW{window_wrapped}});
+  assign open_low  = open_bits & below_new & {WINDOW{window_wrapped}};
 
   assign {high_found, high_index} = lowest_set(open_high);
   assign {low_found, low_index}   = lowest_set(open_low);
@@ -518,14 +638,25 @@ module tracker_tx
 
   // A position below the base lies in the wrapped part of the window, one
   // WINDOW further on in sequence.
-  assign resend_seq = search_zero_seq + SEQ_WIDTH'(search_index) + (search_wrapped ? WINDOW_SEQ : '0);
+  assign resend_offset = search_wrapped ? SEQ_WIDTH'(search_index) + WINDOW_SEQ : SEQ_WIDTH'(search_index);
+  assign resend_seq    = search_zero_seq + resend_offset;
+
+  // The base moves at most one step per edge, so a sequence that the first
+  // stage found in the window has left it when the base is now one past it,
+  // or when the base is at it and moves on at this edge. Both tests compare
+  // offsets from the same zero sequence, so they run beside the adder of
+  // the resend sequence instead of after it. The passed offset is the base
+  // offset less one.
+  assign base_offset   = base_seq - search_zero_seq;
+  assign passed_offset = base_seq + ~search_zero_seq;
+  assign resend_live   = (resend_offset != passed_offset) & !((resend_offset == base_offset) & base_moves);
 
   always_comb begin
-    offer_next = {1'b0, KIND_NONE, search_new_seq};
-    if (search_hit) begin
-      offer_next = {1'b1, KIND_RESEND, resend_seq};
+    offer_next = {1'b0, KIND_NONE, search_new_seq, search_index};
+    if (search_hit & resend_live) begin
+      offer_next = {1'b1, KIND_RESEND, resend_seq, search_index};
     end else if (search_new_allowed) begin
-      offer_next = {1'b1, KIND_NEW, search_new_seq};
+      offer_next = {1'b1, KIND_NEW, search_new_seq, search_index};
     end
   end
 
@@ -541,10 +672,10 @@ module tracker_tx
     .disagree (register_disagree[10])
   );
 
-  assign {candidate_valid, candidate_kind, candidate_seq} = offer;
+  assign {candidate_valid, candidate_kind, candidate_seq, candidate_index} = offer;
 
   // ---------------------------------------------------------------------------
-  // Published base and settle count
+  // Published pointers and settle count
   // ---------------------------------------------------------------------------
 
   // The base given to the replay buffer lags by two cycles, so the replay
@@ -564,8 +695,10 @@ module tracker_tx
     .disagree (register_disagree[11])
   );
 
+  // Idle flits carry next_new from the first cycle after a reset, before the
+  // new pointer register has been written.
   assign ack_base = started ? ack_delay[2*SEQ_WIDTH-1:SEQ_WIDTH] : free_pointer;
-  assign next_new = new_seq;
+  assign next_new = capture_new ? reload_seq : new_seq;
 
   // ---------------------------------------------------------------------------
   // Status and events

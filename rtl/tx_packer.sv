@@ -34,8 +34,11 @@ module tx_packer
   logic                     activity;
 
   logic [1:0]               word_count;
+  logic [1:0]               word_count_next;
   logic [31:0]              held_word [WORDS-1];
   logic [15:0]              idle_count;
+  logic                     write_valid_next;
+  logic                     room_next;
 
   logic                     accept;
   logic                     output_free;
@@ -62,11 +65,26 @@ module tx_packer
   // Fabric handshake
   // --------------------------------------------------------------------------
 
-  // The fabric clock keeps running while this domain is gated, so run is part
-  // of ready to keep a stopped packer from taking words it cannot store.
-  assign output_free  = !write_valid | write_ready;
-  assign fab_in_ready = run & accept_enable & !stop_request & ((word_count != 2'd3) | output_free);
-  assign accept       = fab_in_valid & fab_in_ready;
+  // Ready is a register, set when there is room for a word in the next
+  // cycle. A fourth word needs the output register empty, and the replay
+  // buffer's ready of the next cycle is not counted, which costs a cycle only
+  // while the buffer holds a flit back. A stop request reaches ready one
+  // cycle late, and a word taken in that cycle is flushed with the partial
+  // flit.
+  assign output_free = !write_valid | write_ready;
+  assign accept      = fab_in_valid & fab_in_ready;
+  assign room_next   = (word_count_next != 2'd3) | !write_valid_next;
+
+  // The fabric clock keeps running while this domain is gated, so ready runs
+  // on the root clock and includes run.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fab_in_ready <= 1'b0;
+    end
+    else begin
+      fab_in_ready <= run & accept_enable & !stop_request & room_next;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Flush and flit formation
@@ -95,6 +113,20 @@ module tx_packer
   // Control registers
   // --------------------------------------------------------------------------
 
+  // With run high the gate shuts only when neither the count nor the output
+  // can change, so the next values below are also those of a gated cycle.
+  always_comb begin
+    word_count_next = word_count;
+    if (form_flit) begin
+      word_count_next = 2'd0;
+    end
+    else if (accept) begin
+      word_count_next = word_count + 2'd1;
+    end
+  end
+
+  assign write_valid_next = form_flit | (write_valid & !write_ready);
+
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       word_count  <= 2'd0;
@@ -103,12 +135,8 @@ module tx_packer
       write_words <= 3'd0;
     end
     else begin
-      if (form_flit) begin
-        word_count <= 2'd0;
-      end
-      else if (accept) begin
-        word_count <= word_count + 2'd1;
-      end
+      word_count  <= word_count_next;
+      write_valid <= write_valid_next;
 
       if (accept | form_flit) begin
         idle_count <= 16'd0;
@@ -118,11 +146,7 @@ module tx_packer
       end
 
       if (form_flit) begin
-        write_valid <= 1'b1;
         write_words <= flit_words;
-      end
-      else if (write_ready) begin
-        write_valid <= 1'b0;
       end
     end
   end

@@ -135,7 +135,16 @@ module voted_bitmap #(
   // ---------------------------------------------------------------------------
 
   // Every write rewrites all copies with the voted value, so each upset is
-  // seen once, in the write that repairs it.
-  assign disagree_event = run & ((write & (|differ)) | refresh_disagree);
+  // seen once, in the write that repairs it. The event is registered, one
+  // cycle after that write, so the update logic of the tracker does not run
+  // on into the event counters. It runs on the root clock so that a stop
+  // never holds it high.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      disagree_event <= 1'b0;
+    end else begin
+      disagree_event <= run & ((write & (|differ)) | refresh_disagree);
+    end
+  end
 
 endmodule

@@ -5,7 +5,9 @@
 // Same ports and timing as the kit's Verilog model, without its message on
 // every access. Inputs are registered at the rising edge. A write lands and
 // read data appears 3 ns after the falling edge, and a port's data goes
-// unknown 1 ns after its next rising edge.
+// unknown 1 ns after its next rising edge. A port 0 write and a port 1 read
+// of one entry that overlap fail an assertion, because the macro then
+// returns undefined data.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -20,8 +22,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
-  localparam time READ_DELAY = 3ns;
-  localparam time HOLD_DELAY = 1ns;
 
   logic [31:0] memory [512];
 
@@ -43,7 +43,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     wmask0_reg <= wmask0;
     addr0_reg  <= addr0;
     din0_reg   <= din0;
-    dout0      <= #(HOLD_DELAY) 'x;
+    dout0      <= #1 'x;
   end
 
   always @(negedge clk0) begin
@@ -55,7 +55,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       end
     end
     if (!csb0_reg && web0_reg) begin
-      dout0 <= #(READ_DELAY) memory[addr0_reg];
+      dout0 <= #3 memory[addr0_reg];
     end
   end
 
@@ -66,12 +66,61 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always @(posedge clk1) begin
     csb1_reg  <= csb1;
     addr1_reg <= addr1;
-    dout1     <= #(HOLD_DELAY) 'x;
+    dout1     <= #1 'x;
   end
 
   always @(negedge clk1) begin
     if (!csb1_reg) begin
-      dout1 <= #(READ_DELAY) memory[addr1_reg];
+      dout1 <= #3 memory[addr1_reg];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port collision check
+  // --------------------------------------------------------------------------
+
+  // A write occupies its entry from the rising edge that registers it to the
+  // falling edge at which it lands, and a read from the rising edge that
+  // registers its address to the falling edge at which the array is read.
+  // Each window is checked as it closes against the window still open on
+  // the other port, so one overlap fires once in any event order, and two
+  // windows that only touch at one instant do not fire.
+  bit         write_open    = 1'b0;
+  realtime    write_start   = 0;
+  logic [8:0] write_address = '0;
+  bit         read_open     = 1'b0;
+  realtime    read_start    = 0;
+  logic [8:0] read_address  = '0;
+
+  always @(posedge clk0) begin
+    if (!csb0 && !web0) begin
+      write_open    = 1'b1;
+      write_start   = $realtime;
+      write_address = addr0;
+    end
+  end
+
+  always @(negedge clk0) begin
+    if (write_open) begin
+      assert (!(read_open && read_start < $realtime && read_address == write_address))
+        else $error("port 0 write and port 1 read of entry %0d overlap", write_address);
+      write_open = 1'b0;
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (!csb1) begin
+      read_open    = 1'b1;
+      read_start   = $realtime;
+      read_address = addr1;
+    end
+  end
+
+  always @(negedge clk1) begin
+    if (read_open) begin
+      assert (!(write_open && write_start < $realtime && write_address == read_address))
+        else $error("port 1 read and port 0 write of entry %0d overlap", read_address);
+      read_open = 1'b0;
     end
   end
 
