@@ -80,8 +80,9 @@ script name.
      - minor
      - The published free pointer is held at or below the sequence of every
        port 1 read in flight.
-     - Assertion in the SRAM wrapper, active in every run, that no port 0
-       write and port 1 read of one entry overlap
+     - Assertions in the SRAM simulation model and in the SRAM wrapper,
+       active in every run, that no port 0 write and port 1 read of one
+       entry overlap
    * - R7
      - A receive reset clears the head's Gray register to 0 while the core
        runs. The core reads a torn value, then hundreds of stale entries, and

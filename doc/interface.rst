@@ -358,6 +358,8 @@ The APB port is an APB4 completer with a 12-bit byte address. Registers are
 * A write takes effect at the end of the access phase.
 * apb_pslverr is 1 for an access to an unmapped address and for a write to a
   read-only register. Such a write changes nothing.
+* Around ``rst_n`` every access is refused with apb_pslverr = 1 (section
+  6.4).
 * apb_pstrb is honoured on every register that takes writes. A byte whose
   strobe is 0 is neither written nor acted on. The fields that each strobe
   covers are given with each register.
@@ -459,10 +461,13 @@ Bit    Request           Action
 3      reset_stay        stop if running, reset, then stay stopped
 =====  ================  ============================================================
 
-A field of 0 makes no request. The Stop and Restart Specification, section
-3, gives the states in which a request is taken and the outcome when a field
-holds several bits. Section 6.7 below gives the outcome when a request meets
-one in progress.
+A field of 0 makes no request. When a field holds several bits, one
+request is carried out and the others are discarded. reset_stay goes before
+reset_restart, reset_restart before stop, and stop before restart. A field
+of stop and restart therefore stops a running domain and leaves a stopped
+one stopped. The Stop and Restart Specification, section 3, gives the
+states in which a request is taken, and section 6.7 below gives the outcome
+when a request meets one in progress.
 
 5.6 DOMAIN_STATE
 ----------------
@@ -515,14 +520,15 @@ Bits   Field             Set by
 =====  ================  ==================================================================
 0      partner_restart   detection of a partner restart
 1      clk_lrx_lost      the clk_lrx monitor declaring the clock lost
-2      uncorrectable     an uncorrectable error or tag mismatch in a replay read, a
-                         reorder read or a scrub read of either buffer
+2      uncorrectable     an uncorrectable error or tag mismatch found in the replay or
+                         reorder buffer by a port 1 read or a scrub read
 3      stop_timeout      a stop that timed out and was forced
 31:4   reserved
 =====  ================  ==================================================================
 
-An uncorrectable header is counted in HEADER_UNCORRECTABLE but does not set
-bit 2, because the flit is simply dropped and resent.
+Bit 2 reports damage to a stored entry only. An uncorrectable received
+header is a routine link error, which the resend of its flit recovers. It
+is counted in HEADER_UNCORRECTABLE and sets no bit of IRQ_STATUS.
 
 5.9 LINK_RESET
 --------------
@@ -574,8 +580,9 @@ Bits   Field         Strobe  Function
 31:17  reserved
 =====  ============  ======  ======================================================================
 
-The target and index written in the same access are used. The targets act
-as follows.
+The target and index written in the same access are used. A field whose
+strobe is 0 keeps the value of the last write, and that value is used. The
+targets act as follows.
 
 ======  ===========================================================================================
 Target  Effect
@@ -656,9 +663,10 @@ address or resource, or states that the order is free.
   buffer and [release pointer, head) in the reorder buffer.
 * Write-back against port 1 reads. A write-back happens only while the
   reading domain grants the scrub lock. The grant is given when no port 1
-  read is in flight, and from the request until the grant falls the buffer
-  takes no port 1 read at all. A replay flit slot that falls in that time is
-  sent as an idle flit, and reorder delivery pauses.
+  read is in flight. While the lock is requested or granted, the buffer
+  takes no port 1 read of any entry, not only of the locked one. A replay
+  flit slot that falls in that time is sent as an idle flit, and reorder
+  delivery pauses.
 * Scrub read against port 1 read. They may overlap, because reads do not
   disturb each other.
 * clk_lrx loss during a reorder lock. The lock lapses, because the core side
@@ -704,9 +712,11 @@ its clock later. The outcomes at the ports are as follows.
 6.4 Reset against an access
 ---------------------------
 
-No port accepts a transfer while the logic behind it is in reset, or for 4
-cycles of its clock after the reset ends, while its run enable stays low.
-The outcomes are listed below.
+No port accepts a transfer while the logic behind it is in reset. The core,
+ltx and lrx domains also keep their run enables low for 4 cycles of their
+clocks after their resets end (Stop and Restart Specification, section 5.5),
+and the apb domain refuses accesses for 3 clk_apb cycles after its reset is
+released. The outcomes are listed below.
 
 =========================  ===============================================================
 Reset                      Outcome at the ports
@@ -714,19 +724,23 @@ Reset                      Outcome at the ports
 core domain                fab_in_ready = 0 and fab_out_valid = 0
 ltx domain                 phy_tx_valid, phy_tx_start and phy_tx_data are 0
 lrx domain                 phy_rx beats are ignored
-rst_n (apb domain)         an APB access completes with apb_pslverr = 0 and apb_prdata =
-                           0, and a write changes nothing. apb_irq is 0.
+rst_n (apb domain)         every access completes with apb_pready = 1 and apb_pslverr =
+                           1, a read returns 0 and a write is ignored. apb_irq is 0.
 =========================  ===============================================================
 
-The apb domain has no pointer logic to refill, so an APB access is taken
-from the first clk_apb cycle after its reset ends. A forced core reset drops
-the words that the packer holds (up to 3, and one formed flit that the
-replay buffer has not yet taken) and the words of the flit in delivery that
-the fabric has not taken. A flit is released when its first word is taken,
-so the unpacker resumes with the next flit, and no word is duplicated. An
-APB write to a configuration register or to INJECT while the target domain
-is in reset is taken by the APB domain and reaches the domain when its
-configuration handshake next completes.
+The apb domain's reset is asserted by ``rst_n`` and released by its voted
+synchronizer at the second rising edge of clk_apb after ``rst_n`` rises. An
+access that completes at the fifth rising edge of clk_apb after ``rst_n``
+rises, or earlier, is therefore refused, and an access that completes at the
+sixth edge or later is served.
+
+A forced core reset drops the words that the packer holds (up to 3, and one
+formed flit that the replay buffer has not yet taken) and the words of the
+flit in delivery that the fabric has not taken. A flit is released when its
+first word is taken, so the unpacker resumes with the next flit, and no word
+is duplicated. An APB write to a configuration register or to INJECT while
+the target domain is in reset is taken by the APB domain and reaches the
+domain when its configuration handshake next completes.
 
 6.5 APB write against the register's own update
 -----------------------------------------------
@@ -763,10 +777,12 @@ the clear.
   or STOPPED. A restart written during a stop is therefore carried out once
   the domain has stopped.
 * A request written while a link reset is pending or active is kept and
-  taken after the link reset.
-* A request written while clk_lrx is lost is taken at once for lrx, and
-  only chooses whether lrx restarts (restart, reset_restart) or stays
-  stopped (stop, reset_stay) after the clock returns.
+  taken after the link reset, except a request for lrx while clk_lrx is
+  lost, which is taken at once as below.
+* A request written while clk_lrx is lost is taken at once for lrx. It
+  only chooses whether lrx restarts or stays stopped after the clock
+  returns. lrx stays stopped if the bit carried out (section 5.5) is stop
+  or reset_stay, and restarts if it is restart or reset_restart.
 * A request that does not apply to the state that takes it (restart while
   RUNNING, stop while STOPPED, restart with the stop bit while STOPPED) is
   taken and discarded.

@@ -993,17 +993,21 @@ Run               Contents
 workload          sustained traffic at full rate, throughput and activity for power
 idle              link up on idle flits, activity for idle power
 stops             each domain stopped and restarted ten times under traffic, in
-                  every order, forced stops, clk_lrx removed
+                  every order, forced stops, clk_lrx removed, requests written
+                  while clk_lrx is lost
 resets            each domain reset alone in mid-traffic at its minimum length, in
-                  each cycle of a transfer between clocks, resets together, and an
-                  access in the first cycle after each reset ends
+                  each cycle of a transfer between clocks, resets together, an
+                  access in the first cycle after each reset ends, and APB
+                  accesses back to back through each ``rst_n``
 resend            lost flits, resend loop time
 link_errors       corrupted and dropped flits, multi-flit bursts, acknowledgment
                   jumps under a 300 ppm offset
-inject            injected buffer and tracker errors, disagreement counters
+inject            injected buffer and tracker errors, disagreement counters, scrub
+                  write-backs cancelled by writes and releases
 apb               every register, access and collision rule of the Interface
-                  Specification
-restart           partner restart and link reset
+                  Specification, several request bits in one DOMAIN_REQ byte
+restart           partner restart and link reset, also with ltx stopped and with
+                  clk_lrx lost
 review            the failing case of each design review finding that a run can
                   show (Design Review)
 cases             the counterexamples of the protocol models

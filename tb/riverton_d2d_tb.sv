@@ -198,6 +198,7 @@ module riverton_d2d_tb;
   string   test_name         = "workload";
   bit      finished          = 1'b0;
   bit      checks_on         = 1'b0;
+  bit      ltx_reset_asked   = 1'b0;
   bit      ltx_reset_seen    = 1'b0;
   bit      idle_seq_reported = 1'b0;
   bit      idle_zero_reported = 1'b0;
@@ -327,6 +328,14 @@ module riverton_d2d_tb;
       fail($sformatf("apb_pready is not 1 in the access phase at 0x%03h", address));
     read_data = apb_prdata;
     error     = apb_pslverr;
+
+    // An ltx reset that was asked for is known to have begun once
+    // DOMAIN_STATE shows ltx in state 3. Flits sent before then keep the
+    // strict sequence checks.
+    if (!write && address == DOMAIN_STATE && read_data[3:2] == 2'd3 && ltx_reset_asked) begin
+      ltx_reset_seen  = 1'b1;
+      ltx_reset_asked = 1'b0;
+    end
     @(negedge clk_apb);
     apb_psel    =  1'b0;
     apb_penable =  1'b0;
@@ -497,7 +506,7 @@ module riverton_d2d_tb;
       if (mask[d])
         value[8 * d +: 8] = 8'(request);
     if (mask[LTX] && request >= REQUEST_RESET)
-      ltx_reset_seen = 1'b1;
+      ltx_reset_asked = 1'b1;
     if ($realtime >= trace_from && $realtime <= trace_to)
       note($sformatf("DOMAIN_REQ 0x%06h", value));
     apb_write(DOMAIN_REQ, value);
@@ -849,8 +858,11 @@ module riverton_d2d_tb;
       if (header.words != 0 || flit.payload != '0)
         fail($sformatf("idle flit with words %0d and a nonzero payload", header.words));
       // After an ltx reset next_new is min(write pointer, ack_base + W),
-      // which may lie ahead of every flit sent so far.
-      if (frontier_valid && header.seq != dut_frontier) begin
+      // which may lie ahead of every flit sent so far. An idle flit at the
+      // frontier shows that the reset left next_new where it was.
+      if (frontier_valid && header.seq == dut_frontier) begin
+        ltx_reset_seen = 1'b0;
+      end else if (frontier_valid) begin
         if (ltx_reset_seen && header.seq == '0 && !idle_zero_reported) begin
           fail($sformatf("idle flit after an ltx reset carries seq 0, not next_new (%0d before the reset)",
                          dut_frontier));

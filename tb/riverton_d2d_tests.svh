@@ -144,7 +144,7 @@
     core_wait(4000);
     poll_enable = 1'b0;
     apb_read(DOMAIN_STATE, value);
-    if (value[8] || value[5:0] != 6'd0)
+    if (value != 32'd0)
       fail($sformatf("DOMAIN_STATE 0x%08h after the idle run", value));
     apb_expect(IRQ_STATUS, 32'h0, 32'hF, "no interrupt on an idle link");
     apb_expect(STATUS, 32'h7, 32'hF, "idle link status at the end");
@@ -171,6 +171,10 @@
     end
     wait_states(7, RUNNING, 60000.0, "restart all");
   endtask
+
+  int loss_requests[5] = '{REQUEST_STOP, REQUEST_RESTART, REQUEST_RESET_STAY,
+                           REQUEST_RESET | REQUEST_STOP, REQUEST_STOP | REQUEST_RESTART};
+  int loss_outcomes[5] = '{STOPPED, RUNNING, STOPPED, RUNNING, STOPPED};
 
   task automatic test_stops();
     logic [31:0] value;
@@ -208,27 +212,37 @@
     wait_states(7, RUNNING, 60000.0, "restart after reset_stay");
     core_wait(200);
 
-    // An lrx stop request written while clk_lrx is lost. The two
-    // specifications differ on whether it is kept, so either outcome
-    // is accepted and the domain is restarted if it ended stopped.
-    expect_lrx_clock = 1'b0;
-    irq_allowed      = 1'b1;
-    wait (!clk_lrx);
-    lrx_running = 1'b0;
-    #(1500.0);
-    domain_request(1 << LRX, REQUEST_STOP);
-    #(500.0);
-    lrx_running = 1'b1;
-    core_wait(300);
-    apb_read(DOMAIN_STATE, value);
-    if (domain_field(value, LRX) == STOPPED)
-      domain_request(1 << LRX, REQUEST_RESTART);
-    wait_states(7, RUNNING, 60000.0, "lrx after a request during loss");
-    apb_write(IRQ_STATUS, 32'h2);
-    core_wait(4);
-    irq_allowed      = 1'b0;
-    expect_lrx_clock = 1'b1;
-    core_wait(300);
+    // An lrx request written while clk_lrx is lost is taken at once and
+    // only chooses whether lrx runs or stays stopped after the return.
+    for (int i = 0; i < 5; i++) begin
+      expect_lrx_clock = 1'b0;
+      irq_allowed      = 1'b1;
+      wait (!clk_lrx);
+      lrx_running = 1'b0;
+      #(1500.0);
+      domain_request(1 << LRX, loss_requests[i]);
+      apb_read(DOMAIN_STATE, value);
+      if (!value[8] || domain_field(value, LRX) != RESETTING || value[12])
+        fail($sformatf("DOMAIN_STATE 0x%04h after request 0x%0h during a clk_lrx loss", value,
+                       loss_requests[i]));
+      #(500.0);
+      lrx_running = 1'b1;
+      wait_states(1 << LRX, loss_outcomes[i], 60000.0, "lrx after a request during a loss");
+      apb_read(DOMAIN_STATE, value);
+      if (value[8] || domain_field(value, LRX) != loss_outcomes[i])
+        fail($sformatf("DOMAIN_STATE 0x%04h after clk_lrx returned, expected lrx state %0d", value,
+                       loss_outcomes[i]));
+      if (loss_outcomes[i] == STOPPED) begin
+        core_wait(200);
+        domain_request(1 << LRX, REQUEST_RESTART);
+      end
+      wait_states(7, RUNNING, 60000.0, "lrx running again");
+      apb_write(IRQ_STATUS, 32'h2);
+      core_wait(4);
+      irq_allowed      = 1'b0;
+      expect_lrx_clock = 1'b1;
+      core_wait(300);
+    end
 
     // clk_lrx stops: detected, receive domain restarted, no word lost
     for (int i = 0; i < 3; i++) begin
@@ -264,56 +278,73 @@
   // resets: each domain alone and together, and rst_n, in mid-traffic
   // ==========================================================================
 
-  // Accesses back to back from the first clk_apb cycle after the release:
-  // refused with pslverr while the apb domain is in reset, then taken.
-  task automatic first_access_after_rst_n();
+  // Accesses back to back from the assertion of rst_n. The apb domain's
+  // synchronizer releases its reset at the second rising edge of clk_apb
+  // after rst_n rises, and accesses are refused for 3 cycles more, so an
+  // access that completes at the fifth edge or earlier is refused and one
+  // that completes at the sixth edge or later is served. skew delays the
+  // first access by one cycle, so that either edge parity is tested.
+  localparam int APB_REFUSED_EDGES = 5;
+
+  task automatic accesses_across_rst_n(input int skew);
     int          ticket;
     int          refused;
-    bit          taken;
+    int          first_served;
+    int          edge_index;
+    int          kind;
+    bit          served;
+    bit          in_reset;
     logic [31:0] last_written;
-    int          first_taken;
-    bit          early_reported;
     ticket = apb_tickets;
     apb_tickets++;
     while (apb_serving != ticket || apb_busy)
       @(negedge clk_apb);
     apb_busy     = 1'b1;
     refused      = 0;
-    taken        = 1'b0;
-    last_written   = 32'd64;
-    first_taken    = 0;
-    early_reported = 1'b0;
-    for (int k = 0; k < 12; k++) begin
+    first_served = 0;
+    served       = 1'b0;
+    last_written = 32'd64;
+    repeat (skew)
+      @(negedge clk_apb);
+
+    // write FLUSH_CYCLES, read it back, read ID
+    for (int k = 0; k < 15; k++) begin
+      kind = k % 3;
       @(negedge clk_apb);
       apb_psel    = 1'b1;
       apb_penable = 1'b0;
-      apb_pwrite  = !k[0];
-      apb_paddr   = k[0] ? ID : FLUSH_CYCLES;
+      apb_pwrite  = kind == 0;
+      apb_paddr   = kind == 2 ? ID : FLUSH_CYCLES;
       apb_pwdata  = 32'(100 + k);
       apb_pstrb   = 4'hF;
       @(negedge clk_apb);
       apb_penable = 1'b1;
       #(apb_half - 1.0);
-      // two synchronizer edges and three idle cycles refuse an access
-      if (!apb_pslverr && apb_edges_since_reset + 1 <= 4 && !early_reported) begin
-        fail($sformatf("APB access completing on clk_apb edge %0d after rst_n was taken, not refused",
-                       apb_edges_since_reset + 1));
-        early_reported = 1'b1;
-      end
-      if (apb_pslverr) begin
-        if (taken)
-          fail($sformatf("access %0d after rst_n refused after an earlier one was taken", k));
-        if (k[0] && apb_prdata != 32'd0)
-          fail($sformatf("refused read after rst_n returned 0x%08h", apb_prdata));
+      in_reset   = !rst_n;
+      edge_index = in_reset ? 0 : apb_edges_since_reset + 1;
+      if (apb_pready !== 1'b1)
+        fail($sformatf("apb_pready is %b in an access phase around rst_n", apb_pready));
+      if (in_reset || edge_index <= APB_REFUSED_EDGES) begin
+        if (apb_pslverr !== 1'b1)
+          fail(in_reset ? "APB access during rst_n served, not refused" :
+               $sformatf("APB access completing at clk_apb edge %0d after rst_n rose served, not refused",
+                         edge_index));
+        if (kind != 0 && apb_prdata !== 32'd0)
+          fail($sformatf("read in the refusal window around rst_n returned 0x%08h", apb_prdata));
         refused++;
       end else begin
-        if (!taken)
-          first_taken = apb_edges_since_reset + 1;
-        taken = 1'b1;
-        if (k[0] && apb_prdata != ID_VALUE)
-          fail($sformatf("ID read after rst_n returned 0x%08h", apb_prdata));
-        if (!k[0])
+        if (apb_pslverr !== 1'b0)
+          fail($sformatf("APB access completing at clk_apb edge %0d after rst_n rose refused", edge_index));
+        if (!served)
+          first_served = edge_index;
+        served = 1'b1;
+        if (kind == 0)
           last_written = 32'(100 + k);
+        if (kind == 1 && apb_prdata !== last_written)
+          fail($sformatf("FLUSH_CYCLES after rst_n reads 0x%08h, expected 0x%08h (refused writes are ignored)",
+                         apb_prdata, last_written));
+        if (kind == 2 && apb_prdata !== ID_VALUE)
+          fail($sformatf("ID read after rst_n returned 0x%08h", apb_prdata));
       end
     end
     @(negedge clk_apb);
@@ -322,11 +353,21 @@
     apb_pwrite  = 1'b0;
     apb_busy    = 1'b0;
     apb_serving++;
-    if (!taken)
-      fail("no APB access taken within 24 clk_apb cycles of rst_n");
-    note($sformatf("after rst_n: %0d accesses refused, the first taken completes on clk_apb edge %0d",
-                   refused, first_taken));
-    apb_expect(FLUSH_CYCLES, last_written, 32'hFFFF_FFFF, "last write after rst_n");
+    if (!served)
+      fail("no APB access served within 30 clk_apb cycles of rst_n");
+    note($sformatf("around rst_n: %0d accesses refused, the first served completes at clk_apb edge %0d",
+                   refused, first_served));
+  endtask
+
+  // rst_n with APB accesses running through it
+  task automatic block_reset_with_accesses(input realtime length, input realtime phase, input int skew);
+    fork
+      block_reset(length, phase);
+      begin
+        wait (!rst_n);
+        accesses_across_rst_n(skew);
+      end
+    join
   endtask
 
   task automatic domain_reset(input int mask, input bit stay);
@@ -337,6 +378,48 @@
       domain_request(mask, REQUEST_RESTART);
     end
     wait_states(7, RUNNING, 80000.0, "reset and restart");
+  endtask
+
+  // One DOMAIN_REQ byte and its outcome: the state that the domain ends in
+  // once the request is no longer pending, and whether a domain reset
+  // (state 3) is seen on the way.
+  task automatic request_outcome(input int domain, input int request, input int final_state,
+                                 input bit reset_expected, input string what);
+    logic [31:0] value;
+    realtime     start;
+    bit          reset_seen;
+    bit          done;
+    domain_request(1 << domain, request);
+    start      = $realtime;
+    reset_seen = 1'b0;
+    done       = 1'b0;
+    while (!done) begin
+      apb_read(DOMAIN_STATE, value);
+      if (domain_field(value, domain) == RESETTING)
+        reset_seen = 1'b1;
+      done = !value[10 + domain] && domain_field(value, domain) == final_state &&
+             (reset_seen || !reset_expected);
+      if (!done && $realtime - start > 40000.0) begin
+        fail($sformatf("%s: DOMAIN_STATE 0x%04h 40 us after request 0x%0h, expected state %0d %s a reset",
+                       what, value, request, final_state, reset_expected ? "after" : "without"));
+        done = 1'b1;
+      end
+    end
+    if (reset_seen && !reset_expected)
+      fail($sformatf("%s: request 0x%0h reset the domain", what, request));
+  endtask
+
+  // Requests written while a link reset is pending or active wait for its
+  // end, and are then taken.
+  task automatic wait_requests_taken(input realtime timeout_ns, input string what);
+    logic [31:0] value;
+    realtime     start;
+    start = $realtime;
+    do
+      apb_read(DOMAIN_STATE, value);
+    while (value[12:9] != 4'd0 && $realtime - start < timeout_ns);
+    if (value[12:9] != 4'd0)
+      fail($sformatf("%s: DOMAIN_STATE 0x%04h, a request or the link reset still pending", what, value));
   endtask
 
   task automatic test_resets();
@@ -366,8 +449,7 @@
     for (int i = 0; i < 6; i++) begin
       traffic(FULL, FULL, FULL);
       core_wait(300 + $urandom % 200);
-      block_reset(100.0, 0.5 + 6.1 * i);
-      first_access_after_rst_n();
+      block_reset_with_accesses(100.0, 0.5 + 6.1 * i, i % 2);
       configure();
       wait_link_up(40000.0);
       poll_enable = 1'b1;
@@ -524,12 +606,12 @@
   // ==========================================================================
 
   // Entry bits 0 to 159, header bits 0 to 31, bitmap positions below the
-  // window, pointer bits 0 to 9
+  // window, pointer bits 0 to 9 of either pointer (index bit 4)
   function automatic int inject_index(int target);
     case (target)
       INJECT_REPLAY, INJECT_REORDER:       return $urandom % 160;
       INJECT_SENT, INJECT_RECEIVED:        return $urandom % WINDOW;
-      INJECT_TX_POINTER, INJECT_RX_POINTER: return $urandom % 10;
+      INJECT_TX_POINTER, INJECT_RX_POINTER: return 16 * ($urandom % 2) + $urandom % 10;
       default:                             return $urandom % 32;
     endcase
   endfunction
@@ -633,6 +715,19 @@
       inject(k[0] ? INJECT_REORDER : INJECT_REPLAY, $urandom % 160);
     partner.ack_delay_flits = rtt_flits;
 
+    // Sparse flits from the partner, each written with an error, and a
+    // scrub read every cycle. The scrubber finds the error in the entry
+    // that the unpacker is about to release, and the release often lands
+    // while the write-back waits for the lock, which cancels it.
+    traffic(OFF, RANDOM, FULL);
+    partner_percent = 4;
+    for (int k = 0; k < 240; k++) begin
+      inject(INJECT_REORDER, $urandom % 160);
+      if (k % 60 == 59)
+        sink_mode = sink_mode == FULL ? RANDOM : FULL;
+    end
+    partner_percent = 80;
+
     apb_write(SCRUB_INTERVAL, 32'(scrub_interval));
     poll_enable = 1'b0;
     drain(80000.0);
@@ -675,8 +770,8 @@
     apb_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     for (int i = 0; i < 5; i++)
       apb_expect(config_registers[i], defaults[i], 32'hFFFF_FFFF, "reset value");
-    apb_expect(DOMAIN_STATE, 32'h0, 32'h13F, "DOMAIN_STATE reset value");
-    apb_expect(CONTROL,      32'h0, 32'hFFFF_FFFF, "CONTROL reset value");
+    apb_expect(DOMAIN_STATE, 32'h0, 32'hFFFF_FFFF, "DOMAIN_STATE reset value");
+    apb_expect(CONTROL,      32'h1, 32'hFFFF_FFFF, "CONTROL reset value");
     apb_expect(STATUS,       32'h0, 32'hF,   "STATUS reset value");
     apb_expect(IRQ_STATUS,   32'h0, 32'hF,   "IRQ_STATUS reset value");
     for (logic [11:0] a = CRC_ERRORS; a <= OUTSTANDING; a += 4)
@@ -740,18 +835,13 @@
       corruption_queue.push_back(HEADER_SINGLE);
       core_wait(60);
     end
-    irq_allowed = 1'b1;
+    // An uncorrectable header is a link error that a resend recovers. It is
+    // counted and raises no interrupt.
     corruption_queue.push_back(HEADER_DOUBLE);
     core_wait(400);
-    apb_read(IRQ_STATUS, value);
-    if (value[3:0] != 4'b0100)
-      fail($sformatf("IRQ_STATUS 0x%08h after an uncorrectable header, expected bit 2", value));
-    if (!apb_irq)
-      fail("apb_irq low after an uncorrectable header with irq_enable set");
-    apb_write(IRQ_STATUS, 32'h4);
-    apb_expect(IRQ_STATUS, 32'h0, 32'hF, "uncorrectable cleared");
-    core_wait(4);
-    irq_allowed = 1'b0;
+    apb_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "no interrupt for an uncorrectable header");
+    if (apb_irq)
+      fail("apb_irq high after an uncorrectable header");
     expect_counter(CRC_ERRORS,           "CRC_ERRORS",           5, 5);
     expect_counter(HEADER_CORRECTED,     "HEADER_CORRECTED",     3, 3);
     expect_counter(HEADER_UNCORRECTABLE, "HEADER_UNCORRECTABLE", 1, 1);
@@ -767,6 +857,18 @@
     apb_write(INJECT, 32'h0000_0307);
     core_wait(300);
     expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED after one go", 1, 1);
+
+    // A go written alone uses the target and index last written
+    apb_transfer(1'b1, INJECT, 32'h0000_0507, 4'b0011, value, error);
+    core_wait(300);
+    expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED after target and index without go", 1, 1);
+    apb_transfer(1'b1, INJECT, 32'h0001_0000, 4'b0100, value, error);
+    core_wait(300);
+    expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED after a go written alone", 2, 2);
+
+    // CONTROL ignores a write without strobe 0
+    apb_transfer(1'b1, CONTROL, 32'h0000_0000, 4'b1110, value, error);
+    apb_expect(CONTROL, 32'h3, 32'hFFFF_FFFF, "CONTROL written without strobe 0");
 
     // W1C: a stop that times out
     apb_write(STOP_TIMEOUT, 32'd40);
@@ -801,14 +903,26 @@
     irq_allowed = 1'b0;
     apb_write(STOP_TIMEOUT, 32'd1024);
 
-    // reset_stay wins over stop in one byte; stop while stopped is ignored
-    domain_request(1 << LTX, REQUEST_STOP | REQUEST_RESET_STAY);
-    wait_states(1 << LTX, STOPPED, 20000.0, "stop with reset_stay");
-    domain_request(1 << LTX, REQUEST_STOP);
-    core_wait(150);
-    apb_expect(DOMAIN_STATE, 32'h8, 32'h3F, "stop while stopped is ignored");
-    domain_request(1 << LTX, REQUEST_RESTART);
-    wait_states(7, RUNNING, 20000.0, "restart after reset_stay");
+    // Several request bits in one byte: reset_stay goes before reset_restart,
+    // reset_restart before stop, and stop before restart. A request that
+    // does not apply to the state is taken and discarded.
+    request_outcome(LTX,  REQUEST_STOP | REQUEST_RESTART,     STOPPED, 1'b0, "stop with restart");
+    request_outcome(LTX,  REQUEST_STOP | REQUEST_RESTART,     STOPPED, 1'b0, "stop with restart while stopped");
+    request_outcome(LTX,  REQUEST_STOP,                       STOPPED, 1'b0, "stop while stopped");
+    apb_expect(DOMAIN_STATE, 32'h8, 32'hFFFF_FFFF, "ltx stopped, nothing pending");
+    request_outcome(LTX,  REQUEST_RESET | REQUEST_RESTART | REQUEST_STOP, RUNNING, 1'b1,
+                    "reset_restart with stop and restart while stopped");
+    request_outcome(LTX,  REQUEST_RESET_STAY | REQUEST_RESET, STOPPED, 1'b1, "reset_stay with reset_restart");
+    request_outcome(LTX,  REQUEST_RESET_STAY | REQUEST_RESTART, STOPPED, 1'b1,
+                    "reset_stay with restart while stopped");
+    request_outcome(LTX,  REQUEST_RESTART,                    RUNNING, 1'b0, "restart");
+    request_outcome(LTX,  REQUEST_RESET | REQUEST_STOP,       RUNNING, 1'b1, "reset_restart with stop");
+    request_outcome(LTX,  REQUEST_RESTART,                    RUNNING, 1'b0, "restart while running");
+    request_outcome(LTX,  REQUEST_STOP | REQUEST_RESET_STAY,  STOPPED, 1'b1, "reset_stay with stop");
+    request_outcome(LTX,  REQUEST_RESTART,                    RUNNING, 1'b0, "restart after reset_stay");
+    request_outcome(CORE, REQUEST_STOP | REQUEST_RESTART,     STOPPED, 1'b0, "core stop with restart");
+    request_outcome(CORE, REQUEST_RESET | REQUEST_STOP,       RUNNING, 1'b1, "core reset_restart with stop");
+    apb_expect(DOMAIN_STATE, 32'h0, 32'hFFFF_FFFF, "every domain running, nothing pending");
     core_wait(300);
 
     // CONTROL.enable clear: no data flit is sent
@@ -826,7 +940,7 @@
     // LINK_RESET keeps the register values
     apb_write(FLUSH_CYCLES, 32'd99);
     note("LINK_RESET with the partner reset alongside");
-    link_reset(1'b0, value);
+    link_reset(LINK_RESET_RUNNING, value);
     apb_expect(FLUSH_CYCLES, 32'd99, 32'hFFFF, "FLUSH_CYCLES kept by LINK_RESET");
     apb_expect(CONTROL, 32'h3, 32'h3, "CONTROL kept by LINK_RESET");
     apb_write(FLUSH_CYCLES, 32'(flush_cycles));
@@ -838,9 +952,16 @@
   // ==========================================================================
 
   // Link reset at both ends in the order of the software sequence: both
-  // framers quiet, LINK_RESET, interrupt cleared, both enabled again.
-  task automatic link_reset(input bit stop_ltx_first, output logic [31:0] outstanding_flits);
+  // framers quiet, LINK_RESET, interrupt cleared, both enabled again. The
+  // variants start the link reset with ltx stopped and a core reset held
+  // by it, or with clk_lrx lost.
+  localparam int LINK_RESET_RUNNING     = 0;
+  localparam int LINK_RESET_LTX_STOPPED = 1;
+  localparam int LINK_RESET_LRX_LOST    = 2;
+
+  task automatic link_reset(input int variant, output logic [31:0] outstanding_flits);
     logic [31:0] value;
+    logic [2:0]  pending_expected;
     realtime     start;
     apb_write(CONTROL, 32'h2);
     partner_enable = 1'b0;
@@ -851,22 +972,61 @@
       fail("phy_tx_valid still high 5 us after CONTROL.enable was cleared");
     apb_read(OUTSTANDING, outstanding_flits);
 
-    // a stopped domain joins the link reset
-    if (stop_ltx_first) begin
+    // A stopped ltx holds the release of a core reset, and both join the
+    // link reset as they are.
+    if (variant == LINK_RESET_LTX_STOPPED) begin
       domain_request(1 << LTX, REQUEST_STOP);
       wait_states(1 << LTX, STOPPED, 20000.0, "stop before link reset");
+      domain_request(1 << CORE, REQUEST_RESET);
+      wait_states(1 << CORE, RESETTING, 20000.0, "core reset with ltx stopped");
+      core_wait(300);
+      apb_expect(DOMAIN_STATE, 32'h0B, 32'h1F3F, "core reset held by the stopped ltx");
     end
 
+    // lrx held in reset for a lost clock joins as it is
+    if (variant == LINK_RESET_LRX_LOST) begin
+      expect_lrx_clock = 1'b0;
+      wait (!clk_lrx);
+      lrx_running = 1'b0;
+      start = $realtime;
+      do
+        apb_read(DOMAIN_STATE, value);
+      while (!value[8] && $realtime - start < 5000.0);
+      apb_read(DOMAIN_STATE, value);
+      if (!value[8] || domain_field(value, LRX) != RESETTING)
+        fail($sformatf("DOMAIN_STATE 0x%04h with clk_lrx stopped before the link reset", value));
+    end
+
+    // A restart of every domain written during the link reset is kept
+    // pending until the link reset ends, and then discarded. lrx takes its
+    // request at once while its clock is lost.
     to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
     apb_write(LINK_RESET, 32'h1);
+    domain_request(7, REQUEST_RESTART);
+    apb_read(DOMAIN_STATE, value);
+    pending_expected = variant == LINK_RESET_LRX_LOST ? 3'b011 : 3'b111;
+    if (!value[9] || value[12:10] != pending_expected)
+      fail($sformatf("DOMAIN_STATE 0x%04h during a link reset with requests written, expected bit 9 and pending %03b",
+                     value, pending_expected));
     start = $realtime;
-    do
+    while (value[5:0] == 6'd0 && $realtime - start < 2000.0)
       apb_read(DOMAIN_STATE, value);
-    while (value[5:0] == 6'd0 && $realtime - start < 2000.0);
     if (value[5:0] == 6'd0)
       fail("DOMAIN_STATE never left RUNNING after LINK_RESET");
     to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+
+    // core and ltx restart while lrx waits for its clock
+    if (variant == LINK_RESET_LRX_LOST) begin
+      wait_states(3, RUNNING, 80000.0, "link reset done with clk_lrx lost");
+      apb_read(DOMAIN_STATE, value);
+      if (!value[8] || domain_field(value, LRX) != RESETTING)
+        fail($sformatf("DOMAIN_STATE 0x%04h after a link reset with clk_lrx lost", value));
+      lrx_running = 1'b1;
+    end
     wait_states(7, RUNNING, 80000.0, "link reset done");
+    expect_lrx_clock = 1'b1;
+    wait_requests_taken(20000.0, "after the link reset");
+    apb_expect(DOMAIN_STATE, 32'h0, 32'hFFFF_FFFF, "every domain running after the link reset");
 
     // the partner's own link reset
     partner.reset();
@@ -880,7 +1040,7 @@
     for (int i = 0; i < SEQUENCES; i++)
       nak_pending[i] = 1'b0;
 
-    apb_write(IRQ_STATUS, 32'h1);
+    apb_write(IRQ_STATUS, 32'h3);
     apb_expect(STATUS, 32'h0, 32'h8, "partner_restart cleared");
     partner_enable = 1'b1;
     apb_write(CONTROL, 32'h3);
@@ -897,7 +1057,7 @@
     traffic(RANDOM, RANDOM, RANDOM);
     core_wait(2000);
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       // The partner restarts alone. Words that the design acknowledged
       // must still reach fab_out; the rest may be lost.
       acknowledged = partner.acknowledged_words(partner.ack_base);
@@ -922,7 +1082,7 @@
         fail($sformatf("IRQ_STATUS 0x%08h after the partner restart", value));
       core_wait(400);
 
-      link_reset(round[0], outstanding_flits);
+      link_reset(round, outstanding_flits);
       note($sformatf("OUTSTANDING %0d, at least %0d from the partner's view", outstanding_flits, lower));
       if (int'(outstanding_flits) < lower || int'(outstanding_flits) > WINDOW)
         fail($sformatf("OUTSTANDING %0d outside %0d to %0d", outstanding_flits, lower, WINDOW));

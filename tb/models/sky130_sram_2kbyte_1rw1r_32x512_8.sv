@@ -22,7 +22,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
-
   logic [31:0] memory [512];
 
   logic        csb0_reg;
