@@ -10,7 +10,9 @@ through it step by step (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clock and power plans and the
 design's own hazards) and by recomputing its budgets. Every finding below has
 a failing case that can be shown. The plan was then fixed. Findings R15 to
-R19 were found later, by reading the fixed plan against its own rules.
+R19 were found later, by reading the fixed plan against its own rules, and
+findings R20 and R21 by the message model of the protocol. Their fixes are
+specified but not yet made in the RTL.
 
 Severity is serious where the case loses, corrupts or hangs data or misses a
 limit of the specification, and minor where it costs performance or margin
@@ -200,6 +202,31 @@ script name.
        Words not acknowledged are lost and their flits are counted in
        OUTSTANDING.
      - ``+test=restart``, message model
+   * - R20
+     - End A is reset alone by rst_n while an idle flit of end B with
+       link_up = 1 and acknowledgment 1 is on the link. A locks on B's
+       flits sent before its reset, sets link_up at the lock and takes
+       acknowledgment 1 for a flit that it has not written since the reset.
+       B hears link_up = 1 from A and never detects the restart.
+     - serious
+     - A header with link_up = 0 carries a heard bit. After a block reset an
+       end believes only headers with link_up = 0 until it sets link_up,
+       which lock alone does not do. A restart is also detected on a header
+       with heard = 0 (Specification, section 5.6). Open in the RTL.
+     - Message model (``make model``). To come: the bench case
+       model_cex_stale_header.
+   * - R21
+     - B detects a restart of A and stops, but still sends idle flits with
+       link_up = 1. A flit with link_up = 0 that B sent before A's reset
+       arrives at A after the reset, so A comes up against the stopped B
+       and later takes an acknowledgment from before its reset.
+     - serious
+     - After a detection an end sends link_up = 0 and heard = 0 until its
+       link reset, which is applied to the detecting end only. A block reset
+       or link reset lasts longer than the link flight time (Specification,
+       section 5.6). Open in the RTL.
+     - Message model (``make model``). To come: the bench case
+       model_cex_stopped_end_link_up.
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.

@@ -290,32 +290,56 @@ error is corrected, counted in HEADER_CORRECTED and used.
 
 A data flit is accepted only while the lrx domain runs, the receiver is
 locked and partner_up is 1 (Specification, section 5.3). The ack and nak
-fields of a good header are used only if its link_up bit is 1 and no partner
-restart has been detected since the last block reset. A cumulative
+fields of a good header are used only if its link_up bit is 1, the local
+link_up is 1 and no partner restart has been detected since the last block
+reset. The RTL does not yet check the local link_up (Specification,
+section 5.7, D9). A cumulative
 acknowledgment is taken only if it moves forward (Specification, section
 5.4). A received NAK that finds the four-entry NAK FIFO full is dropped, and
-the receiver's NAK retry or the replay timer recovers the flit.
+the receiver's NAK retry or the replay timer recovers the flit. The RTL
+counts such a NAK in no register (Specification, section 5.7, D14).
 
 3.3 Link bring-up
 -----------------
 
 After ``rst_n`` or a link reset the link comes up without software action,
-because CONTROL.enable resets to 1.
+because CONTROL.enable resets to 1. The rules are those of the
+Specification, section 5.6.
 
-1. The framer sends idle flits with link_up = 0.
-2. The receiver locks after 4 consecutive good flits. STATUS.rx_locked is
-   set, and link_up is set in STATUS and, after its synchronization into
-   clk_ltx, in every header sent.
-3. When a good header from the partner has link_up = 1, partner_up is set.
-4. Data flits are sent while CONTROL.enable, link_up, rx_locked and
+1. The framer sends idle flits with link_up = 0. In each of them ack[0] is
+   the heard bit, 1 once a good header with link_up = 0 has been received
+   since the block reset.
+2. The receiver locks after 4 consecutive good flits, and STATUS.rx_locked
+   is set. Until link_up is set, only headers with link_up = 0 are
+   believed, and no acknowledgment, NAK or data is taken.
+3. link_up is set in STATUS by a good header with link_up = 0 and heard =
+   1, or with link_up = 1 after one with link_up = 0. After its
+   synchronization into clk_ltx it is sent in every header.
+4. When a good header from the partner has link_up = 1 while the local
+   link_up is 1, partner_up is set.
+5. Data flits are sent while CONTROL.enable, link_up, rx_locked and
    partner_up are all 1, and received while rx_locked and partner_up are 1.
 
 The receiver loses lock after 4 consecutive bad flits or at an lrx domain
 reset, and relocks after 4 consecutive good flits. Beats that do not arrive
 (phy_rx_valid = 0) count neither way. link_up stays set until a block reset.
-partner_up is taken from every good header, locked or not. It is not cleared
-by a loss of lock or an lrx domain reset, only by a block reset and by a
-partner restart, after which it stays 0 until the next block reset.
+partner_up is not cleared by a loss of lock or an lrx domain reset, only by
+a block reset and by a partner restart, after which it stays 0 until the
+next block reset.
+
+A partner restart is detected on a good header with link_up = 0 while the
+local link_up is 1, if partner_up is 1 or the header's heard bit is 0. From
+the detection until its link reset the end sends idle flits with link_up =
+0 and heard = 0 and drops every flit that it receives.
+
+The RTL does not yet follow these rules, and its bring-up has two known
+faults (Specification, section 5.6, and Design Review, findings R20 and
+R21). It sends no heard bit, and the ack field of a header with link_up = 0
+carries the acknowledgment or a NAK as in any header. It sets link_up at
+the first lock after a block reset. It sets partner_up from every good
+header with link_up = 1, locked or not, and takes acknowledgments and NAKs
+from such headers whatever its own link_up. It detects a restart only while
+partner_up is 1, and after the detection it keeps sending link_up = 1.
 
 4 Fabric
 ========
@@ -501,7 +525,8 @@ from the lrx domain and lag it by 2 to 3 clk_apb cycles.
 =====  ================  ===================================================================
 Bits   Field             Meaning
 =====  ================  ===================================================================
-0      link_up           local link-state bit, set at the first lock after a block reset
+0      link_up           local link-state bit, set as in section 3.3 (the RTL sets it at
+                         the first lock after a block reset)
 1      rx_locked         the receiver is locked
 2      partner_up        the last good header from the partner had link_up = 1, and no
                          partner restart has been seen since the last block reset
@@ -536,6 +561,14 @@ is counted in HEADER_UNCORRECTABLE and sets no bit of IRQ_STATUS.
 Writing 1 to bit 0 of LINK_RESET with strobe 0 requests a link reset (Stop
 and Restart Specification, section 6). Writing 0 does nothing. Bits 31:1 are
 reserved.
+
+A partner restart is recovered by a link reset of the end that detected it
+only (Specification, section 5.6). The link reset, like ``rst_n``, must last
+longer than the link flight time through both PHYs and the wires. The RTL
+holds a link reset for 4 clk_apb cycles (160 ns) with no regard to the
+flight time, and a restarted end comes up at its first lock. With the RTL as
+it stands, a partner restart therefore needs a link reset at both ends, in
+the sequence of the Stop and Restart Specification, section 9.5.
 
 5.10 Configuration registers
 ----------------------------
@@ -685,8 +718,8 @@ address or resource, or states that the order is free.
   clears it) in the same cycle leave the bit set. The flit being sent then
   answers the NAK.
 * A NAK for a flit outside [ack_base, next_new), for example one that the
-  acknowledgment has passed, is stale. It is dropped and counted in no
-  register.
+  acknowledgment has passed, is stale. It is dropped. The Specification,
+  section 5.7, D13, has it counted, but the RTL counts it in no register.
 
 6.3 Stop request against traffic
 --------------------------------

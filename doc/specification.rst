@@ -168,7 +168,8 @@ Bits       Field     Meaning
 =========  ========  ==========================================================
 9:0        seq       sequence number of the flit
 19:10      ack       cumulative acknowledgment (nak = 0) or the sequence number
-                     of a missing flit (nak = 1)
+                     of a missing flit (nak = 1). In a header with link_up = 0,
+                     ack[0] is the heard bit (section 5.6).
 20         kind      1 for a data flit, 0 for an idle flit
 21         nak       1 when ack names a missing flit
 24:22      words     number of valid payload words, 1 to 4 for data, 0 for idle
@@ -287,7 +288,9 @@ sent bitmap over [ack_base, next_new).
 4. A new flit is allowed only if next_new differs from the replay write
    pointer, next_new - ack_base < W and data may be sent (section 5.6).
 5. ack_base follows the partner's cumulative acknowledgment, one step per ltx
-   cycle. An acknowledgment beyond next_new is not followed.
+   cycle. When ack_base passes next_new, next_new follows it, and the flits
+   in between are not sent again. The RTL does not yet follow this rule. It
+   holds ack_base at next_new (section 5.7, D11).
 6. A NAK for s in [ack_base, next_new) clears the bit of s. Any other NAK is
    stale and is ignored.
 7. If ack_base has not moved for REPLAY_TIMEOUT ltx cycles while next_new
@@ -306,9 +309,11 @@ received bitmap over [head, head + W).
 
 1. A good data flit (CRC good, header not uncorrectable) with seq in
    [head, head + W) whose bit is clear is accepted, while the receiver is
-   locked and partner_up is 1. Its bit is set, and its reorder write is
-   made in the next cycle, before the head can pass it. The window is
-   checked against the head of the cycle of acceptance.
+   locked and partner_up is 1. Its reorder write is made in the cycle after
+   the check, and its bit is set in the cycle after the write, so the head
+   never passes an entry that has not been written. The window is checked
+   against the head of the cycle of acceptance. The RTL sets the bit in the
+   cycle of the write instead (section 5.7, R3).
 2. The head advances over set bits, one per lrx cycle, and clears each bit
    that it passes.
 3. Every other data flit is a duplicate or out of the window. It is dropped
@@ -326,7 +331,7 @@ cumulatively.
    in (highest_seen, s) gets one NAK. A walker visits the missing sequence
    numbers one per lrx cycle and queues a NAK for each whose bit is still
    clear into the four-entry NAK-to-send FIFO. The walker stalls while the
-   FIFO is full, and goes before the head NAK.
+   FIFO is full, and gives way to the head NAK.
 2. The head is NAKed when it stops on a clear bit with a set bit above it,
    once for each stop.
 3. The head is NAKed again every NAK_RETRY lrx cycles while it does not move.
@@ -339,7 +344,8 @@ cumulatively.
    walked one step per core cycle and sent to ltx as a Gray pointer.
 6. The partner's cumulative acknowledgment is taken from good flits with
    nak = 0 and link_up = 1, and NAKs from good flits with nak = 1 and
-   link_up = 1, until a partner restart. The acknowledgment target moves only
+   link_up = 1, only while the local link_up is 1 and until a partner
+   restart. The acknowledgment target moves only
    forward, that is, a new value v replaces the old value u only if
    (v - u) mod 1024 is in 1 to 511.
 
@@ -363,44 +369,246 @@ once per cycle.
 5.6 Link bring-up and partner restart
 -------------------------------------
 
-The link is held on idle flits until both receivers are locked, in the manner
-of the link bring-up in the Detector readout controller.
+The link is held on idle flits until both ends have heard each other, in the
+manner of the link bring-up in the Detector readout controller. The rules
+below are those that the message model checked (section 5.7, D1 to D7).
 
-1. After a block reset the link-state bit link_up is 0.
+1. After a block reset the link-state bit link_up is 0, and the end sends
+   headers with link_up = 0. In such a header ack[0] is the heard bit. It is
+   1 when the sender has received a good header with link_up = 0 since its
+   own block reset.
 2. The receiver is locked after 4 consecutive good flits and loses lock after
-   4 consecutive bad flits or at a receive-domain reset.
-3. link_up is set the first time the receiver locks after a block reset and
-   is cleared only by a block reset.
-4. partner_up is the link_up bit of the last good header from the partner,
-   locked or not. A loss of lock and an lrx domain reset keep it, with
-   link_up and the partner restart state.
-5. Data flits are sent only while CONTROL.enable is 1, the local link_up is
+   4 consecutive bad flits or at a receive-domain reset. Lock alone does not
+   set link_up.
+3. Until link_up is set, an end believes only headers with link_up = 0. It
+   takes no acknowledgment, NAK or data before then, because any flit from
+   the partner may be older than its own reset.
+4. link_up is set by a good header with link_up = 0 and heard = 1, or by a
+   good header with link_up = 1 received after a good header with link_up =
+   0. It is cleared only by a block reset.
+5. partner_up is set by a good header with link_up = 1 while the local
+   link_up is 1. A loss of lock and an lrx domain reset keep it, with link_up
+   and the partner restart state.
+6. Data flits are sent only while CONTROL.enable is 1, the local link_up is
    1, the receiver is locked and partner_up is 1. At other times the framer
    sends idle flits (or nothing, when CONTROL.enable is 0) and takes no
    resend or new flit. Data flits are accepted only while the receiver is
    locked and partner_up is 1.
-6. A good header with link_up = 0 after partner_up was 1 is a partner
-   restart. partner_up clears and stays 0, STATUS.partner_restart and its
-   interrupt are set, the partner's acknowledgments and NAKs are ignored,
-   only idle flits are sent and received data flits are dropped until a
-   link reset.
-7. The count of flits outstanding at the detection (next_new - ack_base) is
+7. An end with link_up = 1 detects a partner restart on a good header with
+   link_up = 0 if partner_up is 1 or the header's heard bit is 0. A header
+   with link_up = 0 and heard = 1 before partner_up is set is the partner's
+   bring-up and is ignored.
+8. After the detection partner_up clears, STATUS.partner_restart and its
+   interrupt are set, and the end sends only idle flits with link_up = 0 and
+   heard = 0. It drops every flit that it receives and waits for a link
+   reset.
+9. The count of flits outstanding at the detection (next_new - ack_base) is
    captured in the OUTSTANDING register. Those words are lost.
 
 A link reset (LINK_RESET register) resets the core, ltx and lrx domains with
 their block resets, exactly like ``rst_n`` for those three domains, and keeps
-the APB registers. A partner restart is recovered by a link reset at both
-ends, as the Stop and Restart Specification describes.
+the APB registers. A partner restart is recovered by a link reset of the end
+that detected it. The end that restarted is already at sequence 0 and cannot
+set link_up before that link reset, because it hears only link_up = 0 with
+heard = 0 from the detecting end. A block reset or a link reset must last
+longer than the link flight time (both PHYs and the wires), so that no flit
+sent before an end's reset reaches it after the reset. The flight time is
+not given in this specification and must be given by the chip integration.
+
+A block reset during the bring-up can cause more than one detection and link
+reset, as the testbench case model_cex_restart_during_bringup shows. The
+words discarded by each are lost.
+
+The RTL does not yet follow these rules. It follows the earlier ones, under
+which link_up is set at the first lock after a block reset, a header carries
+no heard bit, a restart is detected only while partner_up is 1, and link_up
+stays 1 after a detection. The message model found two faults in those
+rules, which the RTL therefore has (Design Review, findings R20 and R21).
+
+* A lone block reset of one end locks on the partner's flits sent before the
+  reset. The end sets link_up, takes an acknowledgment for a flit that it
+  has not written since the reset, and the partner never detects the
+  restart.
+* An end that has detected a restart still sends link_up = 1, and a flit
+  with link_up = 0 sent before a reset can arrive after it, so the restarted
+  end comes up against a stopped partner and later takes an acknowledgment
+  from before its reset.
+
+Until the RTL is changed, a partner restart is recovered by a link reset at
+both ends, as the Stop and Restart Specification, section 9.5, describes.
+The testbench's restart run follows that sequence and does not reach either
+fault. The cases model_cex_stale_header and model_cex_stopped_end_link_up
+reach them and are to be added to the testbench with the corrected RTL.
 
 5.7 Decisions from the protocol models
 --------------------------------------
 
 The protocol was model-checked in Murphi before the tracker RTL was written,
-with one model of the messages and one of the tracker pipeline. The decisions
-that the models led to, the choices that their writer had to make and what
-each model leaves out are listed in the Protocol Models document. The
-counterexamples that the models found are runs of the testbench (section
-16.3).
+with one model of the messages and one of the tracker pipeline. The choices
+that the models' writer had to make and what each model leaves out are
+listed in the Protocol Models document, and every counterexample is a
+testbench case (section 16.3).
+
+The decisions that the models fixed are decisions of this specification.
+They are listed below with the state of the RTL. A decision that the RTL
+does not follow, in whole or in part, is open until the RTL is changed and
+the matching testbench case passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 10 34
+
+   * - Item
+     - Decision
+     - RTL follows
+     - Status
+   * - D1
+     - A header with link_up = 0 carries the heard bit in ack[0].
+     - no
+     - open. Headers carry the acknowledgment or NAK whatever link_up is.
+   * - D2
+     - After a block reset an end believes only headers with link_up = 0
+       until it sets link_up, and takes no acknowledgment, NAK or data
+       before then. Lock alone does not set link_up.
+     - no
+     - open. link_up is set at the first lock, and acknowledgments and NAKs
+       are taken without regard to the local link_up (fault R20).
+   * - D3
+     - link_up is set by a header with link_up = 0 and heard = 1, or by a
+       header with link_up = 1 after one with link_up = 0.
+     - no
+     - open (fault R20)
+   * - D4
+     - With link_up = 1, a header with link_up = 0 is a partner restart if
+       partner_up is 1 or its heard bit is 0. One with heard = 1 before
+       partner_up is set is the partner's bring-up.
+     - no
+     - open. A restart is detected only while partner_up is 1 (fault R20).
+   * - D5
+     - After a detection an end sends only idle flits with link_up = 0 and
+       heard = 0, drops every flit and waits for a link reset.
+     - no
+     - open. Idle flits are sent and flits are dropped, but link_up stays 1
+       in every header (fault R21).
+   * - D6
+     - The link reset is applied to the end that detected the restart only.
+     - no
+     - open. A restarted end comes up at its first lock, so both ends need
+       a link reset.
+   * - D7
+     - A block reset or link reset lasts longer than the link flight time.
+     - no
+     - open. The link reset is held for 4 clk_apb cycles (160 ns), and the
+       flight time is not yet given (fault R21).
+   * - D8
+     - A block reset during bring-up can cause more than one detection and
+       link reset. The words discarded by each are lost and counted.
+     - no
+     - open. OUTSTANDING counts next_new - ack_base at the last detection
+       only. Words written but never sent are not counted.
+   * - D9
+     - Acknowledgments and NAKs are taken only while link_up = 1 and only
+       from headers with link_up = 1.
+     - partly
+     - open. The header's link_up is checked, the local link_up is not.
+   * - D10
+     - The decoded partner acknowledgment moves only forward, within half
+       the sequence space.
+     - yes
+     -
+   * - D11
+     - After an ltx reset ack_base reloads from the published free pointer
+       and next_new = min(write pointer, ack_base + W). When acknowledgments
+       carry ack_base past next_new, next_new follows ack_base.
+     - partly
+     - open. The reload follows. An acknowledgment beyond next_new is not
+       followed, so ack_base waits at next_new.
+   * - D12
+     - After an lrx reset the received bitmap is cleared, top = head and the
+       decoded acknowledgment is kept. partner_up may be cleared.
+     - yes
+     - partner_up is kept.
+   * - D13
+     - A NAK outside [ack_base, next_new) is ignored and counted stale.
+     - partly
+     - open. The NAK is ignored. Its event reaches no counter.
+   * - D14
+     - A received NAK that finds its FIFO full is dropped and counted.
+     - partly
+     - open. The NAK is dropped. Its event reaches no counter.
+   * - T1
+     - At beat 2 the lowest clear bit in [ack_base, next_new) is registered
+       as a resend candidate, else a new flit if allowed, from the bitmap of
+       that cycle.
+     - no
+     - open. The search has two register stages, so the candidate reflects
+       the bitmap two cycles before the decision. The model has one stage.
+   * - T2
+     - At the slot decision a resend candidate is taken only if it is still
+       in [ack_base, next_new), and a new one only if next_new - ack_base <
+       W. Otherwise the slot is idle.
+     - yes
+     -
+   * - T3
+     - The replay read address is captured at beat 1 and the data at the end
+       of beat 1.
+     - yes
+     -
+   * - T4
+     - The published free pointer walks toward the lower of ack_base and the
+       sequence of the read in flight.
+     - yes
+     -
+   * - T5
+     - One received NAK is taken per cycle and clears its bit if in range.
+       The replay timer clears the bit of ack_base.
+     - yes
+     - The timer and the NAK have separate clear ports, so they meet without
+       the model's stall.
+   * - T6
+     - ack_base moves one step per cycle toward the partner acknowledgment
+       and clears the bit it leaves. next_new follows ack_base past it.
+     - partly
+     - open, as D11
+   * - T7
+     - In one cycle the NAK or timer clear comes first, then the set of a
+       take, then the walk's clear.
+     - no
+     - open. A set wins over every clear, so a take and the walk on one bit
+       leave a sent bit outside [ack_base, next_new).
+   * - R1
+     - A flit is accepted when its sequence is in [head, head + W) for the
+       head of the cycle and its bit is clear.
+     - yes
+     -
+   * - R2
+     - The reorder write is made one cycle after the check.
+     - yes
+     -
+   * - R3
+     - The received bit is set one cycle after the write.
+     - no
+     - open. The bit is set in the cycle of the write, so the head can pass
+       the entry while the write is still in the port 0 input stage.
+   * - R4
+     - The head moves one step per cycle over a set bit and clears it.
+     - yes
+     -
+   * - R5
+     - A gap NAK run pushes one NAK per cycle from top to the new flit,
+       skips sequences below the head or received, and stalls on a full
+       FIFO.
+     - yes
+     - The run leaves the head's own sequence to the head NAK.
+   * - R6
+     - The head NAK is raised once per stop and on the NAK retry, takes the
+       FIFO before the gap run, and is dropped if the head moves first.
+     - yes
+     -
+
+The two faults in the bring-up rules (D1 to D5, D7) are described in section
+5.6. The decisions that remain open are not yet covered by the testbench.
+Their testbench cases are run against the RTL once it follows them.
 
 6 Triplication
 ==============
@@ -974,7 +1182,7 @@ collide. The message model covers the two ends' trackers and the flits,
 acknowledgments and NAKs between them, including lost and corrupted flits,
 acknowledgment jumps, resets of one domain and partner restart. A message
 that a state does not expect is an error. The pipeline model covers the
-transmit tracker's pipeline cycle by cycle, with its tables and only the
+transmit and receive trackers' pipelines cycle by cycle, with its tables and only the
 stalls and bypasses that this specification states. Both check ownership,
 data, order and deadlock. They run with ``make model``, outside continuous
 integration. The Protocol Models document gives their sizes, results and what
