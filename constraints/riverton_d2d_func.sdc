@@ -45,10 +45,13 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
-# Design-wide slew limit. It also binds the SRAM address and write mask pins,
-# whose 0.04 ns Liberty limit (met by no sky130hd cell at ss) is left out of
-# the flow's run-time copy of the view.
-set_max_transition 1.0 [current_design]
+# Design-wide slew limit at the library's own 1.5 ns. It also binds the
+# SRAM address and write mask pins, whose 0.04 ns Liberty limit is met by no
+# sky130hd cell at ss. A tighter limit on those pins alone cannot be set
+# here, since set_max_transition takes only the design, ports and clocks; the
+# flow's run-time copy of the SRAM view holds them to 0.5 ns instead. On the
+# placed design a 1.0 ns limit took 5,987 repair buffers and 1.5 ns took 3,080.
+set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads

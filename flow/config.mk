@@ -26,6 +26,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
+# Shift paths (each register's Q to the next one's SCD) are timed under the
+# functional constraints too, since the scan flip-flops' SCD checks carry no
+# condition on SCE; hold repair covers them. SDC_FILE is unset after
+# synthesis, so the tree hook reads RIVERTON_SDC.
 export SDC_FILE     = $(PROJECT_ROOT)/constraints/riverton_d2d_func.sdc
 export RIVERTON_SDC = $(SDC_FILE)
 
@@ -49,6 +53,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 
 # The outline is computed from the synthesized netlist by the hook.
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
@@ -65,6 +70,14 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY        = 0.50
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 
+# Port buffers of a plain buffer; the flow's own choice was a delay cell.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+# Chains are stitched by location once global placement has placed the
+# registers; the order is kept for the shift simulation.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -80,4 +93,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# The flow's own antenna repair after global routing has no ratio margin;
+# the hook runs it with one instead.
+export SKIP_ANTENNA_REPAIR = 1

@@ -6,7 +6,16 @@
 # exists once the tree is built, so the SDC is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(RIVERTON_SDC)
+estimate_parasitics -placement
 
-repair_timing_helper
+# Setup, then hold with HOLD_SLACK_MARGIN at both corners. The fast corner
+# sets the hold fixes, among them the delay on the PHY receive inputs, whose
+# window opens 1.0 ns after the clock pin while the tree adds up to 3.0 ns.
+repair_timing_helper -setup
+repair_timing_helper -hold
+
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

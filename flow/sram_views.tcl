@@ -25,13 +25,16 @@ proc write_file {path text} {
 # Liberty
 # ----------------------------------------------------------------------------
 
-# The address buses and the write mask carry a 0.04 ns max_transition that no sky130hd
-# cell meets at ss, which stops repair_design. The copy drops those lines; the
-# SDC's design-wide max transition then binds these pins.
+# The address buses and the write mask carry a 0.04 ns max_transition that
+# no sky130hd cell meets at ss, which stops repair_design. The copy raises it
+# to 0.5 ns, the view's own default limit. The SDC cannot name pins in
+# set_max_transition, so its design-wide limit is what sign-off holds these
+# pins to.
+set pin_limit 0.5
 set liberty [read_file $kit/lib/${macro}_TT_1p8V_25C.lib]
-set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $liberty {} liberty]
-if {$removed != 3} {
-  error "expected 3 max_transition lines of 0.04 ns (addr0, addr1, wmask0), found $removed"
+set replaced [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $liberty "\\1$pin_limit\\2" liberty]
+if {$replaced != 3} {
+  error "expected 3 max_transition lines of 0.04 ns (addr0, addr1, wmask0), found $replaced"
 }
 write_file $output/${macro}_TT_1p8V_25C.lib $liberty
 

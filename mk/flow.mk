@@ -8,7 +8,8 @@ FLOW_WORK     := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS  := $(FLOW_WORK)/results/sky130hd/$(TOP)/$(FLOW_VARIANT)
 FLOW_VIEWS    := $(FLOW_WORK)/views
 SRAM_NAME     := sky130_sram_2kbyte_1rw1r_32x512_8
-HANDOFF       := $(BUILD)/$(TOP)
+SIGNOFF_FILES := $(BUILD)/$(TOP)
+HANDOFF_DIR   := $(BUILD)/handoff
 
 # Only the base variant feeds the sign-off files.
 HANDOFF_COPY   = $(if $(filter base,$(FLOW_VARIANT)),cp,true)
@@ -18,10 +19,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(FLOW_THREADS)
+  NUM_CORES=$(FLOW_THREADS) \
+  $(FLOW_SETTINGS)
 
-.PHONY: views synth floorplan place cts route final place-report
-.PHONY: place-congestion global-place floorplan-check tmr-count ci-flow
+.PHONY: views synth floorplan place cts route final signoff-inputs handoff
+.PHONY: timing-report place-congestion global-place layout-image
+.PHONY: floorplan-check tmr-count flow-check scan-check clock-check ci-flow
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -38,43 +41,83 @@ $(FLOW_VIEWS)/$(SRAM_NAME).lef: flow/sram_views.tcl
 
 synth: views
 	$(FLOW_MAKE) synth
-	mkdir -p $(HANDOFF)
-	$(HANDOFF_COPY) $(FLOW_RESULTS)/1_2_yosys.v $(HANDOFF)/synth.v
+	mkdir -p $(SIGNOFF_FILES)
+	$(HANDOFF_COPY) $(FLOW_RESULTS)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
 
 floorplan: synth
 	$(FLOW_MAKE) floorplan
 
 place: floorplan
 	$(FLOW_MAKE) place
-	$(HANDOFF_COPY) $(FLOW_RESULTS)/3_place.odb $(HANDOFF)/placed.odb
+	$(HANDOFF_COPY) $(FLOW_RESULTS)/3_place.odb $(SIGNOFF_FILES)/placed.odb
 
-# CI stops after global placement.
+# CI stops after global placement, with the chains stitched.
 global-place: floorplan
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# Shift hold is repaired in a session of its own once the tree is built,
+# since shift times every domain on one clock (flow/shift_hold.tcl).
 cts: place
 	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_shift_hold.done
+
+$(FLOW_RESULTS)/4_shift_hold.done: $(FLOW_RESULTS)/4_1_cts.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  SHIFT_STAGE=4_cts SHIFT_SDC=$(CURDIR)/constraints/$(TOP)_shift.sdc
+	touch $@
 
 route: cts
 	$(FLOW_MAKE) route
 
 final: route
 	$(FLOW_MAKE) finish
-	$(HANDOFF_COPY) $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/final.odb
-	$(HANDOFF_COPY) $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/final.gds
+
+# The three files that signoff/riverton_d2d.toml names under [files]
+signoff-inputs: final
+	mkdir -p $(SIGNOFF_FILES)
+	cp $(FLOW_RESULTS)/1_2_yosys.v  $(SIGNOFF_FILES)/synth.v
+	cp $(FLOW_RESULTS)/6_final.odb  $(SIGNOFF_FILES)/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds  $(SIGNOFF_FILES)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_ENV      = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+                   HANDOFF_DIR=$(HANDOFF_DIR)
+
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds   $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v     $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.spef  $(HANDOFF_DIR)/$(TOP).spef
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	$(HANDOFF_ENV) HANDOFF_VIEW=lef openroad -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_views.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF_ENV) HANDOFF_VIEW=$(corner) openroad -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_views.tcl &&) true
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-place-report:
-	REPORT_STAGE=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
-	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_IMAGE=$(FLOW_WORK)/$(TOP)_$(FLOW_VARIANT)_placed.png \
-	  openroad -no_splash -exit flow/layout_image.tcl
+REPORT_STAGE ?= 3_place
+REPORT_MODE  ?= func
+REPORT_SDC    = $(if $(filter shift,$(REPORT_MODE)),$(CURDIR)/constraints/$(TOP)_shift.sdc)
+
+# Slack per clock at ss (setup) and ff (hold) of one stage, in one mode
+timing-report:
+	REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(REPORT_SDC) $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$(REPORT_MODE)_timing
 
 # Global routing of the placed design, without the clock tree
 place-congestion:
 	REPORT_STAGE=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/congestion_report.tcl RUN_LOG_NAME_STEM=3_place_congestion
+
+# Picture of the latest stage's database
+layout-image:
+	LAYOUT_ODB=$(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))) \
+	LAYOUT_IMAGE=$(FLOW_WORK)/$(TOP)_layout.png openroad -no_splash -exit flow/layout_image.tcl
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -82,15 +125,43 @@ place-congestion:
 
 KIT_LIBERTY  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CHECK_STAGE  ?= 3_place
+CHECK_WORK   := $(FLOW_WORK)/checks/$(FLOW_VARIANT)
 
 floorplan-check:
 	CHECK_PLACED=$(FLOW_RESULTS)/$(CHECK_STAGE).odb CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb \
-	CHECK_CONFIG=flow/config.mk openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/floorplan_check.tcl
+	CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/floorplan_check.tcl
 
 tmr-count:
 	tclsh scripts/tmr_count.tcl $(FLOW_RESULTS)/1_2_yosys.v rtl/riverton_pkg.sv $(KIT_LIBERTY)
 
-ci-flow: global-place
-	$(MAKE) --no-print-directory tmr-count
-	$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=3_3_place_gp
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+# Constraints that match nothing, unconstrained endpoints, macros, supplies
+flow-check:
+	CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/flow_check.tcl
+
+# Shift through every chain of the placed (or, with CHECK_STAGE=6_final, final) netlist
+scan-check:
+	tclsh scripts/scan_shift_check.tcl $(FLOW_RESULTS)/$(CHECK_STAGE).odb $(FLOW_RESULTS)/scan_chains.txt \
+	  $(CHECK_WORK)/scan_$(CHECK_STAGE)
+
+# Insertion delay and skew per domain and corner, from the tree onwards
+clock-check:
+	CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -no_splash -exit scripts/clock_tree_check.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI takes its own variant through global placement only. To stay near 25
+# minutes on 8 threads it places without timing (no virtual repair), and
+# removes synthesis buffers at the floorplan in place of the setup repair.
+# The constraint, macro, supply, floorplan, triplication and early sign-off
+# checks do not depend on either.
+CI_SETTINGS := GPL_TIMING_DRIVEN=0 REMOVE_ABC_BUFFERS=1
+
+ci-flow:
+	$(MAKE) --no-print-directory global-place FLOW_VARIANT=ci FLOW_SETTINGS="$(CI_SETTINGS)"
+	$(MAKE) --no-print-directory flow-check      FLOW_VARIANT=ci CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory floorplan-check FLOW_VARIANT=ci CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory tmr-count       FLOW_VARIANT=ci
+	signoff run $(CONFIG) --early $(FLOW_WORK)/results/sky130hd/$(TOP)/ci/3_3_place_gp.odb --out $(BUILD)/signoff_early

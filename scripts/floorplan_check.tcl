@@ -325,10 +325,140 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {$loose == 0}] "$loose instance supply pins off the supply nets"
-foreach net {VDD VSS} {
-  set joined [expr {![catch {check_power_grid -net $net} result] && $result == 1}]
-  report $joined "power grid of $net is connected"
+# Before legalization cells sit off the rails, so the grid is then judged
+# from its pins to the rails and SRAM rings alone (-floorplanning).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {([[$inst getBBox] yMin] - [$core yMin]) % $row_height != 0} { incr off_rows }
 }
+set grid_mode [expr {$off_rows ? "-floorplanning" : ""}]
+foreach net {VDD VSS} {
+  set joined [expr {![catch {check_power_grid -net $net {*}$grid_mode} result] && $result == 1}]
+  report $joined "power grid of $net is connected[expr {$off_rows ? " (rails only, $off_rows cells not yet legalized)" : ""}]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Eight chains, two per clock domain and of equal length within it, stitched
+# as the chain file lists them, with no chain ending on a synchronizer's
+# first stage.
+set chain_domains {clk_core {0 1} clk_ltx {2 3} clk_lrx {4 5} clk_apb {6 7}}
+set balance_tolerance 2
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The net that reaches SCD of a chain's first register: scan_in through its
+# scan_en gate
+proc gated_input {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__and2_} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+set chains {}
+if {![info exists ::env(CHECK_CHAINS)] || ![file readable $::env(CHECK_CHAINS)]} {
+  report 0 "scan chain file CHECK_CHAINS is not set or not readable"
+} else {
+  set channel [open $::env(CHECK_CHAINS)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
+      set current $index
+      dict set chains $index [list $clock $length {}]
+    } elseif {$line ne "" && [info exists current]} {
+      set entry [dict get $chains $current]
+      lset entry 2 [concat [lindex $entry 2] [list $line]]
+      dict set chains $current $entry
+    }
+  }
+  close $channel
+}
+
+set scan_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {__(sdfrtp|sdfxtp|sedfxtp|sdfstp)_\d+$} [[$inst getMaster] getName]]} { incr scan_registers }
+}
+set stitched 0
+dict for {clock indices} $chain_domains {
+  set lengths {}
+  foreach index $indices {
+    if {![dict exists $chains $index]} {
+      report 0 "scan chain $index is missing"
+      continue
+    }
+    lassign [dict get $chains $index] chain_clock length names
+    lappend lengths [llength $names]
+    incr stitched [llength $names]
+    set foreign 0
+    set broken 0
+    set previous_net [gated_input $block $index]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+        incr broken
+        continue
+      }
+      if {[clock_root [[$inst findITerm CLK] getNet]] ne $clock} { incr foreign }
+      if {[[$inst findITerm SCD] getNet] ne $previous_net} { incr broken }
+      set previous_net [[$inst findITerm Q] getNet]
+    }
+    # The last register reaches scan_out through its scan_en gate.
+    set output_driver ""
+    set output_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} { set output_driver [$iterm getInst] }
+    }
+    if {$output_driver eq "" || [[$output_driver findITerm A] getNet] ne $previous_net} { incr broken }
+
+    # A first stage feeds only the D pin of its second stage.
+    set last [$block findInst [lindex $names end]]
+    set ends_on_first_stage [expr {[string match *first_stage* [lindex $names end]]}]
+    if {$last ne "NULL"} {
+      set data_loads 0
+      foreach iterm [[[$last findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { incr data_loads }
+      }
+      set loads [llength [[[$last findITerm Q] getNet] getITerms]]
+      if {$data_loads == 1 && $loads == 3} { set ends_on_first_stage 1 }
+    }
+    report [expr {$chain_clock eq $clock && $foreign == 0 && $broken == 0 && !$ends_on_first_stage}] \
+      "scan chain $index ($clock): [llength $names] registers, $foreign from other domains, $broken breaks, ends on a first stage $ends_on_first_stage"
+  }
+  if {[llength $lengths] == 2} {
+    set spread [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
+    report [expr {$spread <= $balance_tolerance}] \
+      "scan chains of $clock: lengths [join $lengths { and }], differ by at most $balance_tolerance"
+  }
+}
+report [expr {$stitched == $scan_registers && $stitched > 0}] \
+  "scan: $stitched of $scan_registers scan registers on a chain"
 
 # ----------------------------------------------------------------------------
 # Verdict

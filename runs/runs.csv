@@ -1,0 +1,4 @@
+run,stage reached,WNS per clock (ns),TNS (ns),hold WNS (ns),overflow,DRC count,cell area (um2),placed cells,commit
+place_1,detailed placement,clk_core -5.597; clk_ltx -0.961; clk_lrx +1.594; clk_apb +6.797,-388.5,not judged,0 (placement only after 30 extra iterations),not routed,420613,41630,7aee3eb
+flow_2,global route (stopped),clk_core -4.819; clk_ltx -0.612; clk_lrx -1.296; clk_apb +6.198,-271.1,+0.052,not converged (6216 to 14393),not routed,460738,40838,7aee3eb
+ci_1,global placement (CI variant),not judged,not judged,not judged,not run,not routed,373815,31609,fb8c904
