@@ -664,6 +664,9 @@ module riverton_d2d_tb;
   realtime      nak_pin_time[SEQUENCES];
   bit           nak_pending[SEQUENCES];
   int           ack_seen_count      = 0;
+  int           ack_rewind          = 0;
+  int           nak_offset_low      = 0;
+  int           nak_offset_high     = 0;
 
   function automatic void partner_feed();
     case (partner_source_mode)
@@ -748,6 +751,10 @@ module riverton_d2d_tb;
             partner_corruption = CLEAN;
           partner.choose_flit(header, payload);
         end
+
+        // An acknowledgment that steps backward, which the design must ignore
+        if (ack_rewind != 0 && !header.nak)
+          header.ack = header.ack - seq_t'(ack_rewind);
         if (header.link_up)
           partner_said_up = 1'b1;
         injected[int'(partner_corruption)]++;
@@ -770,6 +777,14 @@ module riverton_d2d_tb;
         trace_flit("partner", header, partner_corruption == CLEAN ? "" : partner_corruption.name());
         partner_flit_nak = header.nak && partner_corruption inside {CLEAN, HEADER_SINGLE};
         partner_flit_ack = header.ack;
+
+        // distance of a NAK above the acknowledgment last sent
+        if (header.nak && loss_spacing > 0) begin
+          if (distance(partner.frozen_ack, header.ack) < nak_offset_low)
+            nak_offset_low = distance(partner.frozen_ack, header.ack);
+          if (distance(partner.frozen_ack, header.ack) > nak_offset_high)
+            nak_offset_high = distance(partner.frozen_ack, header.ack);
+        end
       end
 
       phy_rx_data  <= partner_beats[64 * partner_beat +: 64];
@@ -819,6 +834,7 @@ module riverton_d2d_tb;
   bit           cut_allowed         = 1'b0;
   int           loss_permille       = 0;
   int           loss_queue          = 0;
+  int           loss_spacing        = 0;
   longint       dut_flits           = 0;
   longint       dut_data_flits      = 0;
   longint       dut_new_flits       = 0;
@@ -835,7 +851,9 @@ module riverton_d2d_tb;
     flit_check_t flit;
     header_t     header;
     bit          lose;
+    bit          fresh;
     realtime     cycles;
+    fresh  = 1'b0;
     flit   = flit_check(beats);
     header = flit.header;
     dut_flits++;
@@ -892,6 +910,7 @@ module riverton_d2d_tb;
         dut_frontier   = header.seq + 1'b1;
         frontier_valid = 1'b1;
         dut_new_flits++;
+        fresh          = 1'b1;
       end else if (seq_before(header.seq, dut_frontier)) begin
         dut_resends++;
       end else begin
@@ -919,6 +938,8 @@ module riverton_d2d_tb;
       lose = 1'b1;
       loss_queue--;
     end else if (header.kind && loss_permille > 0 && ($urandom % 1000) < loss_permille) begin
+      lose = 1'b1;
+    end else if (fresh && loss_spacing > 0 && dut_new_flits % loss_spacing == 0) begin
       lose = 1'b1;
     end
     if (lose) begin

@@ -449,11 +449,24 @@
     for (int i = 0; i < 6; i++) begin
       traffic(FULL, FULL, FULL);
       core_wait(300 + $urandom % 200);
+
+      // Injections still crossing when rst_n falls are dropped with it, so
+      // no disagreement is counted after the reset.
+      if (i % 2 == 1) begin
+        inject(INJECT_SENT,     $urandom % WINDOW);
+        inject(INJECT_RECEIVED, $urandom % WINDOW);
+      end
       block_reset_with_accesses(100.0, 0.5 + 6.1 * i, i % 2);
       configure();
       wait_link_up(40000.0);
       poll_enable = 1'b1;
       core_wait(300);
+      if (i % 2 == 1) begin
+        expect_counter(SENT_DISAGREE,     "SENT_DISAGREE after rst_n",     0, 0);
+        expect_counter(RECEIVED_DISAGREE, "RECEIVED_DISAGREE after rst_n", 0, 0);
+        apb_expect(OUTSTANDING, 32'h0, 32'hFFFF_FFFF, "OUTSTANDING after rst_n");
+        apb_expect(IRQ_STATUS,  32'h0, 32'hF,         "IRQ_STATUS after rst_n");
+      end
     end
 
     poll_enable = 1'b0;
@@ -466,6 +479,8 @@
 
   task automatic test_resend();
     longint naks_sent_start;
+    longint losses_start;
+    int     samples_short;
     int     worst;
     start_up(plusarg_ppm(300));
     clear_counters();
@@ -485,12 +500,43 @@
       loss_queue = 1;
     end
     core_wait(400);
-    measure_resend = 1'b0;
+
+    // With a round trip of 128 flits, and one slot in nine taken by a
+    // resend, about 115 flits are outstanding when a NAK arrives. Every
+    // ninth new flit is lost, so over 256 losses the lost flit takes every
+    // bitmap position once, with the base about 115 positions below it and
+    // the window wrapping past the last position.
+    note("resend loop with the window half full, a loss at every bitmap position");
+    samples_short   = resend_samples;
+    rtt_flits       = 128;
+    partner_configure();
+    traffic(FULL, RANDOM, FULL);
+    core_wait(2000);
+    losses_start    = partner_losses;
+    nak_offset_low  = SEQUENCES;
+    nak_offset_high = 0;
+    loss_spacing    = 9;
+    while (partner_losses - losses_start < WINDOW)
+      core_wait(20);
+    loss_spacing    = 0;
+    core_wait(400);
+    measure_resend  = 1'b0;
+    note($sformatf("NAKs sent %0d to %0d flits above the acknowledgment", nak_offset_low,
+                   nak_offset_high));
+    if (resend_samples - samples_short < WINDOW)
+      fail($sformatf("only %0d of %0d resends measured with the window half full",
+                     resend_samples - samples_short, WINDOW));
+    if (nak_offset_low < 100 || nak_offset_high >= 150)
+      fail($sformatf("scenario: NAKs %0d to %0d flits above the acknowledgment, not 100 to 149",
+                     nak_offset_low, nak_offset_high));
+    rtt_flits = 16;
+    partner_configure();
+
     worst = int'($ceil(resend_worst));
     note($sformatf("resend loop: %0d samples, worst %0.2f link cycles", resend_samples, resend_worst));
     $display("FIGURE resend_link_cycles %0d", worst);
-    if (resend_samples < 30)
-      fail($sformatf("only %0d resends measured", resend_samples));
+    if (samples_short < 30)
+      fail($sformatf("only %0d resends measured", samples_short));
     if (worst > 16)
       fail($sformatf("resend loop takes %0d link cycles, more than 16", worst));
 
@@ -528,12 +574,13 @@
   endtask
 
   task automatic test_link_errors();
-    realtime stall;
-    realtime worst;
-    longint  naks_start;
-    longint  dut_naks_start;
-    longint  resends_start;
-    longint  counts_start[8];
+    logic [31:0] value;
+    realtime     stall;
+    realtime     worst;
+    longint      naks_start;
+    longint      dut_naks_start;
+    longint      resends_start;
+    longint      counts_start[8];
     start_up(plusarg_ppm(-300));
     clear_counters();
     for (int i = 0; i < 8; i++)
@@ -576,6 +623,34 @@
     if (worst >= nak_retry)
       fail($sformatf("a burst waited %0.0f link cycles, as long as the NAK retry time", worst));
 
+    // Acknowledgments that step backward, by 5 and by half the sequence
+    // space, are ignored, so the Gray sender of the partner's
+    // acknowledgment stays at its target and a receive stop completes
+    // without a timeout. The partner sends nothing across the stop, so
+    // that no flit is cut and the error counts stay exact.
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    apb_write(IRQ_STATUS, 32'h8);
+    for (int i = 0; i < 2; i++) begin
+      partner.freeze_ack = 1'b1;
+      ack_rewind         = i == 0 ? 5 : HALF_SPACE;
+      core_wait(150);
+      partner_enable = 1'b0;
+      core_wait(20);
+      domain_request(1 << LRX, REQUEST_STOP);
+      wait_states(1 << LRX, STOPPED, 60000.0, "receive stop after backward acknowledgments");
+      apb_read(IRQ_STATUS, value);
+      if (value[3])
+        fail($sformatf("receive stop timed out after acknowledgments %0d behind", ack_rewind));
+      ack_rewind         = 0;
+      partner.freeze_ack = 1'b0;
+      domain_request(1 << LRX, REQUEST_RESTART);
+      wait_states(7, RUNNING, 60000.0, "receive restart after backward acknowledgments");
+      partner_enable = 1'b1;
+      core_wait(100);
+    end
+    traffic(FULL, FULL, FULL);
+
     // the partner withholds acknowledgments past the replay timeout
     partner.freeze_ack = 1'b1;
     core_wait(replay_timeout * 3);
@@ -616,6 +691,8 @@
     endcase
   endfunction
 
+  // A header or pointer upset is counted once. A buffer entry upset is
+  // counted by every read and scrub read that finds it, at least once.
   task automatic inject_and_count(input int target, input logic [11:0] counter, input string name,
                                   input int count, input bit idle);
     longint before_count;
@@ -637,9 +714,68 @@
     read_counter(counter, after_count);
     if (after_count <= before_count)
       fail($sformatf("INJECT target %0d: %s did not move (%0d)", target, name, after_count));
+    else if (target >= INJECT_SENT && after_count - before_count != count)
+      fail($sformatf("INJECT target %0d: %s moved by %0d after %0d injections", target, name,
+                     after_count - before_count, count));
     else
       note($sformatf("INJECT target %0d: %s moved from %0d to %0d", target, name,
                      before_count, after_count));
+  endtask
+
+  // Copy b of the bitmap is upset at every position in turn on a quiet
+  // link, one injection per handshake. Each upset is found by the next
+  // write of the bitmap, the following injection or the refresh, so the
+  // counter moves by exactly one for each position.
+  task automatic inject_every_position(input int target, input logic [11:0] counter,
+                                       input string name);
+    longint before_count;
+    longint after_count;
+    read_counter(counter, before_count);
+    for (int position = 0; position < WINDOW; position++) begin
+      inject(target, position);
+      repeat (6) @(posedge clk_apb);
+    end
+    core_wait(300);
+    read_counter(counter, after_count);
+    if (after_count - before_count != WINDOW)
+      fail($sformatf("INJECT target %0d at each of %0d positions: %s moved by %0d", target, WINDOW,
+                     name, after_count - before_count));
+    else
+      note($sformatf("INJECT target %0d at each of %0d positions: %s moved by %0d", target, WINDOW,
+                     name, after_count - before_count));
+  endtask
+
+  // An entry injection written while the domain is stopped after a
+  // reset_stay flips a bit of the next entry written once it runs again.
+  // The scrubber is off, so that entry is read once and the counter moves
+  // by exactly one.
+  task automatic inject_while_stopped(input int domain, input int target, input logic [11:0] counter,
+                                      input string name);
+    longint before_count;
+    longint after_count;
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    read_counter(counter, before_count);
+    domain_request(1 << domain, REQUEST_RESET_STAY);
+    wait_states(1 << domain, STOPPED, 40000.0, "reset_stay before an injection");
+    inject(target, $urandom % 160);
+    repeat (12) @(posedge clk_apb);
+    domain_request(1 << domain, REQUEST_RESTART);
+    wait_states(7, RUNNING, 40000.0, "restart after an injection");
+    if (domain == LRX)
+      traffic(OFF, RANDOM, FULL);
+    else
+      traffic(RANDOM, OFF, FULL);
+    core_wait(300);
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    core_wait(50);
+    read_counter(counter, after_count);
+    if (after_count - before_count != 1)
+      fail($sformatf("INJECT target %0d written while stopped: %s moved by %0d, expected 1", target,
+                     name, after_count - before_count));
+    else
+      note($sformatf("INJECT target %0d written while stopped: %s moved by 1", target, name));
   endtask
 
   task automatic test_inject();
@@ -657,10 +793,16 @@
     // bitmaps and pointers on a quiet link, where only the refresh finds them
     settle(40000.0);
     traffic(OFF, OFF, FULL);
-    inject_and_count(INJECT_SENT,       SENT_DISAGREE,     "SENT_DISAGREE",     3, 1'b1);
-    inject_and_count(INJECT_RECEIVED,   RECEIVED_DISAGREE, "RECEIVED_DISAGREE", 3, 1'b1);
+    inject_every_position(INJECT_SENT,     SENT_DISAGREE,     "SENT_DISAGREE");
+    inject_every_position(INJECT_RECEIVED, RECEIVED_DISAGREE, "RECEIVED_DISAGREE");
     inject_and_count(INJECT_TX_POINTER, SENT_DISAGREE,     "SENT_DISAGREE",     3, 1'b1);
     inject_and_count(INJECT_RX_POINTER, RECEIVED_DISAGREE, "RECEIVED_DISAGREE", 3, 1'b1);
+
+    // buffer entry injections written while the domain is stopped
+    apb_write(SCRUB_INTERVAL, 32'd0);
+    inject_while_stopped(LRX,  INJECT_REORDER, REORDER_CORRECTED, "REORDER_CORRECTED");
+    inject_while_stopped(CORE, INJECT_REPLAY,  REPLAY_CORRECTED,  "REPLAY_CORRECTED");
+    apb_write(SCRUB_INTERVAL, 32'(scrub_interval));
 
     // the same upsets under traffic: words still correct
     traffic(RANDOM, RANDOM, RANDOM);
@@ -1051,17 +1193,27 @@
     logic [31:0] value;
     logic [31:0] outstanding_flits;
     longint      acknowledged;
-    int          lower;
+    int          expected;
     realtime     start;
     start_up(plusarg_ppm(300));
     traffic(RANDOM, RANDOM, RANDOM);
     core_wait(2000);
 
     for (int round = 0; round < 3; round++) begin
+      // A known count outstanding: the partner's acknowledgment is frozen
+      // while new flits go out, then the fabric source stops and the
+      // partial flit is flushed.
+      partner.freeze_ack = 1'b1;
+      traffic(FULL, RANDOM, RANDOM);
+      while (distance(partner.frozen_ack, dut_frontier) < 40 + 60 * round)
+        core_wait(5);
+      traffic(OFF, RANDOM, RANDOM);
+      core_wait(flush_cycles + 600);
+      expected = distance(partner.frozen_ack, dut_frontier);
+
       // The partner restarts alone. Words that the design acknowledged
       // must still reach fab_out; the rest may be lost.
       acknowledged = partner.acknowledged_words(partner.ack_base);
-      lower        = distance(partner.frozen_ack, dut_frontier);
       irq_allowed  = 1'b1;
       from_partner.allow_loss(acknowledged, partner.packed_words, 1 << 30);
       to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
@@ -1080,12 +1232,20 @@
       apb_read(IRQ_STATUS, value);
       if (!value[0])
         fail($sformatf("IRQ_STATUS 0x%08h after the partner restart", value));
+
+      // OUTSTANDING is valid 8 clk_apb cycles after the interrupt bit
+      repeat (8) @(posedge clk_apb);
+      apb_read(OUTSTANDING, value);
+      if (value != 32'(expected))
+        fail($sformatf("restart %0d: OUTSTANDING reads %0d, %0d flits were outstanding",
+                       round + 1, value, expected));
       core_wait(400);
 
       link_reset(round, outstanding_flits);
-      note($sformatf("OUTSTANDING %0d, at least %0d from the partner's view", outstanding_flits, lower));
-      if (int'(outstanding_flits) < lower || int'(outstanding_flits) > WINDOW)
-        fail($sformatf("OUTSTANDING %0d outside %0d to %0d", outstanding_flits, lower, WINDOW));
+      note($sformatf("OUTSTANDING %0d, %0d flits outstanding at the restart", outstanding_flits, expected));
+      if (outstanding_flits != 32'(expected))
+        fail($sformatf("restart %0d: OUTSTANDING reads %0d before the link reset, expected %0d",
+                       round + 1, outstanding_flits, expected));
       apb_expect(STATUS, 32'h7, 32'hF, "status after the link reset");
       apb_expect(IRQ_STATUS, 32'h0, 32'h1, "interrupt cleared");
       irq_allowed = 1'b0;
