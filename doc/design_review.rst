@@ -227,6 +227,25 @@ script name.
        section 5.6). Open in the RTL.
      - Message model (``make model``). To come: the bench case
        model_cex_stopped_end_link_up.
+   * - R22
+     - The partner keeps streaming while the receive domain is stopped and
+       restarted. A start beat held in the receive input register over the
+       stop opens a mixed flit at the restart, which fails its CRC and
+       raises CRC_ERRORS by one, although no new flit may open while a stop
+       is requested.
+     - minor
+     - None yet. The flit is dropped and resent, so no word is lost; only
+       the counter is wrong. Open in the RTL.
+     - Seen in a scratch variant of ``+test=link_errors`` on four seeds. The
+       committed bench keeps the partner quiet across that stop.
+   * - R23
+     - An INJECT write made while the target domain is in reset can be lost,
+       because the configuration handshake may complete before the reset
+       ends.
+     - minor
+     - None yet. Injection is a test feature; software writes INJECT only to
+       a running domain. Open in the RTL.
+     - Found by reading the RTL. Not tested.
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.
