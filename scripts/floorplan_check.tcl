@@ -371,6 +371,22 @@ proc clock_root {net} {
   return ""
 }
 
+# The register that drives a data net, through buffers
+proc data_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} { return $inst }
+    if {![regexp {__(buf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # The net that reaches SCD of a chain's first register: scan_in through its
 # scan_en gate
 proc gated_input {block index} {
@@ -437,16 +453,16 @@ dict for {clock indices} $chain_domains {
     }
     if {$output_driver eq "" || [[$output_driver findITerm A] getNet] ne $previous_net} { incr broken }
 
-    # A first stage feeds only the D pin of its second stage.
+    # A first stage takes its D pin from a register of another domain,
+    # through buffers at most. A register that only sends into another
+    # domain is no first stage.
     set last [$block findInst [lindex $names end]]
     set ends_on_first_stage [expr {[string match *first_stage* [lindex $names end]]}]
     if {$last ne "NULL"} {
-      set data_loads 0
-      foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { incr data_loads }
+      set source [data_source [[$last findITerm D] getNet]]
+      if {$source ne "" && [clock_root [[$source findITerm CLK] getNet]] ne $clock} {
+        set ends_on_first_stage 1
       }
-      set loads [llength [[[$last findITerm Q] getNet] getITerms]]
-      if {$data_loads == 1 && $loads == 3} { set ends_on_first_stage 1 }
     }
     report [expr {$chain_clock eq $clock && $foreign == 0 && $broken == 0 && !$ends_on_first_stage}] \
       "scan chain $index ($clock): [llength $names] registers, $foreign from other domains, $broken breaks, ends on a first stage $ends_on_first_stage"
