@@ -626,8 +626,11 @@
     // Acknowledgments that step backward, by 5 and by half the sequence
     // space, are ignored, so the Gray sender of the partner's
     // acknowledgment stays at its target and a receive stop completes
-    // without a timeout. The partner sends nothing across the stop, so
-    // that no flit is cut and the error counts stay exact.
+    // without a timeout. The partner sends nothing across the stop: with
+    // beats arriving, a start beat held in the receive input register over
+    // the stop can open a flit at the restart, which is then counted in
+    // CRC_ERRORS against the rule of the Interface Specification, section
+    // 3.2, and the exact count at the end of this run would fail.
     settle(40000.0);
     traffic(OFF, OFF, FULL);
     apb_write(IRQ_STATUS, 32'h8);
@@ -635,7 +638,7 @@
       partner.freeze_ack = 1'b1;
       ack_rewind         = i == 0 ? 5 : HALF_SPACE;
       core_wait(150);
-      partner_enable = 1'b0;
+      partner_enable     = 1'b0;
       core_wait(20);
       domain_request(1 << LRX, REQUEST_STOP);
       wait_states(1 << LRX, STOPPED, 60000.0, "receive stop after backward acknowledgments");
@@ -646,7 +649,7 @@
       partner.freeze_ack = 1'b0;
       domain_request(1 << LRX, REQUEST_RESTART);
       wait_states(7, RUNNING, 60000.0, "receive restart after backward acknowledgments");
-      partner_enable = 1'b1;
+      partner_enable     = 1'b1;
       core_wait(100);
     end
     traffic(FULL, FULL, FULL);
