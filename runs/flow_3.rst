@@ -102,6 +102,30 @@ registers and repair nets crossing between channel A and channel B. The
 link logic settles in the north band and channel A, while the middle and
 south tiers turn their link ports toward channel B.
 
+The same RTL was then placed again with every tier's link port turned
+north (replay banks R0, reorder banks MX), so that the middle tier's link
+data reaches channel A without crossing it. The overflow estimate fell by
+a factor of eight, as the next table shows. The new orientation is not yet
+in the committed floorplan script or in the floorplan table of the
+specification; both change with the next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placed design, 5 congestion iterations
+     - Overflow
+     - met4 overflow
+     - Demand (tracks)
+   * - Middle tier's link port toward channel B
+     - 7,296
+     - 4,633
+     - 581,602
+   * - Every link port north
+     - 915
+     - 739
+     - 534,820
+
 5 Not Run or Not Checked
 ========================
 
