@@ -11,8 +11,8 @@ budgets across boundaries and corners, clock and power plans and the
 design's own hazards) and by recomputing its budgets. Every finding below has
 a failing case that can be shown. The plan was then fixed. Findings R15 to
 R19 were found later, by reading the fixed plan against its own rules, and
-findings R20 and R21 by the message model of the protocol. Their fixes are
-specified but not yet made in the RTL.
+findings R20 and R21 by the message model of the protocol. Finding R24
+came from global routing of the placed design.
 
 Severity is serious where the case loses, corrupts or hangs data or misses a
 limit of the specification, and minor where it costs performance or margin
@@ -246,6 +246,16 @@ script name.
      - None yet. Injection is a test feature; software writes INJECT only to
        a running domain. Open in the RTL.
      - Found by reading the RTL. Not tested.
+   * - R24
+     - The floorplan alternates the SRAM tiers so that the middle tier's
+       link port faces channel B. The link logic settles in the north band
+       and channel A, so the middle tier's link data crosses the tier, and
+       global routing of the placed design overflows by 7,296 (run flow_3).
+     - serious
+     - Every tier turns its link port north, replay banks R0 and reorder
+       banks MX (Specification, section 11).
+     - ``scripts/floorplan_check.tcl`` (orientation of each SRAM), run
+       flow_4 (global routing without overflow).
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.

@@ -913,17 +913,21 @@ synthesized netlist.
 The ten SRAMs sit in a grid of four columns and three tiers, 80 um apart
 across and 150 um apart in height. The replay buffer fills the two west
 columns and the reorder buffer the two east columns. The middle slots of the
-north tier are left free for the two trackers. From north to south the
-horizontal bands serve link, core, link and core logic, so each tier is
-oriented to put its link port on its link side, as follows.
+north tier are left free for the two trackers. Every tier turns its link
+port north, toward the PHY edge, because the link logic settles in the north
+band and in channel A. The orientations are as follows.
 
 =======  ==============  ===============  =======================  =======================
-Tier     Replay (west)   Reorder (east)   North side faces         South side faces
+Tier     Replay (west)   Reorder (east)   Link port faces          Core port faces
 =======  ==============  ===============  =======================  =======================
-north    R0              MX               north band (link)        channel A (core)
-middle   MX              R0               channel A (core)         channel B (link)
-south    R0              MX               channel B (link)         south band (core)
+north    R0              MX               north band               channel A
+middle   R0              MX               channel A                channel B
+south    R0              MX               channel B                south band
 =======  ==============  ===============  =======================  =======================
+
+An earlier plan alternated the tiers, with the middle tier's link port
+facing channel B. Its link data then crossed the tier, and global routing
+overflowed over it (design review finding R24).
 
 Port 0's data pins are on the bottom edge of a macro and port 1's on the top
 edge. Port 0's clock, select, write enable and upper address bits are on the

@@ -19,10 +19,12 @@ set top_offset 0.8
 set slots(replay)  {{0 0} {0 1} {1 1} {0 2} {1 2}}
 set slots(reorder) {{3 0} {2 1} {3 1} {2 2} {3 2}}
 
-# Each tier puts the link port (port 1 of replay, port 0 of reorder) on the
-# side that faces link logic: north band, channel B, channel B.
-set orient(replay)  {R0 MX R0}
-set orient(reorder) {MX R0 MX}
+# Every tier turns its link port (port 1 of replay, port 0 of reorder) north,
+# toward the PHY edge, since the link logic settles in the north band and
+# channel A. With the middle tier's link port facing channel B, its data
+# crossed the tier and global routing overflowed over it (run flow_3).
+set orient(replay)  {R0 R0 R0}
+set orient(reorder) {MX MX MX}
 
 # ----------------------------------------------------------------------------
 # Find the SRAMs

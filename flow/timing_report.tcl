@@ -25,9 +25,15 @@ if {[info exists ::env(REPORT_SDC)] && $::env(REPORT_SDC) ne ""} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Extraction fills the database, not the timer, so its SPEF is read back.
 if {$stage >= 5 && $::env(REPORT_STAGE) ne "5_1_grt"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+  if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

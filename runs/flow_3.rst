@@ -105,9 +105,7 @@ south tiers turn their link ports toward channel B.
 The same RTL was then placed again with every tier's link port turned
 north (replay banks R0, reorder banks MX), so that the middle tier's link
 data reaches channel A without crossing it. The overflow estimate fell by
-a factor of eight, as the next table shows. The new orientation is not yet
-in the committed floorplan script or in the floorplan table of the
-specification; both change with the next run.
+a factor of eight, as the next table shows, and the orientation was kept.
 
 .. list-table::
    :header-rows: 1

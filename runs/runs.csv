@@ -3,3 +3,4 @@ place_1,detailed placement,clk_core -5.597; clk_ltx -0.961; clk_lrx +1.594; clk_
 flow_2,global route (stopped),clk_core -4.819; clk_ltx -0.612; clk_lrx -1.296; clk_apb +6.198,-271.1,+0.052,not converged (6216 to 14393),not routed,460738,40838,7aee3eb
 ci_1,global placement (CI variant),not judged,not judged,not judged,not run,not routed,373815,31609,fb8c904
 flow_3,clock tree,clk_core +0.196; clk_ltx +3.038; clk_lrx +2.191; clk_apb +7.112,0.0,+0.050,7296 (placed design; 5 iterations),not routed,478941,40511,8fa5f22
+flow_4,GDS (variant orient),clk_core +0.024; clk_ltx +2.344; clk_lrx +2.056; clk_apb +6.753,0.0,-0.015,0,0 router markers; 6 antenna nets,492308,41083,8fa5f22

@@ -77,8 +77,25 @@ foreach net [$block getNets] {
     break
   }
 }
+# Extraction fills the database, not the timer, so its SPEF is read back.
 if {$routed} {
+  set spef_channel [file tempfile spef .spef]
+  close $spef_channel
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+
+  # Ports and ties carry no extracted net; anything beyond a few thousand
+  # drivers means the extraction did not reach the timer.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 2000} {
+    puts "FAIL $corner: the extracted parasitics did not reach the timer"
+    exit 1
+  }
 } else {
   estimate_parasitics -placement
 }

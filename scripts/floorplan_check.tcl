@@ -127,8 +127,8 @@ if {[llength $columns] == 4 && [llength $tiers] == 3} {
 
   # Slot, buffer and orientation of each SRAM; the north tier's middle
   # slots stay free for the trackers.
-  set expected_orient(replay)  {R0 MX R0}
-  set expected_orient(reorder) {MX R0 MX}
+  set expected_orient(replay)  {R0 R0 R0}
+  set expected_orient(reorder) {MX MX MX}
   foreach inst $srams {
     set column [lsearch -real $columns [microns [[$inst getBBox] xMin]]]
     set tier   [lsearch -real $tiers   [microns [[$inst getBBox] yMin]]]
