@@ -21,7 +21,7 @@ include $(sort $(wildcard mk/*.mk))
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 clean:
 	rm -rf $(BUILD)/*

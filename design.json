@@ -39,7 +39,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "riverton_d2d_tb",
-    "files": ["tb/reference_model.sv", "tb/riverton_d2d_tb.sv"],
+    "files": ["rtl/riverton_pkg.sv", "tb/reference_model.sv", "tb/riverton_d2d_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",

@@ -12,7 +12,8 @@ design's own hazards) and by recomputing its budgets. Every finding below has
 a failing case that can be shown. The plan was then fixed. Findings R15 to
 R19 were found later, by reading the fixed plan against its own rules, and
 findings R20 and R21 by the message model of the protocol. Finding R24
-came from global routing of the placed design.
+came from global routing of the placed design. Every fix is made in the
+RTL or the flow.
 
 Severity is serious where the case loses, corrupts or hangs data or misses a
 limit of the specification, and minor where it costs performance or margin
@@ -198,9 +199,9 @@ script name.
        sequence numbers, and the partner accepts old flits as new ones.
      - serious
      - A partner restart is detected by the link-state bit and raises an
-       interrupt. Only idle flits are sent until a link reset at both ends.
-       Words not acknowledged are lost and their flits are counted in
-       OUTSTANDING.
+       interrupt. Only idle flits are sent until a link reset of the
+       detecting end. Words not acknowledged are lost and their flits are
+       counted in OUTSTANDING (Specification, section 5.6).
      - ``+test=restart``, message model
    * - R20
      - End A is reset alone by rst_n while an idle flit of end B with
@@ -212,9 +213,12 @@ script name.
      - A header with link_up = 0 carries a heard bit. After a block reset an
        end believes only headers with link_up = 0 until it sets link_up,
        which lock alone does not do. A restart is also detected on a header
-       with heard = 0 (Specification, section 5.6). Open in the RTL.
-     - Message model (``make model``). To come: the bench case
-       model_cex_stale_header.
+       with heard = 0 (Specification, section 5.6).
+     - ``+test=cases``, sequences ``case_stale_header``
+       (model_cex_stale_header) and ``case_restart_during_bringup``
+       (model_cex_restart_during_bringup). The bench's check on every
+       header of every run that heard and link_up are set only after the
+       partner's flits allow it. Message model (``make model``).
    * - R21
      - B detects a restart of A and stops, but still sends idle flits with
        link_up = 1. A flit with link_up = 0 that B sent before A's reset
@@ -224,9 +228,15 @@ script name.
      - After a detection an end sends link_up = 0 and heard = 0 until its
        link reset, which is applied to the detecting end only. A block reset
        or link reset lasts longer than the link flight time (Specification,
-       section 5.6). Open in the RTL.
-     - Message model (``make model``). To come: the bench case
-       model_cex_stopped_end_link_up.
+       section 5.6). The link reset lasts LINK_RESET_CYCLES clk_apb
+       cycles, 256 by default.
+     - ``+test=cases``, sequence ``case_stopped_end_link_up``
+       (model_cex_stopped_end_link_up), and ``+test=restart`` with a link
+       reset of the detecting end only. The bench's check on every header
+       that a detecting end sends only idle flits with link_up = 0 and
+       heard = 0. Message model (``make model``). The bench has no flight
+       time toward the block, so the reset length against the flight time
+       is not tested.
    * - R22
      - The partner keeps streaming while the receive domain is stopped and
        restarted. A start beat held in the receive input register over the
@@ -234,18 +244,18 @@ script name.
        raises CRC_ERRORS by one, although no new flit may open while a stop
        is requested.
      - minor
-     - None yet. The flit is dropped and resent, so no word is lost; only
-       the counter is wrong. Open in the RTL.
+     - A start beat taken while a stop is requested is marked as opening no
+       flit, so the restart begins on the next start beat.
      - Seen in a scratch variant of ``+test=link_errors`` on four seeds. The
-       committed bench keeps the partner quiet across that stop.
+       committed bench keeps the partner quiet across that stop, so the fix
+       is not tested.
    * - R23
      - An INJECT write made while the target domain is in reset can be lost,
        because the configuration handshake may complete before the reset
        ends.
      - minor
-     - None yet. Injection is a test feature; software writes INJECT only to
-       a running domain. Open in the RTL.
-     - Found by reading the RTL. Not tested.
+     - An INJECT transfer waits until the target domain's run enable is 1.
+     - Found by reading the RTL. The fix is not tested.
    * - R24
      - The floorplan alternates the SRAM tiers so that the middle tier's
        link port faces channel B. The link logic settles in the north band

@@ -41,15 +41,31 @@ test clock of 20 MHz.
 3 Reset
 =======
 
-``rst_n`` is active low and asynchronous, with a minimum pulse of 100 ns. It
-needs no synchronization outside the block, since each domain releases it
-through its own voted synchronizer. It may be asserted with any clock
-stopped. After ``rst_n`` every domain runs and the link comes up without
-software action, because CONTROL.enable resets to 1 (Interface
-Specification, section 3.3).
+``rst_n`` is active low and asynchronous. It needs no synchronization
+outside the block, since each domain releases it through its own voted
+synchronizer. It may be asserted with any clock stopped. After ``rst_n``
+every domain runs and the link comes up without software action, because
+CONTROL.enable resets to 1 (Interface Specification, section 3.3).
 
 Resets of a single domain and the link reset are requested over APB and need
-no chip-level signal.
+no chip-level signal. A block reset or a link reset must last longer than
+the link flight time, the longest time that a flit takes from the partner's
+transmit pins through both PHYs and the wires to this block's phy_rx pins,
+so that no flit sent before an end's reset reaches it after the reset. The
+chip integration provides the following for the resets.
+
+* The link flight time, in both directions of the link.
+* ``rst_n`` pulses of at least 100 ns that also last longer than the flight
+  time.
+* A value of ``LINK_RESET_CYCLES`` for which LINK_RESET_CYCLES times the
+  shortest clk_apb period exceeds the flight time.
+
+``LINK_RESET_CYCLES`` is a parameter of ``domain_control``, set where
+``riverton_d2d`` instantiates it, and gives the hold of the link reset's
+block resets. ``riverton_d2d`` passes no value, so the block is built with
+the default of 256 cycles (10.24 us at 25 MHz), and a flight time above
+that needs a new build of the block (Stop and Restart Specification,
+section 6).
 
 4 Test
 ======
@@ -60,7 +76,10 @@ The test ports are listed below.
 Port          Connection
 ============  ============================================================
 test_mode     1 throughout scan test, 0 in functional use. Holds every
-              domain reset inactive.
+              domain reset inactive, and holds off the clears that the APB
+              domain drives into the reset synchronizers (link reset,
+              domain resets, forced resets), so that the synchronizers can
+              be scanned. ``rst_n`` still clears the synchronizers.
 scan_en       1 during scan shift. Selects the scan path and holds every
               clock gate open.
 scan_in[i]    input of chain i from the test controller
@@ -142,7 +161,10 @@ reset is released through synchronizers on it.
 The per-domain state machine, the reset lengths, what each reset clears and
 the software sequences for stop, restart, reset, partner sleep and partner
 restart are given in the Stop and Restart Specification. A partner restart
-needs a link reset at both ends, coordinated by the system controller.
+is detected by the end that kept its state, which raises its partner_restart
+interrupt. Its software recovers it by a link reset of that end only, and
+the restarted end comes up without software action. No coordination
+between the software of the two dies is needed.
 
 8 Hand-off views
 ================
@@ -172,7 +194,13 @@ SDC             constraints for the functional mode and the scan shift mode
 * The block's Liberty view is generated from its own timing at the slow and
   fast corners, and inherits the estimate on SRAM paths.
 * A partner restart loses the words that were not acknowledged when it was
-  detected. OUTSTANDING reports how many flits were lost.
+  detected. OUTSTANDING adds, at each detection, the flits written to the
+  replay buffer and not acknowledged. It is 16 bits wide, saturates, and is
+  cleared by ``rst_n`` alone. The words that the packer holds, the flits
+  written after the detection and the received flits not yet delivered at
+  the link reset are lost too but are not counted.
+* A block reset of one end during bring-up can cause more than one
+  detection and link reset, and the words discarded at each are lost.
 * A double error in a replay entry cannot be corrected. Its flit is resent
   with an inverted CRC each time, the partner's delivery stops at that flit,
   and software must apply a link reset. REPLAY_UNCORRECTABLE and the

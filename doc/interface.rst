@@ -63,7 +63,7 @@ the output must be valid.
      - 1
      - in
      - async
-     - 100 ns minimum pulse
+     - 100 ns minimum pulse, and longer than the link flight time
      - Block reset, active low. Asserts asynchronously everywhere.
    * - test_mode
      - 1
@@ -279,7 +279,8 @@ apply.
 * A beat with phy_rx_valid = 1 and phy_rx_start = 0 outside a flit is
   ignored.
 * While a stop of the lrx domain is requested, the flit in progress is
-  completed and a phy_rx_start opens no new flit.
+  completed and a phy_rx_start opens no new flit. A start beat that arrives
+  while the stop is requested opens no flit after the restart either.
 * Beats that arrive while the lrx domain's run enable is 0 (stopped, in
   reset or in the idle cycles after a reset) are ignored, and a flit that
   they began is discarded.
@@ -292,12 +293,10 @@ A data flit is accepted only while the lrx domain runs, the receiver is
 locked and partner_up is 1 (Specification, section 5.3). The ack and nak
 fields of a good header are used only if its link_up bit is 1, the local
 link_up is 1 and no partner restart has been detected since the last block
-reset. The RTL does not yet check the local link_up (Specification,
-section 5.7, D9). A cumulative
-acknowledgment is taken only if it moves forward (Specification, section
-5.4). A received NAK that finds the four-entry NAK FIFO full is dropped, and
-the receiver's NAK retry or the replay timer recovers the flit. The RTL
-counts such a NAK in no register (Specification, section 5.7, D14).
+reset. A cumulative acknowledgment is taken only if it moves forward
+(Specification, section 5.4). A received NAK that finds the four-entry NAK
+FIFO full is dropped and counted in NAKS_DROPPED, and the receiver's NAK
+retry or the replay timer recovers the flit.
 
 3.3 Link bring-up
 -----------------
@@ -308,7 +307,7 @@ Specification, section 5.6.
 
 1. The framer sends idle flits with link_up = 0. In each of them ack[0] is
    the heard bit, 1 once a good header with link_up = 0 has been received
-   since the block reset.
+   since the block reset. The other ack bits are 0, and nak is 0.
 2. The receiver locks after 4 consecutive good flits, and STATUS.rx_locked
    is set. Until link_up is set, only headers with link_up = 0 are
    believed, and no acknowledgment, NAK or data is taken.
@@ -331,15 +330,6 @@ A partner restart is detected on a good header with link_up = 0 while the
 local link_up is 1, if partner_up is 1 or the header's heard bit is 0. From
 the detection until its link reset the end sends idle flits with link_up =
 0 and heard = 0 and drops every flit that it receives.
-
-The RTL does not yet follow these rules, and its bring-up has two known
-faults (Specification, section 5.6, and Design Review, findings R20 and
-R21). It sends no heard bit, and the ack field of a header with link_up = 0
-carries the acknowledgment or a NAK as in any header. It sets link_up at
-the first lock after a block reset. It sets partner_up from every good
-header with link_up = 1, locked or not, and takes acknowledgments and NAKs
-from such headers whatever its own link_up. It detects a restart only while
-partner_up is 1, and after the detection it keeps sending link_up = 1.
 
 4 Fabric
 ========
@@ -431,7 +421,9 @@ Offset       Name                     Access  Reset value   Description
 0x06C        NAKS_RECEIVED            RO      0x00000000    counter
 0x070        RESENDS                  RO      0x00000000    counter
 0x074        TIMEOUTS                 RO      0x00000000    counter
-0x078        OUTSTANDING              RO      0x00000000    flits outstanding at partner restart
+0x078        OUTSTANDING              RO      0x00000000    flits lost at partner restarts
+0x07C        NAKS_STALE               RO      0x00000000    counter
+0x080        NAKS_DROPPED             RO      0x00000000    counter
 ===========  =======================  ======  ============  =====================================
 
 Every other offset, 0x01C and 0x03C included, is unmapped. Every register is
@@ -525,8 +517,8 @@ from the lrx domain and lag it by 2 to 3 clk_apb cycles.
 =====  ================  ===================================================================
 Bits   Field             Meaning
 =====  ================  ===================================================================
-0      link_up           local link-state bit, set as in section 3.3 (the RTL sets it at
-                         the first lock after a block reset)
+0      link_up           local link-state bit, set as in section 3.3 and cleared by a
+                         block reset
 1      rx_locked         the receiver is locked
 2      partner_up        the last good header from the partner had link_up = 1, and no
                          partner restart has been seen since the last block reset
@@ -564,11 +556,10 @@ reserved.
 
 A partner restart is recovered by a link reset of the end that detected it
 only (Specification, section 5.6). The link reset, like ``rst_n``, must last
-longer than the link flight time through both PHYs and the wires. The RTL
-holds a link reset for 4 clk_apb cycles (160 ns) with no regard to the
-flight time, and a restarted end comes up at its first lock. With the RTL as
-it stands, a partner restart therefore needs a link reset at both ends, in
-the sequence of the Stop and Restart Specification, section 9.5.
+longer than the link flight time through both PHYs and the wires. The block
+resets of a link reset are held for 256 clk_apb cycles (10.24 us), the
+default of the ``domain_control`` parameter ``LINK_RESET_CYCLES``. The chip
+integration sets a longer value if its flight time requires.
 
 5.10 Configuration registers
 ----------------------------
@@ -636,8 +627,8 @@ Target  Effect
 ------------------
 
 Writing 1 to bit 0 of COUNTER_CLEAR with strobe 0 clears every counter from
-CRC_ERRORS to TIMEOUTS. Writing 0 does nothing. Bits 31:1 are reserved.
-OUTSTANDING is not cleared.
+CRC_ERRORS to TIMEOUTS, NAKS_STALE and NAKS_DROPPED. Writing 0 does nothing.
+Bits 31:1 are reserved. OUTSTANDING is not cleared.
 
 5.13 Counters
 -------------
@@ -666,14 +657,20 @@ SENT_DISAGREE            a disagreement between copies of transmit tracker state
 RECEIVED_DISAGREE        a disagreement between copies of receive tracker state
 DUPLICATES               a good data flit dropped as a duplicate or out of the window
 NAKS_SENT                a NAK sent in a header
-NAKS_RECEIVED            a NAK received in a trusted header
+NAKS_RECEIVED            a NAK received in a trusted header, also one that NAKS_DROPPED
+                         counts
 RESENDS                  a flit resent
 TIMEOUTS                 a resend started by the replay timer
+NAKS_STALE               a received NAK for a flit outside [ack_base, next_new), ignored
+NAKS_DROPPED             a received NAK dropped because the NAK FIFO was full
 =======================  ==================================================================
 
-OUTSTANDING is not a counter. It captures next_new - ack_base (0 to W) in the
-ltx domain when a partner restart is detected, and holds it until the next
-detection or ``rst_n``.
+OUTSTANDING holds the flits lost at partner restarts in bits 15:0, saturating
+at 0xFFFF. At each detection the ltx domain captures the flits written to the
+replay buffer and not acknowledged (write pointer - ack_base, 0 to 512), and
+the count is added to OUTSTANDING. It is cleared by ``rst_n`` alone. Words
+that the packer holds at the link reset, and flits written after the
+detection, are lost too but not counted.
 
 6 Requests that meet
 ====================
@@ -717,9 +714,13 @@ address or resource, or states that the order is free.
 * A take of a flit (which sets its bit) and a NAK of the same flit (which
   clears it) in the same cycle leave the bit set. The flit being sent then
   answers the NAK.
+* A take of a flit and the acknowledgment walk passing it in the same cycle
+  leave the bit clear, because the flit is acknowledged.
+* An acknowledgment beyond next_new moves ack_base past it, and next_new
+  follows ack_base. The flits in between are not sent again.
 * A NAK for a flit outside [ack_base, next_new), for example one that the
-  acknowledgment has passed, is stale. It is dropped. The Specification,
-  section 5.7, D13, has it counted, but the RTL counts it in no register.
+  acknowledgment has passed, is stale. It is dropped and counted in
+  NAKS_STALE.
 
 6.3 Stop request against traffic
 --------------------------------
@@ -771,9 +772,11 @@ A forced core reset drops the words that the packer holds (up to 3, and one
 formed flit that the replay buffer has not yet taken) and the words of the
 flit in delivery that the fabric has not taken. A flit is released when its
 first word is taken, so the unpacker resumes with the next flit, and no word
-is duplicated. An APB write to a configuration register or to INJECT while
-the target domain is in reset is taken by the APB domain and reaches the
-domain when its configuration handshake next completes.
+is duplicated. An APB write to a configuration register while the target
+domain is in reset is taken by the APB domain and reaches the domain when
+its configuration handshake next completes. An INJECT write while the target
+domain is in reset or stopped is held and reaches the domain once its run
+enable is 1 again.
 
 6.5 APB write against the register's own update
 -----------------------------------------------
@@ -788,7 +791,7 @@ domain when its configuration handshake next completes.
 * CONTROL has no hardware update. DOMAIN_STATE, STATUS, the counters and
   OUTSTANDING are read only, so no write meets their updates.
 * OUTSTANDING against a read. OUTSTANDING is captured in the ltx domain and
-  crosses separately from the interrupt. It is updated within 8 clk_apb
+  crosses separately from the interrupt. It is updated within 9 clk_apb
   cycles of IRQ_STATUS.partner_restart being set, so software reads it no
   earlier than that.
 

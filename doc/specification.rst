@@ -26,7 +26,7 @@ The main figures of the design are listed below.
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Tracked window W (``WINDOW``)          256 flits (192 to 320 allowed)
+Tracked window W (``WINDOW``)          224 flits (192 to 320 allowed)
 Sequence space                         1024 (10 bits)
 Flit                                   32-bit header, 128-bit payload, CRC-32
 PHY beats per flit                     3 of 64 bits
@@ -272,7 +272,7 @@ payload bytes 0x00 to 0x0f
 Sequence numbers are 10 bits and are compared modulo 1024. "a is before b"
 means that (b - a) mod 1024 is in 1 to 511. A range [a, b) holds the
 sequence numbers from a up to but not including b, modulo 1024. After
-``rst_n`` or a link reset both ends start at sequence 0.
+``rst_n`` or a link reset the end that was reset starts at sequence 0.
 
 5.2 Sender
 ----------
@@ -288,11 +288,10 @@ sent bitmap over [ack_base, next_new).
 4. A new flit is allowed only if next_new differs from the replay write
    pointer, next_new - ack_base < W and data may be sent (section 5.6).
 5. ack_base follows the partner's cumulative acknowledgment, one step per ltx
-   cycle. When ack_base passes next_new, next_new follows it, and the flits
-   in between are not sent again. The RTL does not yet follow this rule. It
-   holds ack_base at next_new (section 5.7, D11).
+   cycle, up to the replay write pointer. When ack_base passes next_new,
+   next_new follows it, and the flits in between are not sent again.
 6. A NAK for s in [ack_base, next_new) clears the bit of s. Any other NAK is
-   stale and is ignored.
+   stale. It is ignored and counted in NAKS_STALE.
 7. If ack_base has not moved for REPLAY_TIMEOUT ltx cycles while next_new
    differs from ack_base, the bit of ack_base is cleared (it is resent) and
    the timer restarts. A REPLAY_TIMEOUT of 0 turns the timer off.
@@ -312,8 +311,7 @@ received bitmap over [head, head + W).
    locked and partner_up is 1. Its reorder write is made in the cycle after
    the check, and its bit is set in the cycle after the write, so the head
    never passes an entry that has not been written. The window is checked
-   against the head of the cycle of acceptance. The RTL sets the bit in the
-   cycle of the write instead (section 5.7, R3).
+   against the head of the cycle of acceptance.
 2. The head advances over set bits, one per lrx cycle, and clears each bit
    that it passes.
 3. Every other data flit is a duplicate or out of the window. It is dropped
@@ -402,8 +400,9 @@ below are those that the message model checked (section 5.7, D1 to D7).
    interrupt are set, and the end sends only idle flits with link_up = 0 and
    heard = 0. It drops every flit that it receives and waits for a link
    reset.
-9. The count of flits outstanding at the detection (next_new - ack_base) is
-   captured in the OUTSTANDING register. Those words are lost.
+9. The flits written to the replay buffer and not acknowledged at the
+   detection (write pointer - ack_base) are lost with their words. Their
+   count is added to the OUTSTANDING register at each detection.
 
 A link reset (LINK_RESET register) resets the core, ltx and lrx domains with
 their block resets, exactly like ``rst_n`` for those three domains, and keeps
@@ -414,31 +413,18 @@ heard = 0 from the detecting end. A block reset or a link reset must last
 longer than the link flight time (both PHYs and the wires), so that no flit
 sent before an end's reset reaches it after the reset. The flight time is
 not given in this specification and must be given by the chip integration.
+The block resets of a link reset are held for ``LINK_RESET_CYCLES`` clk_apb
+cycles, a parameter of ``domain_control`` whose default of 256 cycles
+(10.24 us) is taken to exceed any flight time of a die-to-die link. The
+chip integration holds ``rst_n`` for longer than the flight time.
 
 A block reset during the bring-up can cause more than one detection and link
 reset, as the testbench case model_cex_restart_during_bringup shows. The
 words discarded by each are lost.
 
-The RTL does not yet follow these rules. It follows the earlier ones, under
-which link_up is set at the first lock after a block reset, a header carries
-no heard bit, a restart is detected only while partner_up is 1, and link_up
-stays 1 after a detection. The message model found two faults in those
-rules, which the RTL therefore has (Design Review, findings R20 and R21).
-
-* A lone block reset of one end locks on the partner's flits sent before the
-  reset. The end sets link_up, takes an acknowledgment for a flit that it
-  has not written since the reset, and the partner never detects the
-  restart.
-* An end that has detected a restart still sends link_up = 1, and a flit
-  with link_up = 0 sent before a reset can arrive after it, so the restarted
-  end comes up against a stopped partner and later takes an acknowledgment
-  from before its reset.
-
-Until the RTL is changed, a partner restart is recovered by a link reset at
-both ends, as the Stop and Restart Specification, section 9.5, describes.
-The testbench's restart run follows that sequence and does not reach either
-fault. The cases model_cex_stale_header and model_cex_stopped_end_link_up
-reach them and are to be added to the testbench with the corrected RTL.
+The RTL follows these rules. The faults of the earlier rules (Design
+Review, findings R20 and R21) are reached by the testbench cases
+model_cex_stale_header and model_cex_stopped_end_link_up.
 
 5.7 Decisions from the protocol models
 --------------------------------------
@@ -464,53 +450,52 @@ the matching testbench case passes.
      - Status
    * - D1
      - A header with link_up = 0 carries the heard bit in ack[0].
-     - no
-     - open. Headers carry the acknowledgment or NAK whatever link_up is.
+     - yes
+     - The other ack bits are 0 and no NAK is sent in such a header.
    * - D2
      - After a block reset an end believes only headers with link_up = 0
        until it sets link_up, and takes no acknowledgment, NAK or data
        before then. Lock alone does not set link_up.
-     - no
-     - open. link_up is set at the first lock, and acknowledgments and NAKs
-       are taken without regard to the local link_up (fault R20).
+     - yes
+     -
    * - D3
      - link_up is set by a header with link_up = 0 and heard = 1, or by a
        header with link_up = 1 after one with link_up = 0.
-     - no
-     - open (fault R20)
+     - yes
+     -
    * - D4
      - With link_up = 1, a header with link_up = 0 is a partner restart if
        partner_up is 1 or its heard bit is 0. One with heard = 1 before
        partner_up is set is the partner's bring-up.
-     - no
-     - open. A restart is detected only while partner_up is 1 (fault R20).
+     - yes
+     -
    * - D5
      - After a detection an end sends only idle flits with link_up = 0 and
        heard = 0, drops every flit and waits for a link reset.
-     - no
-     - open. Idle flits are sent and flits are dropped, but link_up stays 1
-       in every header (fault R21).
+     - yes
+     - STATUS.link_up stays 1 until the link reset. Only the headers carry
+       link_up = 0.
    * - D6
      - The link reset is applied to the end that detected the restart only.
-     - no
-     - open. A restarted end comes up at its first lock, so both ends need
-       a link reset.
+     - yes
+     -
    * - D7
      - A block reset or link reset lasts longer than the link flight time.
-     - no
-     - open. The link reset is held for 4 clk_apb cycles (160 ns), and the
-       flight time is not yet given (fault R21).
+     - yes
+     - The link reset is held for ``LINK_RESET_CYCLES`` clk_apb cycles
+       (default 256, 10.24 us). ``rst_n`` is held by the chip integration.
    * - D8
      - A block reset during bring-up can cause more than one detection and
        link reset. The words discarded by each are lost and counted.
-     - no
-     - open. OUTSTANDING counts next_new - ack_base at the last detection
-       only. Words written but never sent are not counted.
+     - yes
+     - OUTSTANDING adds, at each detection, the flits written to the replay
+       buffer and not acknowledged. Words that the packer holds and flits
+       written after the detection are not counted.
    * - D9
      - Acknowledgments and NAKs are taken only while link_up = 1 and only
        from headers with link_up = 1.
-     - partly
-     - open. The header's link_up is checked, the local link_up is not.
+     - yes
+     -
    * - D10
      - The decoded partner acknowledgment moves only forward, within half
        the sequence space.
@@ -520,9 +505,8 @@ the matching testbench case passes.
      - After an ltx reset ack_base reloads from the published free pointer
        and next_new = min(write pointer, ack_base + W). When acknowledgments
        carry ack_base past next_new, next_new follows ack_base.
-     - partly
-     - open. The reload follows. An acknowledgment beyond next_new is not
-       followed, so ack_base waits at next_new.
+     - yes
+     - ack_base does not pass the replay write pointer.
    * - D12
      - After an lrx reset the received bitmap is cleared, top = head and the
        decoded acknowledgment is kept. partner_up may be cleared.
@@ -530,19 +514,19 @@ the matching testbench case passes.
      - partner_up is kept.
    * - D13
      - A NAK outside [ack_base, next_new) is ignored and counted stale.
-     - partly
-     - open. The NAK is ignored. Its event reaches no counter.
+     - yes
+     - Counted in NAKS_STALE.
    * - D14
      - A received NAK that finds its FIFO full is dropped and counted.
-     - partly
-     - open. The NAK is dropped. Its event reaches no counter.
+     - yes
+     - Counted in NAKS_DROPPED.
    * - T1
      - At beat 2 the lowest clear bit in [ack_base, next_new) is registered
        as a resend candidate, else a new flit if allowed, from the bitmap of
        that cycle.
-     - no
-     - open. The search has two register stages, so the candidate reflects
-       the bitmap two cycles before the decision. The model has one stage.
+     - yes
+     - The candidate is registered in every cycle, so at the decision it
+       reflects the bitmap of the cycle before.
    * - T2
      - At the slot decision a resend candidate is taken only if it is still
        in [ack_base, next_new), and a new one only if next_new - ack_base <
@@ -568,14 +552,13 @@ the matching testbench case passes.
    * - T6
      - ack_base moves one step per cycle toward the partner acknowledgment
        and clears the bit it leaves. next_new follows ack_base past it.
-     - partly
-     - open, as D11
+     - yes
+     -
    * - T7
      - In one cycle the NAK or timer clear comes first, then the set of a
        take, then the walk's clear.
-     - no
-     - open. A set wins over every clear, so a take and the walk on one bit
-       leave a sent bit outside [ack_base, next_new).
+     - yes
+     -
    * - R1
      - A flit is accepted when its sequence is in [head, head + W) for the
        head of the cycle and its bit is clear.
@@ -587,9 +570,8 @@ the matching testbench case passes.
      -
    * - R3
      - The received bit is set one cycle after the write.
-     - no
-     - open. The bit is set in the cycle of the write, so the head can pass
-       the entry while the write is still in the port 0 input stage.
+     - yes
+     - The gap NAK walker treats the flit being written as received.
    * - R4
      - The head moves one step per cycle over a set bit and clears it.
      - yes
@@ -606,9 +588,8 @@ the matching testbench case passes.
      - yes
      -
 
-The two faults in the bring-up rules (D1 to D5, D7) are described in section
-5.6. The decisions that remain open are not yet covered by the testbench.
-Their testbench cases are run against the RTL once it follows them.
+The testbench cases of the decisions are listed in the Protocol Models
+document.
 
 6 Triplication
 ==============
@@ -777,10 +758,10 @@ cycle in which beat 0 of the current flit is on the pins. Beat 0 of the
 chosen flit is registered 3 cycles later, so flits are back to back. The
 replay read, the decode and the header build fill those 3 cycles, and the
 CRC is computed from the registered header and payload while beats 0 and 1
-go out. The transmit tracker finds the lowest clear bit in a two-stage
-registered search, so its candidate reflects every take made 2 or more
-cycles earlier. The ack_base that it publishes to the replay buffer lags by
-2 cycles, so the entry of a candidate on offer is never freed.
+go out. The transmit tracker finds the lowest clear bit in one registered
+search, so its candidate reflects every take made 1 or more cycles earlier.
+The ack_base that it publishes to the replay buffer lags by 2 cycles, so the
+entry of a candidate on offer is never freed.
 
 After a reset the trackers and both buffers wait 3 cycles of run before
 they reload their pointers and use the SRAMs. The transmit tracker reloads
@@ -826,8 +807,8 @@ stay idle until its synchronizer stages hold valid values again.
 ==================  =======================  ==================================================  ==========================================
 Reset               Asserted by              Effect                                              Minimum length
 ==================  =======================  ==================================================  ==========================================
-rst_n               pin                      every register of the block, crossing registers     100 ns
-                                             included. Both ends restart from sequence 0 with
+rst_n               pin                      every register of the block, crossing registers     100 ns, and longer than the link flight
+                                             included. This end restarts from sequence 0 with    time (section 5.6)
                                              link_up = 0.
 core domain         DOMAIN_REQ, forced stop  packer and unpacker state, replay write side and    4 clk_apb cycles (160 ns), and until
                                              scrubber, reorder read side. The write and release  the reset is seen to have reached the
@@ -840,9 +821,9 @@ lrx domain          DOMAIN_REQ, forced       deframer, receive tracker, reorder 
                     stop, clk_lrx loss       scrubber. The received bitmap is cleared, the head  loss until the clock is back.
                                              is reloaded from its Gray sender, highest_seen =
                                              head - 1, lock is lost.
-link reset          LINK_RESET               the core, ltx and lrx domain resets and block       4 clk_apb cycles with the block resets,
-                                             resets together. APB registers and configuration    and until every domain reset has reached
-                                             copies are kept.                                    its domain
+link reset          LINK_RESET               the core, ltx and lrx domain resets and block       LINK_RESET_CYCLES clk_apb cycles (256,
+                                             resets together. APB registers and configuration    10.24 us) with the block resets, and until
+                                             copies are kept.                                    every domain reset has reached its domain
 ==================  =======================  ==================================================  ==========================================
 
 A reset requested over APB first stops the domain, so it loses, duplicates
@@ -1022,6 +1003,14 @@ In shift mode ``clk_scan`` runs at 20 MHz on all four clock pins,
 every clock gate open. A scan shift simulation through every chain checks
 the stitching.
 
+The chains of each voted reset synchronizer are cleared asynchronously by
+``rst_n`` and by the reset requests of the domain controller (link reset,
+domain resets and forced resets), which are APB-domain flip-flops. With
+``test_mode`` = 1 the requests are held inactive at the clears, so the
+synchronizer flip-flops are cleared by ``rst_n`` alone and can be placed on
+the scan chains while the APB-domain flip-flops shift. ``rst_n`` still
+clears them in test mode.
+
 15 Sizes and margins
 ====================
 
@@ -1044,11 +1033,15 @@ time, and the margin is 2 flit slots.
 
 The link runs at full rate only while the flits outstanding stay below the
 window. The acknowledgment round trip, from a flit's launch to the return of
-its acknowledgment at the sender, is at most 160 flits. With W = 256 the
-window exceeds it by 96 flits, which covers the coalescing of acknowledgments
+its acknowledgment at the sender, is at most 160 flits. With W = 224 the
+window exceeds it by 64 flits, which covers the coalescing of acknowledgments
 into every second flit and the block's own crossings and walks (a few flits
 at each end) with a wide margin. At the smallest allowed W of 192 the margin
 is 32 flits.
+
+W is set to 224 after trial synthesis. At W = 256 the placed design held
+38,255 cells, and each window entry costs about 38 cells, so W = 224 brings
+the placed design nearest 37,000 cells.
 
 15.3 Buffer size
 ----------------
@@ -1057,7 +1050,7 @@ An entry holds two 72-bit payload codewords and a 16-bit control codeword,
 160 bits, which is five 32-bit banks. A buffer of 512 entries holds the whole
 window of up to 320 flits. In the replay buffer the rest lets the packer
 fill entries ahead of the window. In the reorder buffer the rest lets the
-unpacker lag the head by 512 - W flits, 256 at W = 256, while the fabric
+unpacker lag the head by 512 - W flits, 288 at W = 224, while the fabric
 holds off delivery. The acknowledgment cap (section 5.4) throttles the
 partner only beyond that.
 
@@ -1197,7 +1190,14 @@ they leave out.
 
 The self-checking testbench drives both the block and a partner model, which
 returns acknowledgments after a set round trip, corrupts and drops flits,
-offsets clk_lrx by up to 300 ppm and stops it. Its runs are listed below.
+offsets clk_lrx by up to 300 ppm and stops it. The partner model follows the
+link bring-up and partner restart rules of section 5.6. In every run the
+testbench also checks each header that the block sends: heard and link_up
+are set only after the partner's flits allow it, a block that has detected
+a partner restart sends only idle flits with link_up = 0 and heard = 0 until
+its link reset, the acknowledgment advances by no more than one step per
+core cycle, and a resent flit carries the payload of its first send. Its
+runs are listed below.
 
 ================  ==================================================================
 Run               Contents
@@ -1218,12 +1218,55 @@ inject            injected buffer and tracker errors, disagreement counters, scr
                   write-backs cancelled by writes and releases
 apb               every register, access and collision rule of the Interface
                   Specification, several request bits in one DOMAIN_REQ byte
-restart           partner restart and link reset, also with ltx stopped and with
-                  clk_lrx lost
+restart           partner restart and a link reset of the detecting end only,
+                  also with ltx stopped and with clk_lrx lost
 review            the failing case of each design review finding that a run can
                   show (Design Review)
-cases             the counterexamples of the protocol models
+cases             random stops, resets and clk_lrx pauses under link errors, then
+                  one sequence for each counterexample of the protocol models
 ================  ==================================================================
+
+The cases run holds one sequence for each testbench case of the protocol
+models, listed below. Each sequence prints a line with the name of its case
+and its result. The block is the sending end A of a case unless the table
+says otherwise.
+
+==================================  ==================================  ==========================================
+Case                                Sequence                            Contents
+==================================  ==================================  ==========================================
+model_cex_acknowledgment_jump       case_acknowledgment_jump            partner acknowledgments held and released
+                                                                        as jumps of up to about 40, behind lost
+                                                                        flits, at 300 ppm
+model_cex_relay_jump                case_relay_jump                     block as B, core stopped while flits
+                                                                        arrive, relayed acknowledgment walked
+                                                                        after each restart
+model_cex_restart_during_bringup    case_restart_during_bringup         ``rst_n`` of the block alone after its
+                                                                        first heard = 1, six flits of flight
+                                                                        toward the partner, a link reset by each
+                                                                        end after each detection, at most three
+model_cex_stale_header              case_stale_header                   ``rst_n`` of the block alone while the
+                                                                        partner sends link_up = 1, the block's
+                                                                        link_up = 0 flits lost for 20 us, then
+                                                                        detection and link reset at the partner
+model_cex_stopped_end_link_up       case_stopped_end_link_up            block as B, partner reset as the block
+                                                                        first sends link_up = 1, detection on
+                                                                        heard = 0, link reset of the block only
+model_cex_stale_nak                 case_stale_nak                      NAK held until the timer resend is
+                                                                        acknowledged, then ignored and counted
+                                                                        in NAKS_STALE, then ten NAKs with ltx
+                                                                        stopped, six counted in NAKS_DROPPED
+model_cex_stale_resend_candidate    case_stale_resend_candidate         single flits, replay timer of 24 cycles,
+                                                                        acknowledgment delay swept from 4 to 12
+                                                                        flits, no resend after its
+                                                                        acknowledgment is due
+model_cex_read_during_free          case_read_during_free               replay buffer filled while ltx is
+                                                                        stopped, replay timer of 24 cycles,
+                                                                        acknowledgments held for about the
+                                                                        timer's length, SRAM overlap assertions
+model_cex_duplicate_in_set_stage    case_duplicate_in_set_stage         block as B, data flits repeated in the
+                                                                        next flit and some lost, DUPLICATES
+                                                                        checked exactly
+==================================  ==================================  ==========================================
 
 16.4 Figures
 ------------

@@ -59,8 +59,9 @@ module apb_registers (
   input  logic        nak_sent,
   input  logic        resend_sent,
   input  logic        resend_timeout,
+  input  logic        nak_stale,
   input  logic [9:0]  ack_base_ltx,
-  input  logic [9:0]  next_new_ltx,
+  input  logic [9:0]  write_pointer_ltx,
 
   // Receive domain
   input  logic        clock_lrx,
@@ -87,6 +88,7 @@ module apb_registers (
   input  logic        duplicate,
   input  logic        out_of_window,
   input  logic        nak_received,
+  input  logic        nak_dropped,
   input  logic        partner_restart
 );
 
@@ -110,10 +112,16 @@ module apb_registers (
   localparam logic [11:0] ADDR_COUNTER_CLEAR  = 12'h038;
   localparam logic [11:0] ADDR_COUNTERS       = 12'h040;
   localparam logic [11:0] ADDR_OUTSTANDING    = 12'h078;
+  localparam logic [11:0] ADDR_NAKS_STALE     = 12'h07C;
+  localparam logic [11:0] ADDR_NAKS_DROPPED   = 12'h080;
 
   localparam logic [31:0] ID_VALUE = 32'h5244_3201;
 
-  localparam int COUNTERS = 14;
+  localparam int COUNTERS = 16;
+
+  // The first 14 counters lie in one block from ADDR_COUNTERS. The two NAK
+  // counters follow OUTSTANDING.
+  localparam int BLOCK_COUNTERS = 14;
 
   // Counter order from ADDR_COUNTERS, one word each
   localparam int CRC_ERRORS            = 0;
@@ -130,6 +138,8 @@ module apb_registers (
   localparam int NAKS_RECEIVED         = 11;
   localparam int RESENDS               = 12;
   localparam int TIMEOUTS              = 13;
+  localparam int NAKS_STALE            = 14;
+  localparam int NAKS_DROPPED          = 15;
 
   // INJECT targets
   localparam logic [2:0] TARGET_REPLAY_ENTRY    = 3'd1;
@@ -179,7 +189,9 @@ module apb_registers (
   logic        counter_clear;
   logic [15:0] counter   [COUNTERS];
   logic [1:0]  increment [COUNTERS];
-  logic [9:0]  outstanding;
+  logic [9:0]  outstanding_flits;
+  logic        outstanding_update;
+  logic [15:0] outstanding;
   logic [2:0]  status_sync;
 
   logic [10:0] core_inject;
@@ -208,6 +220,8 @@ module apb_registers (
   logic        nak_received_pulse;
   logic        resend_sent_pulse;
   logic        resend_timeout_pulse;
+  logic        nak_stale_pulse;
+  logic        nak_dropped_pulse;
   logic        partner_restart_pulse;
   logic        partner_restart_ltx;
   logic        uncorrectable_pulse;
@@ -295,11 +309,19 @@ module apb_registers (
       end
       ADDR_OUTSTANDING: begin
         read_only  = 1'b1;
-        read_value = {22'd0, outstanding};
+        read_value = {16'd0, outstanding};
+      end
+      ADDR_NAKS_STALE: begin
+        read_only  = 1'b1;
+        read_value = {16'd0, counter[NAKS_STALE]};
+      end
+      ADDR_NAKS_DROPPED: begin
+        read_only  = 1'b1;
+        read_value = {16'd0, counter[NAKS_DROPPED]};
       end
       default: begin
         mapped = 1'b0;
-        for (int i = 0; i < COUNTERS; i++) begin
+        for (int i = 0; i < BLOCK_COUNTERS; i++) begin
           if (address == ADDR_COUNTERS + 12'(4 * i)) begin
             mapped     = 1'b1;
             read_only  = 1'b1;
@@ -438,6 +460,8 @@ module apb_registers (
   assign increment[NAKS_RECEIVED]         = {1'b0, nak_received_pulse};
   assign increment[RESENDS]               = {1'b0, resend_sent_pulse};
   assign increment[TIMEOUTS]              = {1'b0, resend_timeout_pulse};
+  assign increment[NAKS_STALE]            = {1'b0, nak_stale_pulse};
+  assign increment[NAKS_DROPPED]          = {1'b0, nak_dropped_pulse};
 
   // Saturating counts. A clear in the cycle of an event drops that event.
   always_ff @(posedge clock or negedge reset_n) begin
@@ -554,6 +578,15 @@ module apb_registers (
     .dest_pulse     (resend_timeout_pulse)
   );
 
+  event_sync #(.SPACING(3)) u_nak_stale_sync (
+    .source_clock   (clock_ltx),
+    .source_reset_n (config_reset_ltx_n),
+    .event_pulse    (nak_stale && run_ltx),
+    .dest_clock     (clock),
+    .dest_reset_n   (reset_n),
+    .dest_pulse     (nak_stale_pulse)
+  );
+
   event_sync #(.SPACING(3)) u_crc_error_sync (
     .source_clock   (clock_lrx),
     .source_reset_n (config_reset_lrx_n),
@@ -635,6 +668,15 @@ module apb_registers (
     .dest_pulse     (nak_received_pulse)
   );
 
+  event_sync #(.SPACING(3)) u_nak_dropped_sync (
+    .source_clock   (clock_lrx),
+    .source_reset_n (config_reset_lrx_n),
+    .event_pulse    (nak_dropped && run_lrx),
+    .dest_clock     (clock),
+    .dest_reset_n   (reset_n),
+    .dest_pulse     (nak_dropped_pulse)
+  );
+
   event_sync #(.SPACING(3)) u_partner_restart_sync (
     .source_clock   (clock_lrx),
     .source_reset_n (config_reset_lrx_n),
@@ -655,7 +697,9 @@ module apb_registers (
     .data_out (status_sync)
   );
 
-  // Flits outstanding at a partner restart, captured in the transmit domain
+  // Flits lost at a partner restart, captured in the transmit domain as the
+  // flits written to the replay buffer and not acknowledged, and summed over
+  // the detections since rst_n
   event_sync #(.SPACING(2)) u_partner_restart_ltx_sync (
     .source_clock   (clock_lrx),
     .source_reset_n (config_reset_lrx_n),
@@ -672,15 +716,26 @@ module apb_registers (
   ) u_outstanding_sync (
     .source_clock   (clock_ltx),
     .source_reset_n (config_reset_ltx_n),
-    .source_data    (next_new_ltx - ack_base_ltx),
+    .source_data    (write_pointer_ltx - ack_base_ltx),
     .source_load    (partner_restart_ltx),
     .dest_clock     (clock),
     .dest_reset_n   (reset_n),
-    .dest_data      (outstanding),
-    // verilator lint_off PINCONNECTEMPTY
-    .dest_update    ()
-    // verilator lint_on PINCONNECTEMPTY
+    .dest_enable    (1'b1),
+    .dest_data      (outstanding_flits),
+    .dest_update    (outstanding_update)
   );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      outstanding <= 16'd0;
+    end else if (outstanding_update) begin
+      if ({1'b0, outstanding} + 17'(outstanding_flits) > 17'h0FFFF) begin
+        outstanding <= 16'hFFFF;
+      end else begin
+        outstanding <= outstanding + 16'(outstanding_flits);
+      end
+    end
+  end
 
   // ==========================================================================
   // Configuration crossings
@@ -700,6 +755,7 @@ module apb_registers (
     .source_load    (1'b0),
     .dest_clock     (clock_core),
     .dest_reset_n   (config_reset_core_n),
+    .dest_enable    (1'b1),
     .dest_data      ({flush_cycles_core, scrub_interval_core}),
     .dest_update    ()
   );
@@ -715,6 +771,7 @@ module apb_registers (
     .source_load    (1'b0),
     .dest_clock     (clock_ltx),
     .dest_reset_n   (config_reset_ltx_n),
+    .dest_enable    (1'b1),
     .dest_data      ({replay_timeout_ltx, link_enable_ltx}),
     .dest_update    ()
   );
@@ -730,6 +787,7 @@ module apb_registers (
     .source_load    (1'b0),
     .dest_clock     (clock_lrx),
     .dest_reset_n   (config_reset_lrx_n),
+    .dest_enable    (1'b1),
     .dest_data      ({nak_retry_lrx, scrub_interval_lrx}),
     .dest_update    ()
   );
@@ -775,6 +833,7 @@ module apb_registers (
     .source_load    (inject_core_load),
     .dest_clock     (clock_core),
     .dest_reset_n   (config_reset_core_n),
+    .dest_enable    (run_core),
     .dest_data      (core_inject),
     .dest_update    (core_inject_update)
   );
@@ -790,6 +849,7 @@ module apb_registers (
     .source_load    (inject_ltx_load),
     .dest_clock     (clock_ltx),
     .dest_reset_n   (config_reset_ltx_n),
+    .dest_enable    (run_ltx),
     .dest_data      (ltx_inject),
     .dest_update    (ltx_inject_update)
   );
@@ -805,6 +865,7 @@ module apb_registers (
     .source_load    (inject_lrx_load),
     .dest_clock     (clock_lrx),
     .dest_reset_n   (config_reset_lrx_n),
+    .dest_enable    (run_lrx),
     .dest_data      (lrx_inject),
     .dest_update    (lrx_inject_update)
   );

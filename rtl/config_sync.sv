@@ -13,6 +13,7 @@ module config_sync #(
   input  logic             source_load,
   input  logic             dest_clock,
   input  logic             dest_reset_n,
+  input  logic             dest_enable,
   output logic [WIDTH-1:0] dest_data,
   output logic             dest_update
 );
@@ -73,7 +74,9 @@ module config_sync #(
     .data_out (request_sync)
   );
 
-  assign capture = (request_sync != acknowledge);
+  // A request waits while the destination is disabled, so a value loaded
+  // while the receiving logic is in reset or stopped is not lost.
+  assign capture = (request_sync != acknowledge) & dest_enable;
 
   always_ff @(posedge dest_clock or negedge dest_reset_n) begin
     if (!dest_reset_n) begin

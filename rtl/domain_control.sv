@@ -2,7 +2,12 @@
 // domain_control.sv    Stop, restart and reset sequencing of the domains
 // ----------------------------------------------------------------------------
 
-module domain_control (
+module domain_control #(
+  // Assertion of a link reset in clk_apb cycles (10.24 us at 25 MHz). It
+  // must exceed the link flight time through both PHYs and the wires, which
+  // the chip integration gives.
+  parameter int LINK_RESET_CYCLES = 256
+) (
   input  logic        clock_apb,
   input  logic        clock_core,
   input  logic        clock_ltx,
@@ -52,6 +57,7 @@ module domain_control (
   // Minimum assertion of a domain reset in clk_apb cycles (160 ns, which is
   // 12 clk_core and 8 clk_ltx or clk_lrx edges at their nominal periods)
   localparam int RESET_CYCLES = 4;
+  localparam int LINK_TIMER_WIDTH = $clog2(LINK_RESET_CYCLES + 1);
 
   typedef enum logic [2:0] {
     RUNNING   = 3'd0,
@@ -103,7 +109,7 @@ module domain_control (
   link_state_t link_state;
   link_state_t link_state_next;
   logic        link_pending;
-  logic [2:0]  link_timer;
+  logic [LINK_TIMER_WIDTH-1:0] link_timer;
   logic        link_start;
   logic        link_release;
   logic        link_free;
@@ -194,7 +200,7 @@ module domain_control (
 
   assign link_free    = (link_state == LINK_IDLE) && !link_pending;
   assign link_start   = (link_state == LINK_IDLE) && link_pending && all_joinable;
-  assign link_release = (link_state == LINK_HOLD) && (link_timer >= 3'(RESET_CYCLES)) && members_held;
+  assign link_release = (link_state == LINK_HOLD) && (link_timer >= LINK_TIMER_WIDTH'(LINK_RESET_CYCLES)) && members_held;
 
   always_comb begin
     link_state_next = link_state;
@@ -225,7 +231,7 @@ module domain_control (
     if (!reset_apb_n) begin
       link_state       <= LINK_IDLE;
       link_pending     <= 1'b0;
-      link_timer       <= 3'd0;
+      link_timer       <= '0;
       link_block_reset <= 1'b0;
     end else begin
       link_state <= link_state_next;
@@ -237,9 +243,9 @@ module domain_control (
       end
 
       if (link_state != LINK_HOLD) begin
-        link_timer <= 3'd0;
-      end else if (link_timer != 3'd7) begin
-        link_timer <= link_timer + 3'd1;
+        link_timer <= '0;
+      end else if (link_timer != LINK_TIMER_WIDTH'(LINK_RESET_CYCLES)) begin
+        link_timer <= link_timer + 1'b1;
       end
 
       link_block_reset <= (link_state_next == LINK_HOLD);
@@ -462,10 +468,13 @@ module domain_control (
   // logic, the block reset adds the link's crossing registers for rst_n and
   // LINK_RESET, and the configuration reset (rst_n alone) clears the copies
   // of APB registers and the event crossings, which a link reset keeps.
-  assign block_clear_n = rst_n && !link_block_reset;
-  assign core_clear_n  = block_clear_n && !reset_assert[CORE];
-  assign ltx_clear_n   = block_clear_n && !reset_assert[LTX];
-  assign lrx_clear_n   = block_clear_n && !reset_assert[LRX];
+  // In test mode the clears driven from APB registers are held off, so the
+  // synchronizer chains are cleared by rst_n alone and can be scanned while
+  // the APB registers shift.
+  assign block_clear_n = rst_n && (test_mode || !link_block_reset);
+  assign core_clear_n  = block_clear_n && (test_mode || !reset_assert[CORE]);
+  assign ltx_clear_n   = block_clear_n && (test_mode || !reset_assert[LTX]);
+  assign lrx_clear_n   = block_clear_n && (test_mode || !reset_assert[LRX]);
 
   // ==========================================================================
   // Core domain

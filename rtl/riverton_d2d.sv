@@ -151,6 +151,7 @@ module riverton_d2d
   logic [SEQ_WIDTH-1:0]     ack_base;
   logic [SEQ_WIDTH-1:0]     next_new;
   logic                     resend_timeout;
+  logic                     nak_stale;
   logic                     sent_disagree;
 
   // Deframer and receive tracker
@@ -162,7 +163,10 @@ module riverton_d2d
   logic                     rx_locked;
   logic                     link_up;
   logic                     partner_up;
+  logic                     heard;
+  logic                     partner_restarted;
   logic                     partner_restart;
+  logic                     nak_dropped;
   logic [3*SEQ_WIDTH-1:0]   partner_ack_gray;
   logic                     crc_error;
   logic                     header_corrected;
@@ -216,8 +220,8 @@ module riverton_d2d
   logic                     nak_outgoing_ready;
   logic [SEQ_WIDTH-1:0]     nak_outgoing_seq;
 
-  // Outputs that nothing here reads (flit_sent, nak_stale, nak_dropped,
-  // nak_generated and two pointer copies) are left open.
+  // Outputs that nothing here reads (flit_sent, nak_generated and two
+  // pointer copies) are left open.
   // verilator lint_off PINCONNECTEMPTY
 
   // ==========================================================================
@@ -318,8 +322,9 @@ module riverton_d2d
     .nak_sent                    (framer_nak_sent),
     .resend_sent                 (framer_resend_sent),
     .resend_timeout              (resend_timeout),
+    .nak_stale                   (nak_stale),
     .ack_base_ltx                (ack_base),
-    .next_new_ltx                (next_new),
+    .write_pointer_ltx           (replay_write_pointer_ltx),
     .clock_lrx                   (clk_lrx),
     .config_reset_lrx_n          (config_reset_lrx_n),
     .run_lrx                     (run_lrx),
@@ -343,7 +348,8 @@ module riverton_d2d
     .received_disagree           (received_disagree),
     .duplicate                   (duplicate),
     .out_of_window               (out_of_window),
-    .nak_received                (nak_received_write && nak_received_ready),
+    .nak_received                (nak_received_write),
+    .nak_dropped                 (nak_dropped),
     .partner_restart             (partner_restart)
   );
 
@@ -441,6 +447,8 @@ module riverton_d2d
     .rx_locked            (rx_locked),
     .link_up              (link_up),
     .partner_up           (partner_up),
+    .heard                (heard),
+    .partner_restarted    (partner_restarted),
     .flit_sent            (),
     .resend_sent          (framer_resend_sent),
     .nak_sent             (framer_nak_sent),
@@ -474,7 +482,7 @@ module riverton_d2d
     .inject_target    (tracker_tx_inject_target),
     .inject_index     (tracker_tx_inject_index),
     .resend_timeout   (resend_timeout),
-    .nak_stale        (),
+    .nak_stale        (nak_stale),
     .disagree         (sent_disagree)
   );
 
@@ -500,6 +508,8 @@ module riverton_d2d
     .rx_locked            (rx_locked),
     .link_up              (link_up),
     .partner_up           (partner_up),
+    .heard                (heard),
+    .partner_restarted    (partner_restarted),
     .partner_restart      (partner_restart),
     .partner_ack_gray     (partner_ack_gray),
     .nak_received_valid   (nak_received_valid),
@@ -510,7 +520,7 @@ module riverton_d2d
     .crc_error            (crc_error),
     .header_corrected     (header_corrected),
     .header_uncorrectable (header_uncorrectable),
-    .nak_dropped          ()
+    .nak_dropped          (nak_dropped)
   );
 
   // Data flits are taken only from a locked link whose partner is up and

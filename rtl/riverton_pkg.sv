@@ -12,7 +12,7 @@ package riverton_pkg;
 
   // WINDOW may be any value from 192 to 320, so bitmap positions wrap at
   // WINDOW and never at a power of two.
-  localparam int WINDOW         = 256;
+  localparam int WINDOW         = 224;
   localparam int SEQ_WIDTH      = 10;
   localparam int ENTRY_WIDTH    = 9;
   localparam int PAYLOAD_WIDTH  = 128;

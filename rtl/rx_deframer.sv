@@ -26,6 +26,8 @@ module rx_deframer
   output logic                     rx_locked,
   output logic                     link_up,
   output logic                     partner_up,
+  output logic                     heard,
+  output logic                     partner_restarted,
   output logic                     partner_restart,
 
   output logic [3*SEQ_WIDTH-1:0]   partner_ack_gray,
@@ -52,6 +54,7 @@ module rx_deframer
 
   logic                     beat_valid;
   logic                     beat_start;
+  logic                     beat_opens;
   logic [63:0]              beat_data;
 
   logic [1:0]               beat_count;
@@ -63,7 +66,7 @@ module rx_deframer
   logic [4:0]               inject_bit;
 
   logic [1:0]               streak;
-  logic                     partner_restarted;
+  logic                     flit_trusted;
   logic [SEQ_WIDTH-1:0]     ack_target;
   logic [SEQ_WIDTH-1:0]     ack_sent;
 
@@ -83,6 +86,10 @@ module rx_deframer
   logic [SEQ_WIDTH-1:0]     header_ack;
   logic                     header_nak;
   logic                     header_link_up;
+  logic                     header_heard;
+  logic                     bring_up_header;
+  logic                     link_up_set;
+  logic                     restart_seen;
   logic                     partner_trusted;
   logic [SEQ_WIDTH-1:0]     flit_ack;
   logic                     ack_trusted;
@@ -115,14 +122,20 @@ module rx_deframer
   // PHY input registers
   // --------------------------------------------------------------------------
 
+  // A start beat taken while a stop is requested is marked as opening no
+  // flit. The input registers hold their last beat over the stop, and that
+  // beat would otherwise open a flit at the restart with the beats of
+  // another.
   always_ff @(posedge gated_input_clock or negedge reset_n) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
       beat_start <= 1'b0;
+      beat_opens <= 1'b0;
     end
     else begin
       beat_valid <= phy_rx_valid;
       beat_start <= phy_rx_start;
+      beat_opens <= phy_rx_start & !stop_request;
     end
   end
 
@@ -136,7 +149,7 @@ module rx_deframer
 
   // A start beat always opens a new flit. While a stop is requested the flit
   // in progress is finished and no new one is opened.
-  assign start_beat = beat_valid & beat_start & !stop_request;
+  assign start_beat = beat_valid & beat_opens & !stop_request;
   assign complete   = beat_valid & !beat_start & (beat_count == 2'd2);
 
   // --------------------------------------------------------------------------
@@ -178,17 +191,29 @@ module rx_deframer
   assign header_ack     = header_data[HEADER_ACK_LSB +: SEQ_WIDTH];
   assign header_nak     = header_data[HEADER_NAK];
   assign header_link_up = header_data[HEADER_LINK_UP];
+  assign header_heard   = header_ack[0];
 
-  // Acknowledgments and NAKs are taken only from a partner that is up and
-  // has not restarted since the last block reset.
-  assign partner_trusted = good & header_link_up & !partner_restarted;
+  // A header with link_up = 0 carries the heard bit in ack[0] and nothing
+  // else. Until link_up is set only such headers are believed, because any
+  // other flit may have been sent before this end's own block reset.
+  assign bring_up_header = good & !header_link_up;
+  assign link_up_set     = !link_up & !partner_restarted
+                         & ((bring_up_header & header_heard) | (good & header_link_up & heard));
+
+  // With link_up set, a header with link_up = 0 is a partner restart if the
+  // partner was up or has not heard this end. One with heard = 1 before the
+  // partner is up is the partner's own bring-up.
+  assign restart_seen = bring_up_header & link_up & !partner_restarted & (partner_up | !header_heard);
+
+  // Acknowledgments and NAKs are taken only while the local link_up is 1,
+  // from headers with link_up = 1, and until a partner restart.
+  assign partner_trusted = good & header_link_up & link_up & !partner_restarted;
 
   // The acknowledgment is taken from the flit registers in the cycle after
   // the check, so that the header decode and the comparison each have a
-  // cycle. A flit that sets partner_restarted carries link_up low and is not
-  // trusted anyway, so the flag of that next cycle serves.
+  // cycle. Whether the header was trusted is registered with it.
   assign flit_ack    = flit_header[HEADER_ACK_LSB +: SEQ_WIDTH];
-  assign ack_trusted = flit_valid & flit_good & flit_header[HEADER_LINK_UP] & !flit_header[HEADER_NAK] & !partner_restarted;
+  assign ack_trusted = flit_valid & flit_trusted & !flit_header[HEADER_NAK] & !partner_restarted;
   assign ack_step    = flit_ack - ack_target;
   assign ack_forward = (ack_step != '0) & !ack_step[SEQ_WIDTH-1];
 
@@ -203,6 +228,7 @@ module rx_deframer
       inject_bit           <= 5'd0;
       flit_valid           <= 1'b0;
       flit_good            <= 1'b0;
+      flit_trusted         <= 1'b0;
       nak_received_valid   <= 1'b0;
       nak_received_seq     <= '0;
       crc_error            <= 1'b0;
@@ -231,6 +257,7 @@ module rx_deframer
 
       flit_valid           <= complete;
       flit_good            <= good;
+      flit_trusted         <= partner_trusted;
       crc_error            <= complete & !crc_ok;
       header_corrected     <= complete & header_fixed;
       header_uncorrectable <= complete & header_bad;
@@ -307,6 +334,7 @@ module rx_deframer
   // must never fall behind the Gray register that follows it.
   always_ff @(posedge gated_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
+      heard             <= 1'b0;
       link_up           <= 1'b0;
       partner_up        <= 1'b0;
       partner_restarted <= 1'b0;
@@ -314,13 +342,17 @@ module rx_deframer
       ack_target        <= '0;
     end
     else begin
-      if (rx_locked) begin
+      if (bring_up_header) begin
+        heard <= 1'b1;
+      end
+
+      if (link_up_set) begin
         link_up <= 1'b1;
       end
 
-      partner_restart <= good & !header_link_up & partner_up;
+      partner_restart <= restart_seen;
 
-      if (good & !header_link_up & partner_up) begin
+      if (restart_seen) begin
         partner_up        <= 1'b0;
         partner_restarted <= 1'b1;
       end

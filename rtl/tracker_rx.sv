@@ -134,11 +134,13 @@ module tracker_rx
 
   // The control gate opens while a flit is in the pipeline, the head or the
   // NAK generators can move, the head is stopped, or a copy is repaired. An
-  // accepted flit makes the head step or stop in the next cycle, so that
-  // cycle also clears the write and, at the end of a stop, the retry timer.
+  // accepted flit is written in the next cycle and makes the head step or
+  // stop in the cycle after, which also clears, at the end of a stop, the
+  // retry timer.
   assign control_activity = !started
                           | flit_load
                           | flit_held_valid
+                          | write_held
                           | head_step
                           | walker_active
                           | head_stopped
@@ -244,8 +246,10 @@ module tracker_rx
     .disagree (register_disagree[3])
   );
 
-  // The write leaves one cycle after the bit is set. The head can pass the
-  // sequence at the end of that cycle at the earliest.
+  // The write leaves one cycle after the check, and the bit is set at the
+  // end of the write cycle, so the head can pass the sequence only after the
+  // entry has left the SRAM input stage. The flit registers still hold the
+  // sequence then, because checks come at least three cycles apart.
   assign write_valid   = run & write_held;
   assign write_seq     = flit_held_seq;
   assign write_payload = payload_held;
@@ -340,7 +344,9 @@ module tracker_rx
   assign walker_active      = started & (walker_seq != highest_seq + 1'b1);
   assign walker_behind_head = seq_before(walker_seq, head_seq);
   assign walker_at_head     = (walker_seq == head_seq);
-  assign walker_bit         = received_bits[walker_index];
+  // The flit being written counts as received, since its bit is set only at
+  // the end of this cycle.
+  assign walker_bit         = received_bits[walker_index] | (write_held & (walker_index == flit_held_index));
   assign walker_request     = walker_active & !walker_behind_head & !walker_at_head & !walker_bit;
   assign walker_push        = run & walker_request & !head_request & nak_ready;
   assign walker_advance     = walker_push | (walker_active & !walker_behind_head & (walker_at_head | walker_bit));
@@ -436,7 +442,7 @@ module tracker_rx
     .test_enable    (test_enable),
     .reset_n        (reset_n),
     .clear_all      (1'b0),
-    .set_valid      (accept),
+    .set_valid      (run & write_held),
     .set_index      (flit_held_index),
     .clear_valid    (head_step),
     .clear_index    (base_index),

@@ -55,8 +55,7 @@ module tracker_tx
   localparam logic [1:0]             STARTUP_DONE  = 2'd3;
   localparam logic [1:0]             SETTLE_CYCLES = 2'd2;
   localparam int                     TREE_LEAVES   = 1 << INDEX_WIDTH;
-  localparam int                     SEARCH_WIDTH  = 2 * SEQ_WIDTH + INDEX_WIDTH + 3;
-  localparam int                     OFFER_WIDTH   = SEQ_WIDTH + INDEX_WIDTH + 3;
+  localparam int                     OFFER_WIDTH   = SEQ_WIDTH + INDEX_WIDTH + 4;
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -88,6 +87,8 @@ module tracker_tx
   logic                     window_empty;
   logic                     base_moves;
   logic                     new_moves;
+  logic                     new_follows;
+  logic                     new_steps;
 
   logic                     reload_clock;
   logic [SEQ_WIDTH-1:0]     reload_distance;
@@ -101,8 +102,8 @@ module tracker_tx
   logic [SEQ_WIDTH-1:0]     partner_ack;
   logic [SEQ_WIDTH-1:0]     ack_base_seq;
   logic [SEQ_WIDTH-1:0]     ack_above_base;
-  logic [SEQ_WIDTH-1:0]     ack_below_new;
-  logic                     ack_in_window;
+  logic [SEQ_WIDTH-1:0]     ack_below_write;
+  logic                     ack_ahead;
   logic                     ack_due;
   logic                     ack_due_next;
   logic                     ack_step;
@@ -132,6 +133,7 @@ module tracker_tx
   logic [1:0]               settle;
   logic [1:0]               settle_next;
 
+  logic                     take_set;
   logic                     set_valid;
   logic [INDEX_WIDTH-1:0]   set_index;
   logic                     clear_valid;
@@ -153,26 +155,21 @@ module tracker_tx
   logic                     low_found;
   logic [INDEX_WIDTH-1:0]   low_index;
   logic                     new_allowed;
+  logic                     new_offered;
 
-  logic [SEARCH_WIDTH-1:0]  search_next;
-  logic [SEARCH_WIDTH-1:0]  search;
-  logic                     search_hit;
-  logic                     search_wrapped;
-  logic [INDEX_WIDTH-1:0]   search_index;
-  logic [SEQ_WIDTH-1:0]     search_zero_seq;
-  logic                     search_new_allowed;
-  logic [SEQ_WIDTH-1:0]     search_new_seq;
+  logic                     resend_found;
+  logic                     resend_wrapped;
+  logic [INDEX_WIDTH-1:0]   resend_index;
   logic [SEQ_WIDTH-1:0]     resend_offset;
   logic [SEQ_WIDTH-1:0]     resend_seq;
-  logic [SEQ_WIDTH-1:0]     base_offset;
-  logic [SEQ_WIDTH-1:0]     passed_offset;
   logic                     resend_live;
 
   logic [OFFER_WIDTH-1:0]   offer_next;
   logic [OFFER_WIDTH-1:0]   offer;
   logic [INDEX_WIDTH-1:0]   candidate_index;
+  logic                     offered_new_allowed;
 
-  logic [14:0]              register_disagree;
+  logic [13:0]              register_disagree;
 
   // ---------------------------------------------------------------------------
   // Lowest set bit, as a tree of two-way choices
@@ -220,14 +217,14 @@ module tracker_tx
   // ---------------------------------------------------------------------------
 
   // The gate opens for every event that changes state, then for SETTLE_CYCLES
-  // more so that the search pipeline and the delayed base catch up. The
-  // replay timer keeps it open while flits are outstanding.
+  // more so that the candidate and the delayed base catch up. The replay
+  // timer keeps it open while flits are outstanding.
   assign change = !started
                 | take
                 | nak_capture
                 | ack_step
                 | inject_valid
-                | (new_allowed != search_new_allowed);
+                | (new_allowed != offered_new_allowed);
 
   assign control_activity = change
                           | (settle != 2'd0)
@@ -277,9 +274,13 @@ module tracker_tx
   assign window_full  = (new_index == base_index) & !window_empty;
 
   // Pointer moves at the next edge. The control clock runs in every cycle
-  // with run and a change, and both moves are changes.
-  assign base_moves = run & ack_step;
-  assign new_moves  = run & take_fresh;
+  // with run and a change, and both moves are changes. When the base steps
+  // out of an empty window the new pointer follows it, so flits that the
+  // partner acknowledged beyond next_new are not sent again.
+  assign base_moves  = run & ack_step;
+  assign new_moves   = run & take_fresh;
+  assign new_follows = ack_step & window_empty & !take_fresh;
+  assign new_steps   = take_fresh | new_follows;
 
   // New pointer after a reset: the replay write pointer, capped at a window
   // above the free pointer. It is registered on a clock of its own that runs
@@ -312,7 +313,7 @@ module tracker_tx
 
   // The copies are no longer rewritten once the tracker has started, so a
   // difference between them counts only before.
-  assign register_disagree[14] = reload_disagree & !started;
+  assign register_disagree[9] = reload_disagree & !started;
 
   // Base walk
   always_comb begin
@@ -339,7 +340,7 @@ module tracker_tx
     if (capture_new) begin
       new_seq_next   = reload_seq;
       new_index_next = reload_index;
-    end else if (take_fresh) begin
+    end else if (new_steps) begin
       new_seq_next   = new_seq + 1'b1;
       new_index_next = window_next(new_index);
     end
@@ -354,7 +355,7 @@ module tracker_tx
       window_wrapped_next = reload_full;
     end else begin
       window_wrapped_next = window_wrapped
-                          ^ (take_fresh & (new_index == LAST_INDEX))
+                          ^ (new_steps & (new_index == LAST_INDEX))
                           ^ (ack_step & (base_index == LAST_INDEX));
     end
   end
@@ -444,17 +445,18 @@ module tracker_tx
     .value         (partner_ack)
   );
 
-  // The base steps while the acknowledgment lies in (base, new]. That test is
-  // made one cycle ahead, on the pointers as they will be after this cycle's
-  // moves, so the bitmap clear starts from a register. It runs on the root
-  // clock, since a new acknowledgment must be seen while the gate is shut.
-  assign ack_base_seq   = reload ? free_pointer : base_seq;
-  assign ack_above_base = partner_ack - ack_base_seq;
-  assign ack_below_new  = new_seq - partner_ack;
-  assign ack_in_window  = (ack_above_base != '0) & !ack_above_base[SEQ_WIDTH-1] & !ack_below_new[SEQ_WIDTH-1];
+  // The base steps while the acknowledgment is ahead of it and not beyond
+  // the replay write pointer, which no flit the partner holds can pass. That
+  // test is made one cycle ahead, on the base as it will be after this
+  // cycle's step, so the bitmap clear starts from a register. It runs on the
+  // root clock, since a new acknowledgment must be seen while the gate is
+  // shut.
+  assign ack_base_seq    = reload ? free_pointer : base_seq;
+  assign ack_above_base  = partner_ack - ack_base_seq;
+  assign ack_below_write = write_pointer - partner_ack;
+  assign ack_ahead       = (ack_above_base != '0) & !ack_above_base[SEQ_WIDTH-1] & !ack_below_write[SEQ_WIDTH-1];
 
-  assign ack_due_next = (ack_in_window & !(base_moves & (ack_above_base == SEQ_WIDTH'(1))))
-                      | (new_moves & (ack_below_new == '1));
+  assign ack_due_next = ack_ahead & !(base_moves & (ack_above_base == SEQ_WIDTH'(1)));
 
   voted_register #(
     .WIDTH (1)
@@ -554,8 +556,11 @@ module tracker_tx
   // Sent bitmap
   // ---------------------------------------------------------------------------
 
-  assign set_valid     = take_resend | take_fresh;
+  // A take's set goes after the NAK and timer clears and before the walk's
+  // clear, so a take of the bit that the base leaves sets nothing.
+  assign take_set      = take_resend | take_fresh;
   assign set_index     = take_new ? new_index : candidate_index;
+  assign set_valid     = take_set & !(ack_step & (set_index == base_index));
   assign clear_valid   = ack_step | timer_expired;
   assign clear2_valid  = nak_held_valid & nak_in_range;
   assign inject_bitmap = inject_valid & (inject_target == 2'd0) & (inject_index < 9'(WINDOW));
@@ -583,7 +588,7 @@ module tracker_tx
   );
 
   // ---------------------------------------------------------------------------
-  // Search, first stage: lowest clear bit in the window
+  // Candidate: lowest clear bit in the window
   // ---------------------------------------------------------------------------
 
   // The window runs from base_index up to new_index and may wrap past the
@@ -604,59 +609,27 @@ module tracker_tx
   assign {high_found, high_index} = lowest_set(open_high);
   assign {low_found, low_index}   = lowest_set(open_low);
 
-  assign new_allowed = started & !window_full & (new_seq != write_pointer);
-
-  assign search_next = {started & (high_found | low_found),
-                        !high_found,
-                        high_found ? high_index : low_index,
-                        zero_seq,
-                        new_allowed,
-                        new_seq};
-
-  voted_register #(
-    .WIDTH (SEARCH_WIDTH)
-  ) u_search (
-    .clock    (control_clock),
-    .reset_n  (reset_n),
-    .enable   (1'b1),
-    .data_in  (search_next),
-    .upset    ('0),
-    .data_out (search),
-    .disagree (register_disagree[9])
-  );
-
-  assign {search_hit,
-          search_wrapped,
-          search_index,
-          search_zero_seq,
-          search_new_allowed,
-          search_new_seq} = search;
-
-  // ---------------------------------------------------------------------------
-  // Search, second stage: candidate
-  // ---------------------------------------------------------------------------
+  assign resend_found   = started & (high_found | low_found);
+  assign resend_wrapped = !high_found;
+  assign resend_index   = high_found ? high_index : low_index;
 
   // A position below the base lies in the wrapped part of the window, one
   // WINDOW further on in sequence.
-  assign resend_offset = search_wrapped ? SEQ_WIDTH'(search_index) + WINDOW_SEQ : SEQ_WIDTH'(search_index);
-  assign resend_seq    = search_zero_seq + resend_offset;
+  assign resend_offset = resend_wrapped ? SEQ_WIDTH'(resend_index) + WINDOW_SEQ : SEQ_WIDTH'(resend_index);
+  assign resend_seq    = zero_seq + resend_offset;
 
-  // The base moves at most one step per edge, so a sequence that the first
-  // stage found in the window has left it when the base is now one past it,
-  // or when the base is at it and moves on at this edge. Both tests compare
-  // offsets from the same zero sequence, so they run beside the adder of
-  // the resend sequence instead of after it. The passed offset is the base
-  // offset less one.
-  assign base_offset   = base_seq - search_zero_seq;
-  assign passed_offset = base_seq + ~search_zero_seq;
-  assign resend_live   = (resend_offset != passed_offset) & !((resend_offset == base_offset) & base_moves);
+  // Only the base position can leave the window at this edge, when the base
+  // steps. A new pointer that follows the base at this edge is stale too.
+  assign resend_live = !(ack_step & (resend_index == base_index));
+  assign new_allowed = started & !window_full & (new_seq != write_pointer);
+  assign new_offered = new_allowed & !new_follows;
 
   always_comb begin
-    offer_next = {1'b0, KIND_NONE, search_new_seq, search_index};
-    if (search_hit & resend_live) begin
-      offer_next = {1'b1, KIND_RESEND, resend_seq, search_index};
-    end else if (search_new_allowed) begin
-      offer_next = {1'b1, KIND_NEW, search_new_seq, search_index};
+    offer_next = {new_allowed, 1'b0, KIND_NONE, new_seq, resend_index};
+    if (resend_found & resend_live) begin
+      offer_next = {new_allowed, 1'b1, KIND_RESEND, resend_seq, resend_index};
+    end else if (new_offered) begin
+      offer_next = {new_allowed, 1'b1, KIND_NEW, new_seq, resend_index};
     end
   end
 
@@ -672,7 +645,7 @@ module tracker_tx
     .disagree (register_disagree[10])
   );
 
-  assign {candidate_valid, candidate_kind, candidate_seq, candidate_index} = offer;
+  assign {offered_new_allowed, candidate_valid, candidate_kind, candidate_seq, candidate_index} = offer;
 
   // ---------------------------------------------------------------------------
   // Published pointers and settle count

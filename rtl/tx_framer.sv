@@ -46,6 +46,8 @@ module tx_framer
   input  logic                     rx_locked,
   input  logic                     link_up,
   input  logic                     partner_up,
+  input  logic                     heard,
+  input  logic                     partner_restarted,
 
   output logic                     flit_sent,
   output logic                     resend_sent,
@@ -62,6 +64,10 @@ module tx_framer
   logic                     link_up_sync;
   logic                     rx_locked_sync;
   logic                     partner_up_sync;
+  logic                     heard_sync;
+  logic                     restarted_sync;
+  logic                     header_link_up;
+  logic [SEQ_WIDTH-1:0]     header_ack;
   logic [SEQ_WIDTH-1:0]     ack_value;
 
   logic [1:0]               phase;
@@ -101,12 +107,12 @@ module tx_framer
   // --------------------------------------------------------------------------
 
   sync_stage #(
-    .WIDTH (3)
+    .WIDTH (5)
   ) u_link_state_sync (
     .clock    (clock),
     .reset_n  (block_reset_n),
-    .data_in  ({partner_up, rx_locked, link_up}),
-    .data_out ({partner_up_sync, rx_locked_sync, link_up_sync})
+    .data_in  ({partner_restarted, heard, partner_up, rx_locked, link_up}),
+    .data_out ({restarted_sync, heard_sync, partner_up_sync, rx_locked_sync, link_up_sync})
   );
 
   gray_pointer_receive #(
@@ -151,7 +157,7 @@ module tx_framer
   // Decisions fall in the cycle in which beat 0 of the current flit is on the
   // pins, so the chosen flit follows it with no idle beat.
   assign go           = run & !stop_request & link_enable;
-  assign data_allowed = link_up_sync & rx_locked_sync & partner_up_sync;
+  assign data_allowed = header_link_up & rx_locked_sync & partner_up_sync;
   assign boundary     = (phase == 2'd0) | !busy;
   assign decide       = boundary & go;
 
@@ -165,8 +171,14 @@ module tx_framer
   // Header and beat 0
   // --------------------------------------------------------------------------
 
+  // After a partner restart the header says link_up = 0 and heard = 0 until
+  // the link reset. A header with link_up = 0 carries only the heard bit, so
+  // NAKs wait for link_up.
+  assign header_link_up = link_up_sync & !restarted_sync;
+  assign header_ack     = carry_nak ? nak_seq : ack_value;
+
   assign launch    = fetch_valid & run;
-  assign nak_ready = launch & !last_was_nak;
+  assign nak_ready = launch & !last_was_nak & header_link_up;
   assign carry_nak = nak_ready & nak_valid;
 
   // A replay read that is missing or uncorrectable is sent with an inverted
@@ -176,11 +188,11 @@ module tx_framer
   assign flit_payload = fetch_data ? read_payload : '0;
 
   assign header_data[HEADER_SEQ_LSB +: SEQ_WIDTH]   = fetch_seq;
-  assign header_data[HEADER_ACK_LSB +: SEQ_WIDTH]   = carry_nak ? nak_seq : ack_value;
+  assign header_data[HEADER_ACK_LSB +: SEQ_WIDTH]   = header_link_up ? header_ack : {{(SEQ_WIDTH-1){1'b0}}, heard_sync & !restarted_sync};
   assign header_data[HEADER_KIND]                   = fetch_data;
   assign header_data[HEADER_NAK]                    = carry_nak;
   assign header_data[HEADER_WORDS_LSB +: 3]         = flit_words;
-  assign header_data[HEADER_LINK_UP]                = link_up_sync;
+  assign header_data[HEADER_LINK_UP]                = header_link_up;
 
   secded_encoder #(
     .DATA_WIDTH (HEADER_DATA),

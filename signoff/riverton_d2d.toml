@@ -48,3 +48,15 @@ name      = ["scan_*", "phy_*", "fab_*", "apb_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+# scan_in is unread and scan_out tied low in the RTL; the flow swaps in scan
+# flip-flops and stitches the chains after global placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added after synthesis by the flow"

@@ -218,7 +218,6 @@ package riverton_reference;
     // test controls
     bit    freeze_ack;
     bit    hold_naks;
-    bit    hold_link_down;
 
     // sender
     seq_t         ack_base;
@@ -248,9 +247,11 @@ package riverton_reference;
     int    good_run;
     int    bad_run;
     bit    locked;
+    bit    heard;
     bit    link_up;
     bit    partner_up;
     bit    partner_restart;
+    int    outstanding_at_restart;
 
     // fabric
     logic [31:0] source[$];
@@ -304,12 +305,13 @@ package riverton_reference;
       good_run        = 0;
       bad_run         = 0;
       locked          = 1'b0;
+      heard           = 1'b0;
       link_up         = 1'b0;
       partner_up      = 1'b0;
       partner_restart = 1'b0;
+      outstanding_at_restart = 0;
       freeze_ack      = 1'b0;
       hold_naks       = 1'b0;
-      hold_link_down  = 1'b0;
       frozen_ack      = '0;
       for (int i = 0; i < SEQUENCES; i++) begin
         sent[i]     = 1'b0;
@@ -337,7 +339,12 @@ package riverton_reference;
     endfunction
 
     function bit may_send_data();
-      return enable && link_up && locked && partner_up && !partner_restart && !hold_link_down;
+      return enable && link_up && locked && partner_up && !partner_restart;
+    endfunction
+
+    // The link_up field sent: 0 before bring-up and after a partner restart
+    function bit link_up_sent();
+      return link_up && !partner_restart;
     endfunction
 
     // Sequence of the first unacknowledged word, as a fabric word index
@@ -384,7 +391,7 @@ package riverton_reference;
       seq_t s;
       header  = '0;
       payload = '0;
-      header.link_up = link_up && !hold_link_down;
+      header.link_up = link_up_sent();
 
       // acknowledgment or NAK
       ack_history.push_back(head);
@@ -392,7 +399,18 @@ package riverton_reference;
         void'(ack_history.pop_front());
       if (!freeze_ack)
         frozen_ack = ack_history[0];
-      if (nak_queue.size() > 0 && !previous_nak && !hold_naks && !hold_link_down) begin
+
+      // Before bring-up and after a restart the ack field carries only the
+      // heard bit in ack[0], which is 0 after a restart.
+      if (!header.link_up) begin
+        header.ack   = {9'd0, heard && !partner_restart};
+        header.seq   = next_new;
+        previous_nak = 1'b0;
+        flits_sent++;
+        return;
+      end
+
+      if (nak_queue.size() > 0 && !previous_nak && !hold_naks) begin
         header.nak   = 1'b1;
         header.ack   = nak_queue.pop_front();
         previous_nak = 1'b1;
@@ -478,30 +496,41 @@ package riverton_reference;
         header_corrected++;
       bad_run = 0;
       good_run++;
-      if (good_run >= LOCK_FLITS && !locked) begin
+      if (good_run >= LOCK_FLITS)
         locked = 1'b1;
-        if (!hold_link_down)
-          link_up = 1'b1;
-      end
 
-      // partner link state
-      if (hold_link_down)
-        return;
-      if (header.link_up) begin
-        if (!partner_restart)
-          partner_up = 1'b1;
-      end else if (partner_up) begin
-        partner_up      = 1'b0;
-        partner_restart = 1'b1;
-        restarts_seen++;
-      end
+      // after a detected restart every flit is dropped until a link reset
       if (partner_restart)
         return;
 
-      // acknowledgment fields count only once the sender is up
-      if (header.link_up && header.nak)
+      // Bring-up: only headers with link_up = 0 are believed, and ack[0]
+      // of such a header is the partner's heard bit.
+      if (!link_up) begin
+        if (!header.link_up) begin
+          if (header.ack[0])
+            link_up = 1'b1;
+          heard = 1'b1;
+        end else if (heard) begin
+          link_up = 1'b1;
+        end
+        return;
+      end
+
+      // partner restart, or the partner's own bring-up
+      if (!header.link_up) begin
+        if (partner_up || !header.ack[0]) begin
+          outstanding_at_restart = outstanding();
+          partner_up      = 1'b0;
+          partner_restart = 1'b1;
+          restarts_seen++;
+        end
+        return;
+      end
+      partner_up = 1'b1;
+
+      if (header.nak)
         take_nak(header.ack);
-      else if (header.link_up)
+      else
         take_ack(header.ack);
 
       if (header.kind && locked)

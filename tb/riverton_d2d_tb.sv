@@ -41,6 +41,8 @@ module riverton_d2d_tb;
   localparam logic [11:0] RESENDS               = 12'h070;
   localparam logic [11:0] TIMEOUTS              = 12'h074;
   localparam logic [11:0] OUTSTANDING           = 12'h078;
+  localparam logic [11:0] NAKS_STALE            = 12'h07C;
+  localparam logic [11:0] NAKS_DROPPED          = 12'h080;
 
   localparam logic [31:0] ID_VALUE              = 32'h5244_3201;
 
@@ -66,10 +68,9 @@ module riverton_d2d_tb;
   localparam int INJECT_RX_POINTER = 6;
   localparam int INJECT_HEADER     = 7;
 
-  // Tracked window of the design. The bench reads no design package, so
-  // that it runs unchanged on netlists; the inject run measures the window
-  // at the ports and fails if it differs.
-  localparam int WINDOW = 256;
+  // Tracked window of the design. The inject run also measures it at the
+  // ports and fails if it differs.
+  localparam int WINDOW = riverton_pkg::WINDOW;
 
   // ==========================================================================
   // Ports and design
@@ -354,6 +355,8 @@ module riverton_d2d_tb;
       control_value    = data;
       ltx_window_start = $realtime + 400.0;
     end
+    if (address == LINK_RESET && data[0])
+      dut_epoch_pending = 1'b1;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -522,6 +525,7 @@ module riverton_d2d_tb;
   localparam int BURST  = 3;
 
   int      source_mode       = OFF;
+  longint  source_limit      = -1;
   int      source_percent    = 80;
   int      burst_words_max   = 11;
   int      gap_cycles_max    = 200;
@@ -581,7 +585,7 @@ module riverton_d2d_tb;
       burst_left--;
     if (!(fab_in_valid && !fab_in_ready)) begin
       case (source_mode)
-        FULL:    fab_in_valid <= 1'b1;
+        FULL:    fab_in_valid <= source_limit < 0 || to_partner.produced < source_limit;
         RANDOM:  fab_in_valid <= ($urandom % 100) < source_percent;
         BURST: begin
           if (burst_left == 0 && gap_left == 0) begin
@@ -638,7 +642,8 @@ module riverton_d2d_tb;
   // ==========================================================================
 
   typedef enum int {
-    CLEAN, DROP, HEADER_SINGLE, HEADER_DOUBLE, CRC_FLIP, START_CUT, VALID_CUT, STALE_DUPLICATE
+    CLEAN, DROP, HEADER_SINGLE, HEADER_DOUBLE, CRC_FLIP, START_CUT, VALID_CUT, STALE_DUPLICATE,
+    REPEAT
   } corruption_t;
 
   link_end      partner;
@@ -653,8 +658,27 @@ module riverton_d2d_tb;
   int           error_kinds         = 0;
   corruption_t  corruption_queue[$];
   bit           corrupt_naks        = 1'b1;
-  longint       injected[8];
+  longint       injected[9];
   bit           partner_said_up     = 1'b0;
+  int           repeat_permille     = 0;
+  header_t      last_data_header    = '0;
+  logic [127:0] last_data_payload   = '0;
+  bit           last_data_valid     = 1'b0;
+  longint       partner_good_data   = 0;
+
+  // What the partner has sent since the design's link state was last
+  // cleared, to judge the design's heard and link_up bits (section 5.6).
+  // A flit sent is counted as heard, so these flags never run behind the
+  // design.
+  bit           partner_sent_down      = 1'b0;
+  bit           partner_sent_heard     = 1'b0;
+  bit           partner_sent_up_after  = 1'b0;
+  realtime      partner_down_time      = -1.0;
+
+  // Deadline by which the design must have taken each acknowledgment
+  bit           ack_deadline_check  = 1'b0;
+  seq_t         partner_ack_sent    = '0;
+  realtime      ack_deadline[SEQUENCES];
 
   logic [191:0] partner_beats;
   int           partner_beat        = 0;
@@ -722,6 +746,8 @@ module riverton_d2d_tb;
     int           bit_a;
     int           bit_b;
     seq_t         stale;
+    bit           good;
+    realtime      deadline;
     if (partner_hold || (!partner_enable && partner_beat == 0)) begin
       phy_rx_valid <= 1'b0;
       phy_rx_start <= 1'b0;
@@ -738,9 +764,16 @@ module riverton_d2d_tb;
         if (!corrupt_naks && partner.nak_queue.size() > 0 && !partner.previous_nak)
           partner_corruption = CLEAN;
         stale = partner.ack_base - seq_t'(1 + $urandom % 4);
-        if (partner_corruption == STALE_DUPLICATE && partner.acked_flits > 8) begin
+        if (partner_corruption == CLEAN && repeat_permille > 0 && last_data_valid &&
+            ($urandom % 1000) < repeat_permille)
+          partner_corruption = REPEAT;
+        if (partner_corruption == REPEAT) begin
+          header          = last_data_header;
+          payload         = last_data_payload;
+          last_data_valid = 1'b0;
+        end else if (partner_corruption == STALE_DUPLICATE && partner.acked_flits > 8) begin
           header         = '0;
-          header.link_up = partner.link_up;
+          header.link_up = partner.link_up_sent();
           header.kind    = 1'b1;
           header.seq     = stale;
           header.words   = partner.replay_words[stale];
@@ -753,11 +786,37 @@ module riverton_d2d_tb;
         end
 
         // An acknowledgment that steps backward, which the design must ignore
-        if (ack_rewind != 0 && !header.nak)
+        if (ack_rewind != 0 && !header.nak && header.link_up)
           header.ack = header.ack - seq_t'(ack_rewind);
-        if (header.link_up)
-          partner_said_up = 1'b1;
         injected[int'(partner_corruption)]++;
+
+        // link state and acknowledgments of the flits that arrive intact
+        good = partner_corruption inside {CLEAN, HEADER_SINGLE, STALE_DUPLICATE, REPEAT};
+        if (good && header.link_up) begin
+          partner_said_up = 1'b1;
+          if (partner_sent_down)
+            partner_sent_up_after = 1'b1;
+        end
+        if (good && !header.link_up) begin
+          partner_sent_down = 1'b1;
+          if (header.ack[0])
+            partner_sent_heard = 1'b1;
+          if (partner_down_time < 0.0)
+            partner_down_time = $realtime;
+        end
+        if (good && header.kind)
+          partner_good_data++;
+        last_data_valid = header.kind && !header.nak && partner_corruption == CLEAN;
+        if (last_data_valid) begin
+          last_data_header  = header;
+          last_data_payload = payload;
+        end
+        if (good && header.link_up && !header.nak && seq_before(partner_ack_sent, header.ack)) begin
+          deadline = $realtime + (2 * distance(partner_ack_sent, header.ack) + 30) * 20.0;
+          for (seq_t s = partner_ack_sent; s != header.ack; s++)
+            ack_deadline[s] = deadline;
+          partner_ack_sent = header.ack;
+        end
 
         code = header_encode(header);
         bit_a = $urandom % 32;
@@ -845,7 +904,128 @@ module riverton_d2d_tb;
   realtime      resend_worst        = 0;
   int           resend_samples      = 0;
   longint       expected_restarts   = 0;
+  bit           software_on         = 1'b0;
   bit           data_flit_allowed   = 1'b1;
+
+  // design link state as its headers show it, since its last reset
+  bit           dut_epoch_pending   = 1'b0;
+  bit           dut_said_up         = 1'b0;
+  bit           dut_detected        = 1'b0;
+  longint       dut_detections      = 0;
+  realtime      dut_epoch_first     = -1.0;
+  realtime      dut_heard_time      = -1.0;
+  bit           heard_reported      = 1'b0;
+  bit           dut_ack_valid       = 1'b0;
+  seq_t         dut_last_ack        = '0;
+  realtime      dut_last_ack_time   = 0;
+  logic [127:0] sent_payload[SEQUENCES];
+  bit           sent_known[SEQUENCES];
+
+  // the wire toward the partner
+  bit           lose_link_down      = 1'b0;
+  int           flight_flits        = 0;
+  flit_check_t  flight[$];
+  bit           reset_partner_on_up = 1'b0;
+  longint       partner_resets      = 0;
+
+  // Clear what the bench knows of the design's link state, at rst_n or
+  // when a link reset has stopped the design's transmitter.
+  function automatic void new_dut_epoch();
+    dut_epoch_pending     = 1'b0;
+    dut_said_up           = 1'b0;
+    dut_detected          = 1'b0;
+    dut_epoch_first       = -1.0;
+    dut_heard_time        = -1.0;
+    heard_reported        = 1'b0;
+    dut_ack_valid         = 1'b0;
+    partner_sent_down     = 1'b0;
+    partner_sent_heard    = 1'b0;
+    partner_sent_up_after = 1'b0;
+    partner_down_time     = -1.0;
+    partner_said_up       = 1'b0;
+    frontier_valid        = 1'b0;
+    previous_flit_nak     = 1'b0;
+    for (int i = 0; i < SEQUENCES; i++) begin
+      sent_known[i]   = 1'b0;
+      ack_deadline[i] = -1.0;
+      nak_pending[i]  = 1'b0;
+    end
+    partner_ack_sent = partner.head;
+  endfunction
+
+  // Link state of the design's headers (section 5.6)
+  function automatic void check_link_state(header_t header, realtime launch);
+    realtime heard_due;
+    if (dut_epoch_first < 0.0)
+      dut_epoch_first = launch;
+    if (header.kind && !header.link_up)
+      fail($sformatf("data flit %0d sent with link_up = 0", header.seq));
+    if (header.link_up) begin
+      if (dut_detected)
+        fail("link_up = 1 sent after a partner restart was detected, before a link reset");
+      else if (!dut_said_up && !partner_sent_heard && !partner_sent_up_after)
+        fail("link_up set with no partner header of link_up = 0 and heard = 1, nor of link_up = 1 after one of link_up = 0");
+      dut_said_up = 1'b1;
+      return;
+    end
+    if (dut_said_up && !dut_detected) begin
+      dut_detected = 1'b1;
+      dut_detections++;
+      note("design headers show a partner restart detected (link_up = 0 after link_up = 1)");
+    end
+    if (dut_detected) begin
+      if (header.kind || header.nak || header.ack != '0)
+        fail($sformatf("after a detection: %s flit with nak %0d and ack %0d, expected idle with heard = 0",
+                       header.kind ? "data" : "idle", header.nak, header.ack));
+      return;
+    end
+    if (header.nak || header.ack[9:1] != '0)
+      fail($sformatf("header with link_up = 0 carries nak %0d and ack %0d, expected 0 apart from heard",
+                     header.nak, header.ack));
+    if (header.ack[0] && !partner_sent_down)
+      fail("heard = 1 sent before any good partner header with link_up = 0");
+    if (header.ack[0] && dut_heard_time < 0.0)
+      dut_heard_time = launch;
+    heard_due = (partner_down_time > dut_epoch_first ? partner_down_time : dut_epoch_first) + 1500.0;
+    if (!header.ack[0] && partner_sent_down && launch > heard_due && !heard_reported) begin
+      fail($sformatf("heard still 0, 1500 ns after the partner's first header with link_up = 0 at %0.3f ns",
+                     partner_down_time));
+      heard_reported = 1'b1;
+    end
+  endfunction
+
+  // The relayed acknowledgment is walked one step per core cycle (section 5.4)
+  function automatic void check_ack_walk(header_t header, realtime launch);
+    int steps;
+    int allowed;
+    if (!header.link_up || header.nak)
+      return;
+    if (dut_ack_valid && seq_before(dut_last_ack, header.ack)) begin
+      steps   = distance(dut_last_ack, header.ack);
+      allowed = int'((launch - dut_last_ack_time) / (core_high + core_low)) + 4;
+      if (steps > allowed)
+        fail($sformatf("acknowledgment moved %0d -> %0d in %0.1f ns, more than one step per core cycle",
+                       dut_last_ack, header.ack, launch - dut_last_ack_time));
+    end
+    if (!dut_ack_valid || seq_before(dut_last_ack, header.ack)) begin
+      dut_last_ack      = header.ack;
+      dut_last_ack_time = launch;
+      dut_ack_valid     = 1'b1;
+    end
+  endfunction
+
+  // After an ltx reset next_new may move past flits never sent
+  function automatic void forget_payloads(seq_t from, seq_t to);
+    for (seq_t s = from; s != to; s++)
+      sent_known[s] = 1'b0;
+  endfunction
+
+  // The partner takes flits after the set flight time
+  function automatic void deliver_to_partner(flit_check_t flit);
+    flight.push_back(flit);
+    while (flight.size() > flight_flits)
+      partner.receive_flit(flight.pop_front());
+  endfunction
 
   function automatic void monitor_flit(logic [191:0] beats, realtime launch);
     flit_check_t flit;
@@ -872,6 +1052,8 @@ module riverton_d2d_tb;
     previous_flit_nak = header.nak;
     if (header.nak)
       dut_nak_flits++;
+    check_link_state(header, launch);
+    check_ack_walk(header, launch);
     if (!header.kind) begin
       if (header.words != 0 || flit.payload != '0)
         fail($sformatf("idle flit with words %0d and a nonzero payload", header.words));
@@ -888,6 +1070,7 @@ module riverton_d2d_tb;
         end else if (ltx_reset_seen && header.seq != '0 &&
                      (distance(dut_frontier, header.seq) <= WINDOW ||
                       distance(header.seq, dut_frontier) <= WINDOW)) begin
+          forget_payloads(dut_frontier, header.seq);
           dut_frontier   = header.seq;
           ltx_reset_seen = 1'b0;
         end else if (!ltx_reset_seen && strict_monitor && !idle_seq_reported) begin
@@ -905,17 +1088,30 @@ module riverton_d2d_tb;
       if (!partner_said_up || !data_flit_allowed)
         fail($sformatf("data flit %0d sent before the partner reported link_up", header.seq));
 
-      // new or resend
+      // new or resend; a resend carries the payload first sent
       if (!frontier_valid || header.seq == dut_frontier) begin
         dut_frontier   = header.seq + 1'b1;
         frontier_valid = 1'b1;
         dut_new_flits++;
         fresh          = 1'b1;
+        sent_known[header.seq]   = 1'b1;
+        sent_payload[header.seq] = flit.payload;
+        ack_deadline[header.seq] = -1.0;
       end else if (seq_before(header.seq, dut_frontier)) begin
         dut_resends++;
+        if (sent_known[header.seq] && sent_payload[header.seq] != flit.payload)
+          fail($sformatf("resend of flit %0d carries another payload than its first send", header.seq));
+        sent_known[header.seq]   = 1'b1;
+        sent_payload[header.seq] = flit.payload;
+        if (ack_deadline_check && ack_deadline[header.seq] >= 0.0 && launch > ack_deadline[header.seq])
+          fail($sformatf("flit %0d resent %0.1f ns after its acknowledgment was due to be taken",
+                         header.seq, launch - ack_deadline[header.seq]));
       end else begin
         if (strict_monitor && !ltx_reset_seen)
           fail($sformatf("data flit %0d skips ahead of next_new %0d", header.seq, dut_frontier));
+        forget_payloads(dut_frontier, header.seq);
+        sent_known[header.seq]   = 1'b1;
+        sent_payload[header.seq] = flit.payload;
         dut_frontier   = header.seq + 1'b1;
         ltx_reset_seen = 1'b0;
       end
@@ -934,7 +1130,9 @@ module riverton_d2d_tb;
 
     // the wire toward the partner loses data flits on request
     lose = 1'b0;
-    if (header.kind && loss_queue > 0) begin
+    if (lose_link_down && !header.link_up) begin
+      lose = 1'b1;
+    end else if (header.kind && loss_queue > 0) begin
       lose = 1'b1;
       loss_queue--;
     end else if (header.kind && loss_permille > 0 && ($urandom % 1000) < loss_permille) begin
@@ -946,8 +1144,15 @@ module riverton_d2d_tb;
       partner_losses++;
       flit.crc_good = 1'b0;
     end
-    partner.receive_flit(flit);
-    if (partner.restarts_seen > expected_restarts) begin
+
+    // rst_n of the partner alone as the design first sends link_up = 1
+    if (reset_partner_on_up && header.link_up) begin
+      reset_partner_on_up = 1'b0;
+      partner_link_reset();
+      return;
+    end
+    deliver_to_partner(flit);
+    if (partner.restarts_seen > expected_restarts && !software_on) begin
       fail("the design's link_up fell without a block reset");
       expected_restarts = partner.restarts_seen;
     end
@@ -963,6 +1168,8 @@ module riverton_d2d_tb;
     end else begin
       last_phy_tx_idle  = $realtime;
       previous_flit_nak = 1'b0;
+      if (dut_epoch_pending)
+        new_dut_epoch();
       if (phy_tx_data != 64'd0 || phy_tx_start)
         fail("phy_tx_data or phy_tx_start not zero while phy_tx_valid is low");
     end
@@ -1039,6 +1246,23 @@ module riverton_d2d_tb;
     partner.nak_retry       = nak_retry;
   endfunction
 
+  // Reset of the partner die alone (its rst_n or its link reset). Its words
+  // that the design had not acknowledged may be lost, and so may the
+  // design's words not yet delivered, which the design's own link reset
+  // discards.
+  function automatic void partner_link_reset();
+    from_partner.allow_loss(partner.acknowledged_words(partner.ack_base), partner.packed_words, 1 << 30);
+    to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+    partner.reset();
+    partner_configure();
+    partner_said_up   = 1'b0;
+    expected_restarts = partner.restarts_seen;
+    partner_ack_sent  = '0;
+    last_data_valid   = 1'b0;
+    flight.delete();
+    partner_resets++;
+  endfunction
+
   // rst_n at the given length, with the partner reset at both ends
   task automatic block_reset(input realtime length, input realtime phase);
     poll_enable  = 1'b0;
@@ -1050,16 +1274,28 @@ module riverton_d2d_tb;
     to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
     from_partner.allow_loss(from_partner.consumed, partner.packed_words, 1 << 30);
     #(length);
-    partner.reset();
-    partner_configure();
-    partner_said_up   = 1'b0;
-    frontier_valid    = 1'b0;
-    previous_flit_nak = 1'b0;
-    expected_restarts = partner.restarts_seen;
-    for (int i = 0; i < SEQUENCES; i++)
-      nak_pending[i] = 1'b0;
+    partner_link_reset();
+    new_dut_epoch();
     rst_n        = 1'b1;
     partner_hold = 1'b0;
+  endtask
+
+  // rst_n of the design alone; the partner keeps running. The partner's
+  // flits toward the design carry no flight time, so none sent before the
+  // reset arrives after it. rst_n may cut the flit on the pins.
+  task automatic design_reset(input realtime length);
+    poll_enable = 1'b0;
+    while (apb_serving != apb_tickets || apb_busy)
+      @(negedge clk_apb);
+    cut_allowed = 1'b1;
+    rst_n       = 1'b0;
+    to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+    from_partner.allow_loss(from_partner.consumed, partner.packed_words, 1 << 30);
+    new_dut_epoch();
+    #(length);
+    rst_n = 1'b1;
+    @(posedge clk_ltx);
+    cut_allowed = 1'b0;
   endtask
 
   task automatic wait_link_up(input realtime timeout_ns);
@@ -1152,6 +1388,8 @@ module riverton_d2d_tb;
                    to_partner.consumed, to_partner.lost, from_partner.consumed, from_partner.lost));
     note($sformatf("design flits %0d (%0d data, %0d resent, %0d NAKs), %0d DOMAIN_STATE reads, %0d quiet windows",
                    dut_flits, dut_data_flits, dut_resends, dut_nak_flits, state_reads, quiet_checks));
+    note($sformatf("partner restarts detected by the design %0d, partner resets %0d",
+                   dut_detections, partner_resets));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1170,8 +1408,9 @@ module riverton_d2d_tb;
       nak_pending[i]  = 1'b0;
       nak_pin_time[i] = 0;
     end
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       injected[i] = 0;
+    new_dut_epoch();
 
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));

@@ -10,6 +10,7 @@
     case (name)
       "workload": return 700_000.0;
       "idle":     return 700_000.0;
+      "cases":    return 4_000_000.0;
       default:    return 1_500_000.0;
     endcase
   endfunction
@@ -899,7 +900,7 @@
     logic [31:0] defaults[5]         = '{32'd64, 32'd2048, 32'd1024, 32'd256, 32'd1024};
     logic [31:0] patterns[4]         = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
     logic [11:0] read_only[4]        = '{ID, DOMAIN_STATE, STATUS, OUTSTANDING};
-    logic [11:0] unmapped[6]         = '{12'h01C, 12'h03C, 12'h07C, 12'h080, 12'h400, 12'hFFC};
+    logic [11:0] unmapped[6]         = '{12'h01C, 12'h03C, 12'h084, 12'h0FC, 12'h400, 12'hFFC};
     logic [11:0] write_only[4]       = '{DOMAIN_REQ, LINK_RESET, INJECT, COUNTER_CLEAR};
     logic [31:0] value;
     logic [31:0] error_flag;
@@ -919,7 +920,7 @@
     apb_expect(CONTROL,      32'h1, 32'hFFFF_FFFF, "CONTROL reset value");
     apb_expect(STATUS,       32'h0, 32'hF,   "STATUS reset value");
     apb_expect(IRQ_STATUS,   32'h0, 32'hF,   "IRQ_STATUS reset value");
-    for (logic [11:0] a = CRC_ERRORS; a <= OUTSTANDING; a += 4)
+    for (logic [11:0] a = CRC_ERRORS; a <= NAKS_DROPPED; a += 4)
       apb_expect(a, 32'h0, 32'hFFFF_FFFF, "counter reset value");
     if (apb_irq)
       fail("apb_irq set after reset");
@@ -953,7 +954,7 @@
     end
     for (int i = 0; i < 4; i++)
       expect_slverr(1'b1, read_only[i], 1'b1, "read-only write");
-    for (logic [11:0] a = CRC_ERRORS; a <= OUTSTANDING; a += 4)
+    for (logic [11:0] a = CRC_ERRORS; a <= NAKS_DROPPED; a += 4)
       expect_slverr(1'b1, a, 1'b1, "counter write");
     for (int i = 0; i < 4; i++) begin
       expect_slverr(1'b0, write_only[i], 1'b0, "write-only read");
@@ -1085,7 +1086,7 @@
     // LINK_RESET keeps the register values
     apb_write(FLUSH_CYCLES, 32'd99);
     note("LINK_RESET with the partner reset alongside");
-    link_reset(LINK_RESET_RUNNING, value);
+    link_reset(LINK_RESET_RUNNING, 1'b1, value);
     apb_expect(FLUSH_CYCLES, 32'd99, 32'hFFFF, "FLUSH_CYCLES kept by LINK_RESET");
     apb_expect(CONTROL, 32'h3, 32'h3, "CONTROL kept by LINK_RESET");
     apb_write(FLUSH_CYCLES, 32'(flush_cycles));
@@ -1096,20 +1097,22 @@
   // restart: the partner restarts alone
   // ==========================================================================
 
-  // Link reset at both ends in the order of the software sequence: both
-  // framers quiet, LINK_RESET, interrupt cleared, both enabled again. The
-  // variants start the link reset with ltx stopped and a core reset held
-  // by it, or with clk_lrx lost.
+  // Link reset of the detecting end only (section 5.6): framer quiet,
+  // LINK_RESET, interrupt cleared, enabled again. The partner, which
+  // restarted, keeps running, or is quiet and reset alongside when no
+  // restart was detected. The variants start the link reset with ltx
+  // stopped and a core reset held by it, or with clk_lrx lost.
   localparam int LINK_RESET_RUNNING     = 0;
   localparam int LINK_RESET_LTX_STOPPED = 1;
   localparam int LINK_RESET_LRX_LOST    = 2;
 
-  task automatic link_reset(input int variant, output logic [31:0] outstanding_flits);
+  task automatic link_reset(input int variant, input bit partner_also,
+                            output logic [31:0] outstanding_flits);
     logic [31:0] value;
     logic [2:0]  pending_expected;
     realtime     start;
     apb_write(CONTROL, 32'h2);
-    partner_enable = 1'b0;
+    partner_enable = !partner_also;
     start = $realtime;
     while ($realtime - last_phy_tx_valid < 200.0 && $realtime - start < 5000.0)
       core_wait(10);
@@ -1146,6 +1149,7 @@
     // pending until the link reset ends, and then discarded. lrx takes its
     // request at once while its clock is lost.
     to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+    from_partner.allow_loss(from_partner.consumed, partner.packed_words, 1 << 30);
     apb_write(LINK_RESET, 32'h1);
     domain_request(7, REQUEST_RESTART);
     apb_read(DOMAIN_STATE, value);
@@ -1173,21 +1177,13 @@
     wait_requests_taken(20000.0, "after the link reset");
     apb_expect(DOMAIN_STATE, 32'h0, 32'hFFFF_FFFF, "every domain running after the link reset");
 
-    // the partner's own link reset
-    partner.reset();
-    partner_configure();
-    partner_said_up   = 1'b0;
-    frontier_valid    = 1'b0;
-    previous_flit_nak = 1'b0;
     data_flit_allowed = 1'b1;
-    expected_restarts = partner.restarts_seen;
-    from_partner.allow_loss(from_partner.consumed, partner.packed_words, 1 << 30);
-    for (int i = 0; i < SEQUENCES; i++)
-      nak_pending[i] = 1'b0;
-
+    if (partner_also) begin
+      partner_link_reset();
+      partner_enable = 1'b1;
+    end
     apb_write(IRQ_STATUS, 32'h3);
     apb_expect(STATUS, 32'h0, 32'h8, "partner_restart cleared");
-    partner_enable = 1'b1;
     apb_write(CONTROL, 32'h3);
     wait_link_up(40000.0);
   endtask
@@ -1195,9 +1191,10 @@
   task automatic test_restart();
     logic [31:0] value;
     logic [31:0] outstanding_flits;
-    longint      acknowledged;
     int          expected;
+    int          lost_flits;
     realtime     start;
+    lost_flits = 0;
     start_up(plusarg_ppm(300));
     traffic(RANDOM, RANDOM, RANDOM);
     core_wait(2000);
@@ -1212,17 +1209,15 @@
         core_wait(5);
       traffic(OFF, RANDOM, RANDOM);
       core_wait(flush_cycles + 600);
-      expected = distance(partner.frozen_ack, dut_frontier);
+      expected    = distance(partner.frozen_ack, dut_frontier);
+      lost_flits += expected;
 
       // The partner restarts alone. Words that the design acknowledged
-      // must still reach fab_out; the rest may be lost.
-      acknowledged = partner.acknowledged_words(partner.ack_base);
+      // must still reach fab_out; the rest may be lost. OUTSTANDING adds
+      // the flits written and not acknowledged at each detection, which
+      // are those sent once the source has stopped and flushed.
       irq_allowed  = 1'b1;
-      from_partner.allow_loss(acknowledged, partner.packed_words, 1 << 30);
-      to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
-      partner.reset();
-      partner_configure();
-      partner.hold_link_down = 1'b1;
+      partner_link_reset();
       start = $realtime;
       while (!apb_irq && $realtime - start < 20000.0)
         @(posedge clk_apb);
@@ -1239,16 +1234,16 @@
       // OUTSTANDING is valid 8 clk_apb cycles after the interrupt bit
       repeat (8) @(posedge clk_apb);
       apb_read(OUTSTANDING, value);
-      if (value != 32'(expected))
-        fail($sformatf("restart %0d: OUTSTANDING reads %0d, %0d flits were outstanding",
-                       round + 1, value, expected));
+      if (value != 32'(lost_flits))
+        fail($sformatf("restart %0d: OUTSTANDING reads %0d, %0d flits lost in all",
+                       round + 1, value, lost_flits));
       core_wait(400);
 
-      link_reset(round, outstanding_flits);
+      link_reset(round, 1'b0, outstanding_flits);
       note($sformatf("OUTSTANDING %0d, %0d flits outstanding at the restart", outstanding_flits, expected));
-      if (outstanding_flits != 32'(expected))
+      if (outstanding_flits != 32'(lost_flits))
         fail($sformatf("restart %0d: OUTSTANDING reads %0d before the link reset, expected %0d",
-                       round + 1, outstanding_flits, expected));
+                       round + 1, outstanding_flits, lost_flits));
       apb_expect(STATUS, 32'h7, 32'hF, "status after the link reset");
       apb_expect(IRQ_STATUS, 32'h0, 32'h1, "interrupt cleared");
       irq_allowed = 1'b0;
@@ -1477,12 +1472,494 @@
     irq_allowed = 1'b0;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Cases of the protocol models, one task each, named by its case file
+  // --------------------------------------------------------------------------
+
+  int unsigned case_failures = 0;
+  string       case_only     = "";
+
+  function automatic bit case_selected(string name);
+    return case_only == "" || case_only == name;
+  endfunction
+
+  task automatic case_begin(string name);
+    case_failures = failures;
+    note($sformatf("case %s (tests/cases/%s.txt)", name, name));
+    error_permille      = 0;
+    loss_permille       = 0;
+    loss_queue          = 0;
+    repeat_permille     = 0;
+    flight_flits        = 0;
+    lose_link_down      = 0;
+    ack_deadline_check  = 1'b0;
+    reset_partner_on_up = 1'b0;
+    source_limit        = -1;
+    rtt_flits           = 16;
+    replay_timeout      = 400;
+    nak_retry           = 300;
+    corruption_queue.delete();
+  endtask
+
+  task automatic case_end(string name);
+    $display("CASE %s: %s", name, failures == case_failures ? "PASS" : "FAIL");
+  endtask
+
+  // Both ends from rst_n without waiting for the link
+  task automatic both_from_reset();
+    set_lrx_ppm(300);
+    partner_hold = 1'b1;
+    rst_n        = 1'b0;
+    #(300.0);
+    block_reset(150.0, 3.7);
+    repeat (12) @(posedge clk_apb);
+    configure();
+  endtask
+
+  // Software of the design end: a link reset after each detected partner
+  // restart (section 5.6). Before the design sends data, OUTSTANDING grows
+  // at each detection by the flits written since its last reset, which the
+  // fabric fills with whole flits of 4 words in this run.
+  longint design_link_resets = 0;
+  int     software_running   = 0;
+  longint words_at_reset     = 0;
+  longint lost_flits         = 0;
+
+  task automatic design_software();
+    logic [31:0] value;
+    software_running++;
+    while (software_on) begin
+      @(posedge clk_apb);
+      if (!apb_irq)
+        continue;
+      apb_read(IRQ_STATUS, value);
+      if (!value[0])
+        continue;
+      lost_flits += (to_partner.produced - words_at_reset + 3) / 4;
+      repeat (8) @(posedge clk_apb);
+      apb_read(OUTSTANDING, value);
+      if (!frontier_valid && value != 32'(lost_flits))
+        fail($sformatf("OUTSTANDING reads %0d after a detection, %0d flits lost in all", value, lost_flits));
+      to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+      words_at_reset = to_partner.produced;
+      apb_write(LINK_RESET, 32'h1);
+      wait_states(7, RUNNING, 80000.0, "link reset after a detection");
+      wait_requests_taken(20000.0, "link reset after a detection");
+      apb_write(IRQ_STATUS, 32'h1);
+      design_link_resets++;
+    end
+    software_running--;
+  endtask
+
+  // Software of the partner end: a link reset 20 flits after each detection
+  longint partner_link_resets = 0;
+
+  task automatic partner_software();
+    longint handled;
+    handled = partner.restarts_seen;
+    software_running++;
+    while (software_on) begin
+      @(posedge clk_lrx);
+      if (partner.restarts_seen > handled) begin
+        repeat (60) @(posedge clk_lrx);
+        handled = partner.restarts_seen;
+        partner_link_reset();
+        partner_link_resets++;
+      end
+    end
+    software_running--;
+  endtask
+
+  // model_cex_acknowledgment_jump: the partner's acknowledgment jumps by
+  // many steps, behind lost flits both ways, at 300 ppm. Only the walk's
+  // effect is visible at the ports: no flit is freed before the partner has
+  // it, so every word arrives once and in order.
+  task automatic case_acknowledgment_jump();
+    start_up(300);
+    traffic(FULL, RANDOM, FULL);
+    core_wait(400);
+    for (int i = 0; i < 24; i++) begin
+      partner.freeze_ack = 1'b1;
+      if (i % 3 == 0)
+        loss_queue = 1;
+      core_wait(20 + $urandom % 200);
+      corruption_queue.push_back(DROP);
+      partner.freeze_ack = 1'b0;
+      core_wait(60 + $urandom % 120);
+    end
+    settle(60000.0);
+  endtask
+
+  // model_cex_relay_jump: the design receives while its core is stopped,
+  // so its head runs ahead of the relayed acknowledgment, which must walk
+  // after the restart (the ack walk check of every header) and never pass
+  // a flit that the partner has not sent (the partner model's check).
+  task automatic case_relay_jump();
+    start_up(300);
+    traffic(OFF, FULL, FULL);
+    core_wait(300);
+    for (int i = 0; i < 4; i++) begin
+      domain_request(1 << CORE, REQUEST_STOP);
+      wait_states(1 << CORE, STOPPED, 40000.0, "relay jump stop");
+      core_wait(150 + 150 * i);
+      domain_request(1 << CORE, REQUEST_RESTART);
+      wait_states(1 << CORE, RUNNING, 40000.0, "relay jump restart");
+      core_wait(300);
+    end
+    settle(60000.0);
+  endtask
+
+  // model_cex_restart_during_bringup: rst_n of the design alone just after
+  // it first sends heard = 1, with six flits of flight toward the partner
+  // and the partner's next flits lost, so that the partner can come up on
+  // the design's flits from before the reset. Each end resets its link
+  // after each detection. Words written before the last reset may be lost.
+  task automatic case_restart_during_bringup();
+    realtime start;
+    flight_flits = 6;
+    source_limit = to_partner.produced + 4;
+    traffic(FULL, OFF, FULL);
+    both_from_reset();
+    start = $realtime;
+    while (dut_heard_time < 0.0 && $realtime - start < 20000.0)
+      @(posedge clk_ltx);
+    if (dut_heard_time < 0.0)
+      fail("restart during bring-up: the design never sent heard = 1");
+    irq_allowed         = 1'b1;
+    design_link_resets  = 0;
+    partner_link_resets = 0;
+    lost_flits          = 0;
+    software_on         = 1'b1;
+    fork
+      design_software();
+      partner_software();
+    join_none
+    design_reset(100.0);
+    words_at_reset = to_partner.produced;
+    for (int i = 0; i < 4; i++)
+      corruption_queue.push_back(DROP);
+    repeat (12) @(posedge clk_apb);
+    configure();
+    source_limit = to_partner.produced + 4;
+    core_wait(2500);
+    software_on = 1'b0;
+    while (software_running > 0)
+      @(posedge clk_apb);
+    if (design_link_resets + partner_link_resets > 3)
+      fail($sformatf("%0d detections for one block reset, at most 3 expected",
+                     design_link_resets + partner_link_resets));
+    note($sformatf("%0d detections and link resets at the design, %0d at the partner",
+                   design_link_resets, partner_link_resets));
+    expected_restarts = partner.restarts_seen;
+    wait_link_up(40000.0);
+    irq_allowed  = 1'b0;
+    source_limit = -1;
+    traffic(RANDOM, RANDOM, RANDOM);
+    core_wait(1500);
+    settle(60000.0);
+    flight_flits = 0;
+  endtask
+
+  // model_cex_stale_header: the partner keeps sending link_up = 1 with an
+  // acknowledgment after rst_n of the design alone, and the design's
+  // link_up = 0 flits are lost for a while. The design must not come up on
+  // them (checked on every header and in STATUS), and its first flit that
+  // gets through makes the partner detect the restart.
+  task automatic case_stale_header();
+    logic [31:0] value;
+    realtime     start;
+    start_up(300);
+    traffic(OFF, OFF, FULL);
+    source_limit = to_partner.produced + 3;
+    source_mode  = FULL;
+    start = $realtime;
+    while (to_partner.consumed < source_limit && $realtime - start < 20000.0)
+      core_wait(10);
+    if (to_partner.consumed < source_limit)
+      fail("stale header: words 0 to 2 not delivered before the reset");
+    core_wait(100);
+
+    lose_link_down = 1'b1;
+    design_reset(100.0);
+    repeat (12) @(posedge clk_apb);
+    configure();
+    source_limit = to_partner.produced + 8;
+    core_wait(1500);
+    apb_read(STATUS, value);
+    if (value[0] || value[2])
+      fail($sformatf("stale header: STATUS 0x%08h, link_up or partner_up set from headers older than the reset", value));
+    if (partner.restarts_seen != expected_restarts)
+      fail("stale header: the partner detected a restart with every link_up = 0 flit lost");
+
+    expected_restarts = partner.restarts_seen + 1;
+    lose_link_down    = 1'b0;
+    start = $realtime;
+    while (partner.restarts_seen < expected_restarts && $realtime - start < 2000.0)
+      @(posedge clk_ltx);
+    if (partner.restarts_seen < expected_restarts)
+      fail("stale header: the partner did not detect the restart from the design's first flit");
+    core_wait(100);
+    partner_link_reset();
+    wait_link_up(40000.0);
+    source_limit = -1;
+    traffic(RANDOM, RANDOM, RANDOM);
+    core_wait(1500);
+    settle(60000.0);
+  endtask
+
+  // model_cex_stopped_end_link_up: the partner is reset alone as the design
+  // first sends link_up = 1, before the partner hears it. The design must
+  // detect the restart on heard = 0 with partner_up = 0, send only idle
+  // flits with link_up = 0 and heard = 0 (checked on every header), keep
+  // the partner down until its own link reset, and then come up.
+  task automatic case_stopped_end_link_up();
+    logic [31:0] value;
+    realtime     start;
+    traffic(OFF, FULL, FULL);
+    reset_partner_on_up = 1'b1;
+    both_from_reset();
+    irq_allowed = 1'b1;
+    start = $realtime;
+    while (reset_partner_on_up && $realtime - start < 20000.0)
+      @(posedge clk_ltx);
+    if (reset_partner_on_up)
+      fail("stopped end: the design never sent link_up = 1");
+    expected_restarts = partner.restarts_seen;
+    start = $realtime;
+    while (!apb_irq && $realtime - start < 5000.0)
+      @(posedge clk_apb);
+    if (!apb_irq)
+      fail("stopped end: no partner restart detected on heard = 0 while partner_up = 0");
+    apb_read(STATUS, value);
+    if (!value[3] || value[2])
+      fail($sformatf("stopped end: STATUS 0x%08h after the detection", value));
+    repeat (8) @(posedge clk_apb);
+    apb_expect(OUTSTANDING, 32'h0, 32'hFFFF_FFFF, "stopped end: no flit written, none lost");
+    core_wait(300);
+    if (partner.link_up)
+      fail("stopped end: the partner came up before the design's link reset");
+
+    to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+    apb_write(LINK_RESET, 32'h1);
+    wait_states(7, RUNNING, 80000.0, "stopped end link reset");
+    wait_requests_taken(20000.0, "stopped end link reset");
+    apb_write(IRQ_STATUS, 32'h1);
+    wait_link_up(40000.0);
+    irq_allowed = 1'b0;
+    core_wait(1500);
+    settle(60000.0);
+  endtask
+
+  // model_cex_stale_nak: the partner's NAK of a lost flit is held until the
+  // replay timer has resent the flit and its acknowledgment has been taken.
+  // The NAK is then stale and must be ignored and counted in NAKS_STALE.
+  // Then ten stale NAKs arrive while ltx is stopped: the four-entry FIFO
+  // takes four, which are stale after the restart, and drops six, which
+  // NAKS_DROPPED counts.
+  task automatic case_stale_nak();
+    longint resends_before;
+    longint naks_before;
+    seq_t   stale;
+    replay_timeout = 120;
+    start_up(300);
+    traffic(OFF, OFF, FULL);
+    core_wait(200);
+    partner.hold_naks = 1'b1;
+    partner.nak_retry = 0;
+    loss_queue        = 1;
+    source_limit      = to_partner.produced + 12;
+    source_mode       = FULL;
+    core_wait(600);
+    if (to_partner.consumed != source_limit)
+      fail($sformatf("stale NAK: %0d of the 12 words delivered after the timer resend",
+                     to_partner.consumed - (source_limit - 12)));
+    if (partner.nak_queue.size() == 0)
+      fail("stale NAK: the partner queued no NAK for the lost flit");
+
+    clear_counters();
+    resends_before = dut_resends;
+    naks_before    = partner.naks_sent;
+    partner.hold_naks = 1'b0;
+    core_wait(200);
+    if (dut_resends != resends_before)
+      fail($sformatf("stale NAK: %0d flits resent after a NAK of an acknowledged flit",
+                     dut_resends - resends_before));
+    repeat (10) @(posedge clk_apb);
+    expect_counter(RESENDS, "RESENDS after a stale NAK", 0, 0);
+    expect_counter(NAKS_RECEIVED, "NAKS_RECEIVED after a stale NAK",
+                   partner.naks_sent - naks_before, partner.naks_sent - naks_before);
+    expect_counter(NAKS_STALE, "NAKS_STALE after a stale NAK",
+                   partner.naks_sent - naks_before, partner.naks_sent - naks_before);
+
+    // NAKs that find the FIFO full while ltx is stopped
+    domain_request(1 << LTX, REQUEST_STOP);
+    wait_states(1 << LTX, STOPPED, 40000.0, "stale NAK ltx stop");
+    clear_counters();
+    repeat (4) @(posedge clk_apb);
+    stale = partner.ack_base - 10'd20;
+    for (int i = 0; i < 10; i++)
+      partner.nak_queue.push_back(stale + seq_t'(i));
+    core_wait(200);
+    expect_counter(NAKS_RECEIVED, "NAKS_RECEIVED with ltx stopped", 10, 10);
+    expect_counter(NAKS_DROPPED,  "NAKS_DROPPED with ltx stopped",  6, 6);
+    domain_request(1 << LTX, REQUEST_RESTART);
+    wait_states(1 << LTX, RUNNING, 40000.0, "stale NAK ltx restart");
+    core_wait(50);
+    repeat (10) @(posedge clk_apb);
+    expect_counter(NAKS_STALE, "NAKS_STALE after the ltx restart", 4, 4);
+    expect_counter(RESENDS,    "RESENDS after stale NAKs",         0, 0);
+
+    partner.nak_retry = nak_retry;
+    source_limit = -1;
+    settle(40000.0);
+  endtask
+
+  // model_cex_stale_resend_candidate: single flits with a short replay
+  // timer and an acknowledgment delay swept around it, so timer resends
+  // meet acknowledgments that empty [ack_base, next_new). A resend after
+  // its acknowledgment is due to be taken, or with another payload, fails.
+  task automatic case_stale_resend_candidate();
+    longint resends_before;
+    replay_timeout = 24;
+    start_up(300);
+    ack_deadline_check = 1'b1;
+    burst_words_max    = 4;
+    gap_cycles_max     = 120;
+    resends_before     = dut_resends;
+    traffic(BURST, OFF, FULL);
+    for (int delay = 4; delay <= 12; delay++) begin
+      partner.ack_delay_flits = delay;
+      core_wait(700);
+    end
+    note($sformatf("stale resend candidate: %0d resends", dut_resends - resends_before));
+    if (dut_resends == resends_before)
+      fail("stale resend candidate: the replay timer resent no flit");
+    ack_deadline_check = 1'b0;
+    settle(40000.0);
+  endtask
+
+  // model_cex_read_during_free: a full replay buffer, a short replay timer
+  // and acknowledgments held for about the timer's length, so that timer
+  // resends are read while the walk frees their entries and the packer
+  // waits to reuse them. The buffer is filled while ltx is stopped, and the
+  // fabric then outruns the link. The SRAM model fails on a write and read
+  // of one entry that overlap.
+  task automatic case_read_during_free();
+    longint held_off;
+    longint resends_before;
+    replay_timeout = 24;
+    start_up(300);
+    ack_deadline_check = 1'b1;
+    traffic(FULL, RANDOM, FULL);
+    domain_request(1 << LTX, REQUEST_STOP);
+    wait_states(1 << LTX, STOPPED, 40000.0, "read during free ltx stop");
+    core_wait(2200);
+    domain_request(1 << LTX, REQUEST_RESTART);
+    wait_states(1 << LTX, RUNNING, 40000.0, "read during free ltx restart");
+
+    held_off       = 0;
+    resends_before = dut_resends;
+    for (int i = 0; i < 120; i++) begin
+      partner.freeze_ack = 1'b1;
+      repeat (15 + $urandom % 20) begin
+        @(posedge clk_lrx);
+        if (fab_in_valid && !fab_in_ready)
+          held_off++;
+      end
+      partner.freeze_ack = 1'b0;
+      repeat (3 + $urandom % 10) @(posedge clk_lrx);
+    end
+    note($sformatf("read during free: %0d resends, fab_in held off in %0d sampled cycles",
+                   dut_resends - resends_before, held_off));
+    if (held_off == 0 || dut_resends == resends_before)
+      fail("read during free: the replay buffer was never full or no flit was resent");
+    ack_deadline_check = 1'b0;
+    settle(40000.0);
+  endtask
+
+  // model_cex_duplicate_in_set_stage: the partner repeats data flits in the
+  // very next flit, and loses some, so the design's head stops and NAKs
+  // flits just accepted. Every good data flit that is not a new sequence
+  // must be counted in DUPLICATES exactly.
+  task automatic case_duplicate_in_set_stage();
+    longint good_before;
+    longint new_before;
+    longint expected;
+    start_up(300);
+    traffic(OFF, OFF, FULL);
+    core_wait(200);
+    clear_counters();
+    repeat (4) @(posedge clk_apb);
+    good_before = partner_good_data;
+    new_before  = partner.data_sent - partner.resends;
+    traffic(OFF, FULL, FULL);
+    repeat_permille = 500;
+    error_kinds     = 1 << DROP;
+    error_permille  = 30;
+    core_wait(3000);
+    repeat_permille = 0;
+    error_permille  = 0;
+    settle(40000.0);
+    repeat (12) @(posedge clk_apb);
+    expected = (partner_good_data - good_before) - (partner.data_sent - partner.resends - new_before);
+    expect_counter(DUPLICATES, "DUPLICATES after repeated flits", expected, expected);
+  endtask
+
   task automatic test_cases();
-    start_up(plusarg_ppm(300));
-    poll_enable = 1'b1;
-    combined_events(16);
-    poll_enable = 1'b0;
-    drain(80000.0);
+    void'($value$plusargs("case=%s", case_only));
+    if (case_selected("combined_events")) begin
+      start_up(plusarg_ppm(300));
+      poll_enable = 1'b1;
+      combined_events(16);
+      poll_enable = 1'b0;
+      drain(80000.0);
+    end
+
+    if (case_selected("model_cex_acknowledgment_jump")) begin
+      case_begin("model_cex_acknowledgment_jump");
+      case_acknowledgment_jump();
+      case_end("model_cex_acknowledgment_jump");
+    end
+    if (case_selected("model_cex_relay_jump")) begin
+      case_begin("model_cex_relay_jump");
+      case_relay_jump();
+      case_end("model_cex_relay_jump");
+    end
+    if (case_selected("model_cex_restart_during_bringup")) begin
+      case_begin("model_cex_restart_during_bringup");
+      case_restart_during_bringup();
+      case_end("model_cex_restart_during_bringup");
+    end
+    if (case_selected("model_cex_stale_header")) begin
+      case_begin("model_cex_stale_header");
+      case_stale_header();
+      case_end("model_cex_stale_header");
+    end
+    if (case_selected("model_cex_stopped_end_link_up")) begin
+      case_begin("model_cex_stopped_end_link_up");
+      case_stopped_end_link_up();
+      case_end("model_cex_stopped_end_link_up");
+    end
+    if (case_selected("model_cex_stale_nak")) begin
+      case_begin("model_cex_stale_nak");
+      case_stale_nak();
+      case_end("model_cex_stale_nak");
+    end
+    if (case_selected("model_cex_stale_resend_candidate")) begin
+      case_begin("model_cex_stale_resend_candidate");
+      case_stale_resend_candidate();
+      case_end("model_cex_stale_resend_candidate");
+    end
+    if (case_selected("model_cex_read_during_free")) begin
+      case_begin("model_cex_read_during_free");
+      case_read_during_free();
+      case_end("model_cex_read_during_free");
+    end
+    if (case_selected("model_cex_duplicate_in_set_stage")) begin
+      case_begin("model_cex_duplicate_in_set_stage");
+      case_duplicate_in_set_stage();
+      case_end("model_cex_duplicate_in_set_stage");
+    end
   endtask
 
   // ==========================================================================
