@@ -61,10 +61,10 @@ foreach bterm [$block getBTerms] {
     foreach iterm $loads { $iterm disconnect; $iterm connect $inner }
     add_buffer $block $buffer port_buffer_$name $net $inner $location
   } else {
-    set outer [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $outer
-    add_buffer $block $buffer port_buffer_$name $net $outer $location
+    # The port keeps its net, whose name the netlist gives the port.
+    set inner [odb::dbNet_create $block ${name}_driver]
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    add_buffer $block $buffer port_buffer_$name $inner $net $location
   }
   incr scan_buffers
 }

@@ -389,12 +389,35 @@ proc data_source {net} {
 
 # The net that reaches SCD of a chain's first register: scan_in through its
 # scan_en gate
+# Net behind any buffers that the repair put on a wire
+proc source_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 proc gated_input {block index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__and2_} [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm X] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {__and2_} $master]} {
+        return [[[$iterm getInst] findITerm X] getNet]
+      }
+      if {[regexp {__buf_\d+$} $master]} { set next [[[$iterm getInst] findITerm X] getNet] }
     }
+    if {$next eq ""} { return $net }
+    set net $next
   }
   return $net
 }
@@ -442,16 +465,16 @@ dict for {clock indices} $chain_domains {
         continue
       }
       if {[clock_root [[$inst findITerm CLK] getNet]] ne $clock} { incr foreign }
-      if {[[$inst findITerm SCD] getNet] ne $previous_net} { incr broken }
+      if {[source_net [[$inst findITerm SCD] getNet]] ne [source_net $previous_net]} { incr broken }
       set previous_net [[$inst findITerm Q] getNet]
     }
     # The last register reaches scan_out through its scan_en gate.
     set output_driver ""
-    set output_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set output_net [source_net [[$block findBTerm "scan_out\[$index\]"] getNet]]
     foreach iterm [$output_net getITerms] {
       if {[$iterm isOutputSignal]} { set output_driver [$iterm getInst] }
     }
-    if {$output_driver eq "" || [[$output_driver findITerm A] getNet] ne $previous_net} { incr broken }
+    if {$output_driver eq "" || [source_net [[$output_driver findITerm A] getNet]] ne [source_net $previous_net]} { incr broken }
 
     # A first stage takes its D pin from a register of another domain,
     # through buffers at most. A register that only sends into another
