@@ -935,7 +935,7 @@ positions shorten the longest branch of each tree.
 
 Registers are grouped by activity (the frame path, the data path, the
 tracker, each SRAM port), and each group has one clock gate
-(``clock_gate``, an sdlclkp cell) near the root. Its enable is the group's
+(``clock_gate``, an sdlclkp cell) at the root. Its enable is the group's
 activity qualified by the domain's run enable, and its test enable is
 ``scan_en``. A few gates stay open after run falls until their group has
 finished, such as the framer's until the flit on the pins is complete.
@@ -943,6 +943,32 @@ There is one gate level, not a stop gate followed by activity gates,
 because a second gate costs about 0.5 ns of insertion delay at ss. The run
 enable is synchronized on the ungated root clock, so a gated domain can be
 restarted.
+
+The trees are built by the flow's own clock script, not by the stock tree
+builder. That builder balanced each gate against the ungated registers by
+putting up to 13 buffers ahead of it, and each gate then drove a tree across
+its register group, which reached 5.2 ns at ss. The trees are built as
+follows.
+
+* Every clock gate of a domain stands at its clock pin, so that a stopped or
+  idle domain stops its trees at the pin.
+* Registers are gathered in clusters of at most 32 within 200 um, each
+  driven by a clkbuf_16 at its centroid.
+* Each gate, and the port for the ungated registers, drives up to four
+  clkbuf_16 beside it, one for each quarter of its clusters. Each of these
+  starts a trunk toward its clusters, or toward the clock pin of the gate's
+  SRAM.
+* A trunk buffer drives its loads directly while they number at most 10
+  with about 1,000 um of wire. Otherwise the loads are split in quarters,
+  each reached through a buffer at most 900 um closer to it.
+* Early branches, and then early clusters, get delay cells (clkdlybuf4s50
+  and clkbuf_1) at their inputs until their latest clock pin lies 0.20 to
+  0.30 ns before the domain's latest at ss. The margin allows for the later
+  legalization and repairs, which delay padded branches by up to 0.19 ns.
+
+The gate enables are computed at the far end of the trees, so an enable
+path loses the trunk's delay, up to 3 ns at ss, against the gate at the
+pin. Those nets are buffered again after the tree is built.
 
 The clock tree limits are listed below.
 

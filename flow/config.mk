@@ -79,13 +79,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
 export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize.tcl
 
+# Routed wires added up to 0.3 ns at ss with maximum RC, and pushed slews
+# and loads over their limits, against the flow's estimates at placement
+# (sign-off of run flow_4), so every repair keeps a margin.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so timing repair runs in the hook after
-# the SDC is read again.
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/legalize.tcl
+# The clock trees are built by the hook, which leaves the flow's tree
+# builder nothing to build, and their branches are balanced in the hook
+# after it (run cts_1). Port budgets follow the built tree, so timing repair
+# runs there too, after the SDC is read again.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 # Hold met by 0.05 ns after the tree ended 0.015 ns short once routed and

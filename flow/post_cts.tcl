@@ -8,6 +8,15 @@ set ::clock_tree_built 1
 read_sdc $::env(RIVERTON_SDC)
 estimate_parasitics -placement
 
+# Branch balancing ahead of repair
+source [file dirname [info script]]/clock_balance.tcl
+
+# The tree hook moves every clock gate to its clock pin, up to 2 mm from
+# the logic that computes its enable, so those nets are buffered again
+# (one had a 4.3 ns slew and failed the gating check by 0.34 ns).
+repair_design_helper
+estimate_parasitics -placement
+
 # Setup, then hold with HOLD_SLACK_MARGIN at both corners. The fast corner
 # sets the hold fixes, among them the delay on the PHY receive inputs, whose
 # window opens 1.0 ns after the clock pin while the tree adds up to 3.0 ns.

@@ -134,7 +134,7 @@ proc tree_pins {port_name} {
       if {[regexp {__sdlclkp_} $name]} {
         lappend tree $pin [$inst getName]/GCLK
         lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {__(clkbuf|buf)_\d+$} $name]} {
+      } elseif {[regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$} $name]} {
         lappend tree $pin [$inst getName]/X
         lappend nets [[$inst findITerm X] getNet]
       } elseif {[$master isBlock] && [regexp {^clk\d$} [[$iterm getMTerm] getName]]} {
