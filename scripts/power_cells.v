@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// power_cells.v    Clock gate models for netlist simulation
+// ----------------------------------------------------------------------------
+
+// The kit's Liberty gives the integrated clock gate no function, so the cell
+// models read from it lack these. The latch is open while CLK is low.
+
+module sky130_fd_sc_hd__sdlclkp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sky130_fd_sc_hd__sdlclkp_2 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
