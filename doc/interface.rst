@@ -819,6 +819,10 @@ the clear.
   only chooses whether lrx restarts or stays stopped after the clock
   returns. lrx stays stopped if the bit carried out (section 5.5) is stop
   or reset_stay, and restarts if it is restart or reset_restart.
+* A request for ltx or lrx written while the core domain is stopping, or in
+  the cycle in which core takes a stop or reset request, is kept and taken
+  once core reaches RESETTING or STOPPED. Core then stops first, while the
+  link still drains the replay buffer.
 * A request that does not apply to the state that takes it (restart while
   RUNNING, stop while STOPPED, restart with the stop bit while STOPPED) is
   taken and discarded.

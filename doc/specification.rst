@@ -790,6 +790,12 @@ domain always follows a forced stop. A restart opens the gates again. The
 loss of clk_lrx stops the lrx domain at once, which is safe because the clock
 simply stops and every crossing pointer is Gray coded.
 
+A core stop completes only after the replay buffer has taken the packer's
+words, and a full replay buffer drains only while the ltx and lrx domains
+run. A running ltx or lrx domain therefore takes no request while a core
+stop is under way, and its request waits until the core is stopped or in
+reset.
+
 The Stop and Restart Specification gives the per-domain state machine, the
 handshakes and the software sequences.
 

@@ -98,6 +98,7 @@ module domain_control #(
   logic        hold_done      [3];
   logic        in_release_set [3];
   logic        not_blocking   [3];
+  logic        core_stopping;
 
   logic [2:0]  stop_request;
   logic [2:0]  run_request;
@@ -258,6 +259,14 @@ module domain_control #(
   // Domain state machines
   // ==========================================================================
 
+  // A core stop completes only once the replay buffer has taken the packer's
+  // words, and a full buffer drains only while ltx and lrx run. ltx and lrx
+  // therefore take no request while a core stop is taken or under way.
+  assign core_stopping = (state[CORE] == STOPPING)
+                      || (state[CORE] == GATING)
+                      || ((state[CORE] == RUNNING) && link_free
+                          && (pending[CORE][ASK_STOP] || pending[CORE][ASK_RESET] || pending[CORE][ASK_RESET_STAY]));
+
   always_comb begin
     for (int d = 0; d < 3; d++) begin
       state_next[d]  = state[d];
@@ -287,7 +296,7 @@ module domain_control #(
               wanted_next[d] = 1'b1;
               member_next[d] = 1'b1;
               timer_next[d]  = 16'd0;
-            end else if (link_free && (pending[d] != 4'd0)) begin
+            end else if (link_free && (pending[d] != 4'd0) && ((d == CORE) || !core_stopping)) begin
               taken[d]      = 1'b1;
               timer_next[d] = 16'd0;
               if (pending[d][ASK_RESET_STAY]) begin
