@@ -266,6 +266,19 @@ script name.
        banks MX (Specification, section 11).
      - ``scripts/floorplan_check.tcl`` (orientation of each SRAM), run
        flow_4 (global routing without overflow).
+   * - R25
+     - Software stops ltx or lrx, and then requests a core stop while the
+       replay buffer is full. The packer cannot flush into the full buffer,
+       no acknowledgment can free an entry while a link domain is stopped,
+       and the core stop is forced after STOP_TIMEOUT. The words in the
+       packer are lost.
+     - minor
+     - None in the RTL. Requests that meet are ordered so that core stops
+       first (Specification, section 9.1). Software restarts the link
+       domains before it stops the core, as the Stop and Restart
+       Specification gives.
+     - Found by reasoning about the fix for a random-start failure of
+       ``+test=resets``. Not tested.
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.
