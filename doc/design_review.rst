@@ -274,9 +274,8 @@ script name.
        packer are lost.
      - minor
      - None in the RTL. Requests that meet are ordered so that core stops
-       first (Specification, section 9.1). Software restarts the link
-       domains before it stops the core, as the Stop and Restart
-       Specification gives.
+       first (Specification, section 9.1). Software must restart the link
+       domains before it stops the core with a full replay buffer.
      - Found by reasoning about the fix for a random-start failure of
        ``+test=resets``. Not tested.
 
