@@ -48,6 +48,16 @@ module tracker_tx
   output logic                   disagree
 );
 
+  // Number of low sequence bits that a step of WINDOW leaves unchanged
+  function automatic int trailing_zeros(input int value);
+    int count;
+    count = 0;
+    while (count < INDEX_WIDTH && value % (2 << count) == 0) begin
+      count++;
+    end
+    return count;
+  endfunction
+
   localparam logic [SEQ_WIDTH-1:0]   WINDOW_SEQ    = SEQ_WIDTH'(WINDOW);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX    = INDEX_WIDTH'(WINDOW - 1);
   localparam logic [1:0]             STARTUP_NEW   = 2'd0;
@@ -56,6 +66,8 @@ module tracker_tx
   localparam logic [1:0]             SETTLE_CYCLES = 2'd2;
   localparam int                     TREE_LEAVES   = 1 << INDEX_WIDTH;
   localparam int                     OFFER_WIDTH   = SEQ_WIDTH + INDEX_WIDTH + 4;
+  localparam int                     ALIGN_BITS    = trailing_zeros(WINDOW);
+  localparam logic [SEQ_WIDTH-1:0]   ALIGN_MASK    = SEQ_WIDTH'((1 << ALIGN_BITS) - 1);
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -92,11 +104,15 @@ module tracker_tx
 
   logic                     reload_clock;
   logic [SEQ_WIDTH-1:0]     reload_distance;
-  logic [SEQ_WIDTH-1:0]     reload_count;
   logic [SEQ_WIDTH-1:0]     reload_count_seq;
+  logic                     reload_capped;
+  logic [INDEX_WIDTH-1:0]   reload_offset;
+  logic [SEQ_WIDTH-1:0]     reload_span;
+  logic [INDEX_WIDTH-1:0]   reload_position;
+  logic                     reload_past_last;
   logic [SEQ_WIDTH-1:0]     reload_seq;
   logic [INDEX_WIDTH-1:0]   reload_index;
-  logic                     reload_full;
+  logic                     reload_wrapped;
   logic                     reload_disagree;
 
   logic [SEQ_WIDTH-1:0]     partner_ack;
@@ -158,9 +174,10 @@ module tracker_tx
   logic                     new_offered;
 
   logic                     resend_found;
-  logic                     resend_wrapped;
   logic [INDEX_WIDTH-1:0]   resend_index;
-  logic [SEQ_WIDTH-1:0]     resend_offset;
+  logic [SEQ_WIDTH-1:0]     wrapped_zero_seq;
+  logic [SEQ_WIDTH-1:0]     high_seq;
+  logic [SEQ_WIDTH-1:0]     low_seq;
   logic [SEQ_WIDTH-1:0]     resend_seq;
   logic                     resend_live;
 
@@ -194,6 +211,14 @@ module tracker_tx
       end
     end
     return {found[0], index[0]};
+  endfunction
+
+  // Sum of an aligned base and a bitmap index
+  function automatic logic [SEQ_WIDTH-1:0] aligned_sum(input logic [SEQ_WIDTH-1:0]   base,
+                                                       input logic [INDEX_WIDTH-1:0] index);
+    logic [SEQ_WIDTH-1:0] upper;
+    upper = (base >> ALIGN_BITS) + (SEQ_WIDTH'(index) >> ALIGN_BITS);
+    return (upper << ALIGN_BITS) | (SEQ_WIDTH'(index) & ALIGN_MASK);
   endfunction
 
   // Positions at or above a start position, built one index bit at a time
@@ -289,8 +314,16 @@ module tracker_tx
   // at the earliest, when the register holds the pointers of the previous
   // cycle.
   assign reload_distance  = write_pointer - free_pointer;
-  assign reload_count     = (reload_distance > WINDOW_SEQ) ? WINDOW_SEQ : reload_distance;
-  assign reload_count_seq = (reload_distance > WINDOW_SEQ) ? free_pointer + WINDOW_SEQ : write_pointer;
+  assign reload_capped    = (reload_distance > WINDOW_SEQ);
+  assign reload_count_seq = reload_capped ? free_pointer + WINDOW_SEQ : write_pointer;
+
+  // Position and wrap of the new pointer, counted from the sequence at
+  // position 0, which is the free pointer with its low bits cleared. A
+  // capped window is full, with the new pointer on the base.
+  assign reload_offset    = INDEX_WIDTH'(free_pointer & ALIGN_MASK);
+  assign reload_span      = write_pointer - (free_pointer & ~ALIGN_MASK);
+  assign reload_position  = reload_capped ? reload_offset : window_position(reload_span);
+  assign reload_past_last = reload_capped | (reload_span >= WINDOW_SEQ);
 
   clock_gate u_gate_reload (
     .clock       (clock),
@@ -305,9 +338,9 @@ module tracker_tx
     .clock    (reload_clock),
     .reset_n  (reset_n),
     .enable   (1'b1),
-    .data_in  ({reload_count_seq, window_position(reload_count), reload_count == WINDOW_SEQ}),
+    .data_in  ({reload_count_seq, reload_position, reload_past_last}),
     .upset    ('0),
-    .data_out ({reload_seq, reload_index, reload_full}),
+    .data_out ({reload_seq, reload_index, reload_wrapped}),
     .disagree (reload_disagree)
   );
 
@@ -315,15 +348,16 @@ module tracker_tx
   // difference between them counts only before.
   assign register_disagree[9] = reload_disagree & !started;
 
-  // Base walk
+  // Base walk. The sequence at position 0 is kept a multiple of 2^ALIGN_BITS,
+  // so the base reloads to the position of the free pointer's low bits.
   always_comb begin
     base_seq_next   = base_seq;
     base_index_next = base_index;
     zero_seq_next   = zero_seq;
     if (reload) begin
       base_seq_next   = free_pointer;
-      base_index_next = '0;
-      zero_seq_next   = free_pointer;
+      base_index_next = reload_offset;
+      zero_seq_next   = free_pointer & ~ALIGN_MASK;
     end else if (ack_step) begin
       base_seq_next   = base_seq + 1'b1;
       base_index_next = window_next(base_index);
@@ -352,7 +386,7 @@ module tracker_tx
   always_comb begin
     window_wrapped_next = window_wrapped;
     if (capture_new) begin
-      window_wrapped_next = reload_full;
+      window_wrapped_next = reload_wrapped;
     end else begin
       window_wrapped_next = window_wrapped
                           ^ (new_steps & (new_index == LAST_INDEX))
@@ -609,14 +643,18 @@ module tracker_tx
   assign {high_found, high_index} = lowest_set(open_high);
   assign {low_found, low_index}   = lowest_set(open_low);
 
-  assign resend_found   = started & (high_found | low_found);
-  assign resend_wrapped = !high_found;
-  assign resend_index   = high_found ? high_index : low_index;
+  assign resend_found = started & (high_found | low_found);
+  assign resend_index = high_found ? high_index : low_index;
 
-  // A position below the base lies in the wrapped part of the window, one
-  // WINDOW further on in sequence.
-  assign resend_offset = resend_wrapped ? SEQ_WIDTH'(resend_index) + WINDOW_SEQ : SEQ_WIDTH'(resend_index);
-  assign resend_seq    = zero_seq + resend_offset;
+  // The sequence of a position is the sequence at position 0 plus the index,
+  // and one WINDOW more in the wrapped part. Both bases are multiples of
+  // 2^ALIGN_BITS, so the low index bits pass through and only the upper ones
+  // are added. The index arrives late from the search, and a full-width
+  // adder here took about 8 ns at ss.
+  assign wrapped_zero_seq = zero_seq + WINDOW_SEQ;
+  assign high_seq         = aligned_sum(zero_seq, high_index);
+  assign low_seq          = aligned_sum(wrapped_zero_seq, low_index);
+  assign resend_seq       = high_found ? high_seq : low_seq;
 
   // Only the base position can leave the window at this edge, when the base
   // steps. A new pointer that follows the base at this edge is stale too.
