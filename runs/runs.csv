@@ -4,3 +4,6 @@ flow_2,global route (stopped),clk_core -4.819; clk_ltx -0.612; clk_lrx -1.296; c
 ci_1,global placement (CI variant),not judged,not judged,not judged,not run,not routed,373815,31609,fb8c904
 flow_3,clock tree,clk_core +0.196; clk_ltx +3.038; clk_lrx +2.191; clk_apb +7.112,0.0,+0.050,7296 (placed design; 5 iterations),not routed,478941,40511,8fa5f22
 flow_4,GDS (variant orient),clk_core +0.024; clk_ltx +2.344; clk_lrx +2.056; clk_apb +6.753,0.0,-0.015,0,0 router markers; 6 antenna nets,492308,41083,8fa5f22
+signoff_1,sign-off of flow_4 files,func ss worst -0.264 (fab_in_valid to packer),-13.06,-0.015 (shift ff output),0,drc pass; 6 antenna nets,513360,41083,8fa5f22
+cts_1,clock tree on flow_4 placement (variant clocks4),clk_core +0.225; clk_ltx +4.024; clk_lrx +2.227; clk_apb +7.437,0.0,+0.243,not routed,not routed,506695,43580,8fa5f22
+flow_5,clock tree,all clocks at least +0.302 after repair (clk_ltx -0.928 at placement before repair),0.0,+0.245,not routed,not routed,not recorded,not recorded,906357d
