@@ -958,19 +958,32 @@ follows.
 
 * Every clock gate of a domain stands at its clock pin, so that a stopped or
   idle domain stops its trees at the pin.
-* Registers are gathered in clusters of at most 32 within 200 um, each
-  driven by a clkbuf_16 at its centroid.
-* Each gate, and the port for the ungated registers, drives up to four
-  clkbuf_16 beside it, one for each quarter of its clusters. Each of these
-  starts a trunk toward its clusters, or toward the clock pin of the gate's
-  SRAM.
-* A trunk buffer drives its loads directly while they number at most 10
-  with about 1,000 um of wire. Otherwise the loads are split in quarters,
-  each reached through a buffer at most 900 um closer to it.
+* The port drives root clkbuf_16 buffers beside the pin, each of which
+  takes at most eight gates or cluster buffers, or two clkinv_16.
+* Registers are gathered in clusters of at most 16 within 140 um, each
+  driven by a clkbuf_16 at its centroid. Each SRAM clock pin is driven by a
+  clkbuf_16 of its own beside it.
+* Each gate drives up to two clkbuf_16 beside it, one for each half of its
+  clusters. Each of these, and a root buffer for the ungated registers,
+  starts the trunks toward its clusters, or toward the clock pin of the
+  gate's SRAM.
+* A clkbuf_16 drives its loads directly while they number at most 8 with
+  about 200 um of wire, and a clkinv_16 while they number at most 10 with
+  about 400 um. Otherwise the loads are split, in two below a buffer and in
+  four below an inverter, and each part is reached through a pair of
+  clkinv_16. The first stands beside the driver and the second up to 550 um
+  toward the part. Loads that all lie further away are approached first by
+  a pair of clkinv_16 spaced up to 550 um apart. Every long wire thus has a
+  single load.
 * Early branches, and then early clusters, get delay cells (clkdlybuf4s50
-  and clkbuf_1) at their inputs until their latest clock pin lies 0.20 to
+  and clkbuf_2) at their inputs until their latest clock pin lies 0.20 to
   0.30 ns before the domain's latest at ss. The margin allows for the later
   legalization and repairs, which delay padded branches by up to 0.19 ns.
+
+With placement parasitics these limits hold every register, gate and SRAM
+clock pin to about 0.10 ns at tt, and every other input in the tree to
+0.15 ns. The margin below the clock pin slew limit in the table that
+follows is kept because routed wires add capacitance.
 
 The gate enables are computed at the far end of the trees, so an enable
 path loses the trunk's delay, up to 3 ns at ss, against the gate at the
@@ -984,6 +997,7 @@ Item                   Clocks                       Limit
 Insertion delay        clk_ltx, clk_lrx             3.0 ns
 Insertion delay        clk_core, clk_apb            3.5 ns
 Skew                   every domain                 0.6 ns
+Clock pin slew at tt   every clock                  0.15 ns
 Setup uncertainty      every clock                  3% of the period
 Hold uncertainty       every clock                  50 ps
 =====================  ===========================  ==========

@@ -12,15 +12,24 @@
 # Chains aim a margin below the latest, since legalization and the later
 # repairs moved padded branches up to 0.19 ns later (run cts_1). Each
 # delay cell carries a stage delay at ss (ns) at or above its own, so that
-# a chain falls short rather than overshoots.
+# a chain falls short rather than overshoots. A chain ends on a clkbuf_2,
+# since a clkbuf_1 gave 0.15 ns at tt on the clkbuf_16 after it (run cts_2).
 set balance_margin       0.20
 set balance_tolerance    0.10
 set balance_rounds       6
-set balance_cells        {sky130_fd_sc_hd__clkdlybuf4s50_1 1.10 sky130_fd_sc_hd__clkbuf_1 0.25}
+set balance_cells        {sky130_fd_sc_hd__clkdlybuf4s50_1 1.10 sky130_fd_sc_hd__clkbuf_2 0.25}
 
 # Timer pin of a database pin
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Output of a tree cell (buffer, inverter or gate)
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
 }
 
 # Latest clock arrival below an input pin, through buffers and gates
@@ -28,8 +37,8 @@ proc branch_latest {iterm} {
   set latest 0.0
   set nets [list]
   set inst [$iterm getInst]
-  if {[regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$|__sdlclkp_} [[$inst getMaster] getName]]} {
-    lappend nets [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+  if {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$|__sdlclkp_} [[$inst getMaster] getName]]} {
+    lappend nets [[tree_output $inst] getNet]
   } else {
     return [get_property [sta_pin $iterm] arrival_max_rise]
   }
@@ -43,8 +52,8 @@ proc branch_latest {iterm} {
       set name [[$cell getMaster] getName]
       if {[string match *__sdlclkp_* $name]} {
         lappend nets [[$cell findITerm GCLK] getNet]
-      } elseif {[regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$} $name]} {
-        lappend nets [[$cell findITerm X] getNet]
+      } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$} $name]} {
+        lappend nets [[tree_output $cell] getNet]
       } else {
         set arrival [get_property [sta_pin $load] arrival_max_rise]
         if {[string is double -strict $arrival] && $arrival > $latest} { set latest $arrival }
@@ -56,12 +65,12 @@ proc branch_latest {iterm} {
 
 # Whether a tree cell drives a register or SRAM clock pin
 proc drives_sink {inst} {
-  set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+  set output [tree_output $inst]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
   foreach load [[$output getNet] getITerms] {
     if {![$load isInputSignal]} continue
     set name [[[$load getInst] getMaster] getName]
-    if {![regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$|__sdlclkp_} $name]} { return 1 }
+    if {![regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$|__sdlclkp_} $name]} { return 1 }
   }
   return 0
 }
@@ -79,9 +88,9 @@ proc branch_heads {clock leaves} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
-      set tree [regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$|__sdlclkp_} [[$inst getMaster] getName]]
+      set tree [regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$|__sdlclkp_} [[$inst getMaster] getName]]
       if {$leaves ? $tree && ![drives_sink $inst] : [string match clock_trunk_* [$inst getName]]} {
-        lappend nets [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+        lappend nets [[tree_output $inst] getNet]
       } else {
         lappend heads $load
       }

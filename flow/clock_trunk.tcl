@@ -8,16 +8,25 @@
 # second tree across its register group, up to 5.2 ns at ss (run cts_1).
 source [file dirname [info script]]/legalize.tcl
 
-set ::trunk_block  [ord::get_db_block]
-set ::trunk_dbu    [$::trunk_block getDbUnitsPerMicron]
-set ::trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::trunk_block    [ord::get_db_block]
+set ::trunk_dbu      [$::trunk_block getDbUnitsPerMicron]
+set ::trunk_buffer   [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
-# Tree shape (um)
-set ::cluster_sinks     32
-set ::cluster_span      200
+# Tree shape (um). The wire each cell drives is held so that its edge
+# stays within 0.15 ns at tt with placement parasitics, and near 0.10 ns
+# at register, gate and SRAM clock pins. A clkbuf_16 then drives about
+# 0.1 pF and a clkinv_16 about 0.17 pF, one of whose inputs is 0.038 pF.
+# Clusters of 32 registers within 200 um and trunk wires of 1,000 um gave
+# up to 0.17 and 0.36 ns (run cts_2).
+set ::cluster_sinks     16
+set ::cluster_span      140
 set ::driver_fanout     10
-set ::driver_wire       1000
-set ::driver_step       900
+set ::driver_wire       400
+set ::buffer_fanout     8
+set ::buffer_wire       200
+set ::hop_length        550
+set ::root_fanout       8
 set ::entry_distance    100
 set ::macro_clearance   6
 
@@ -84,13 +93,15 @@ proc span {loads} {
 # Netlist edits
 # ----------------------------------------------------------------------------
 
-# A clkbuf_16 at (x, y) with a new output net; returns the instance.
-proc trunk_buffer {prefix x y} {
+# A clkbuf_16 (or with an output Y, a clkinv_16) at (x, y) with a new
+# output net; returns the instance.
+proc trunk_buffer {prefix x y {output X}} {
   set name [format "%s_%d" $prefix [incr ::trunk_count($prefix)]]
-  set inst [odb::dbInst_create $::trunk_block $::trunk_buffer $name]
+  set master [expr {$output eq "Y" ? $::trunk_inverter : $::trunk_buffer}]
+  set inst [odb::dbInst_create $::trunk_block $master $name]
   set net  [odb::dbNet_create $::trunk_block $name]
   $net setSigType CLOCK
-  [$inst findITerm X] connect $net
+  [$inst findITerm $output] connect $net
   lassign [free_point $x $y] x y
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {round($x * $::trunk_dbu) - $width / 2}] [expr {round($y * $::trunk_dbu)}]
@@ -139,23 +150,60 @@ proc load_wire {x y loads} {
 }
 
 # Tree from a driver's net at (x, y) to loads {x y iterm}, top down. A
-# driver takes its loads directly while their wire stays within the budget;
-# otherwise they are split in up to four parts across their longer sides,
-# and each part gets a buffer on the way toward it, at most one step away.
-# The step bounds a buffer's wire, and every path runs toward its loads.
-proc tree_drive {net x y loads prefix} {
-  if {[llength $loads] <= $::driver_fanout && [load_wire $x $y $loads] <= $::driver_wire} {
+# driver takes its loads directly while their wire stays within its budget
+# (inverter or buffer). Otherwise the loads are split in parts across their
+# longer sides, four below an inverter and two below a buffer, and each part
+# is reached through a pair of clkinv_16: the first beside the driver, the
+# second up to one hop toward the part. Every long wire thus has a single
+# load, and the pair keeps the polarity. A clkinv_16 stage at ss takes about
+# 0.4 ns a mm against 0.6 for clkbuf_16 stages with 1,000 um of wire.
+proc tree_drive {net x y loads prefix inverter} {
+  set fanout [expr {$inverter ? $::driver_fanout : $::buffer_fanout}]
+  set budget [expr {$inverter ? $::driver_wire : $::buffer_wire}]
+  if {[llength $loads] <= $fanout && [load_wire $x $y $loads] <= $budget} {
     foreach load $loads { [lindex $load 2] connect $net }
     return
   }
+  # Loads that all lie beyond a hop are approached first by a pair of
+  # clkinv_16 on a line of single-load wires.
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set entry_x  [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set entry_y  [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+  if {$inverter && $distance > $::hop_length} {
+    set reach  [expr {min(2 * $::hop_length, $distance)}]
+    set points {}
+    foreach fraction [list [expr {$reach / 2.0 / $distance}] [expr {$reach / $distance}]] {
+      lappend points [free_point [expr {$x + $fraction * ($entry_x - $x)}] \
+                                 [expr {$y + $fraction * ($entry_y - $y)}]]
+    }
+    lassign [lindex $points end] end_x end_y
+    if {abs($entry_x - $end_x) + abs($entry_y - $end_y) < $distance - $::hop_length / 2.0} {
+      set drive_net $net
+      foreach point $points {
+        set stage [trunk_buffer $prefix {*}$point Y]
+        [$stage findITerm A] connect $drive_net
+        set drive_net [[$stage findITerm Y] getNet]
+      }
+      lassign [instance_center $stage] stage_x stage_y
+      tree_drive $drive_net $stage_x $stage_y $loads $prefix 1
+      return
+    }
+  }
+
   set parts [list $loads]
   if {[llength $loads] > 1} {
-    set parts {}
-    foreach half [split_half $loads] {
-      if {[llength $half] > 1} {
-        lappend parts {*}[split_half $half]
-      } else {
-        lappend parts $half
+    set parts [split_half $loads]
+    if {$inverter} {
+      set halves $parts
+      set parts {}
+      foreach half $halves {
+        if {[llength $half] > 1} {
+          lappend parts {*}[split_half $half]
+        } else {
+          lappend parts $half
+        }
       }
     }
   }
@@ -168,40 +216,34 @@ proc tree_drive {net x y loads prefix} {
       lassign [centroid $part] entry_x entry_y
     }
     set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
-    if {[llength $part] == 1 && $distance <= $::driver_wire} {
+    if {[llength $part] == 1 && $distance <= $budget} {
       [lindex $part 0 2] connect $net
       continue
     }
-    set fraction [expr {$distance > $::driver_step ? $::driver_step / $distance : 1.0}]
+    set fraction [expr {$distance > $::hop_length ? $::hop_length / $distance : 1.0}]
+    set first [trunk_buffer $prefix $x $y Y]
+    [$first findITerm A] connect $net
     lassign [free_point [expr {$x + $fraction * ($entry_x - $x)}] \
                         [expr {$y + $fraction * ($entry_y - $y)}]] child_x child_y
-    set inst [trunk_buffer $prefix $child_x $child_y]
-    [$inst findITerm A] connect $net
-    lassign [instance_center $inst] child_x child_y
-    tree_drive [[$inst findITerm X] getNet] $child_x $child_y $part $prefix
+    set second [trunk_buffer $prefix $child_x $child_y Y]
+    [$second findITerm A] connect [[$first findITerm Y] getNet]
+    lassign [instance_center $second] child_x child_y
+    tree_drive [[$second findITerm Y] getNet] $child_x $child_y $part $prefix 1
   }
 }
 
-# Tree from a net at (x, y) whose driver is weak (a gate or the port): a
-# buffer at (x, y) for each quarter of the loads. The trunks that set the
-# insertion delay start here, and one buffer driving all four directions
-# cost 0.7 to 0.9 ns.
+# Tree from a gate's output at (x, y): a buffer at (x, y) for each half of
+# the loads. The gate is weak, and four buffers, spread over up to 180 um
+# once legalized, gave 0.22 ns at tt on its output (run cts_2).
 proc fan_out {net x y loads prefix} {
-  set quarters [list $loads]
-  if {[llength $loads] > 1 && [load_wire $x $y $loads] > $::driver_wire} {
-    set quarters {}
-    foreach half [split_half $loads] {
-      if {[llength $half] > 1} {
-        lappend quarters {*}[split_half $half]
-      } else {
-        lappend quarters $half
-      }
-    }
+  set halves [list $loads]
+  if {[llength $loads] > 1 && [load_wire $x $y $loads] > $::buffer_wire} {
+    set halves [split_half $loads]
   }
-  foreach quarter $quarters {
+  foreach half $halves {
     set inst [trunk_buffer $prefix $x $y]
     [$inst findITerm A] connect $net
-    tree_drive [[$inst findITerm X] getNet] $x $y $quarter $prefix
+    tree_drive [[$inst findITerm X] getNet] $x $y $half $prefix 0
   }
 }
 
@@ -259,10 +301,13 @@ foreach clock {clk_core clk_ltx clk_lrx clk_apb} {
     $gate setPlacementStatus PLACED
     $iterm connect $port_net
 
+    # An SRAM clock pin gets a clkbuf_16 of its own beside it.
     if {[llength $sinks] == 1 && [[[lindex $sinks 0 2] getInst] isBlock]} {
-      set box   [[lindex $sinks 0 2] getBBox]
-      set loads [list [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::trunk_dbu}] \
-                            [expr {([$box yMin] + [$box yMax]) / 2.0 / $::trunk_dbu}] [lindex $sinks 0 2]]]
+      set box    [[lindex $sinks 0 2] getBBox]
+      set driver [trunk_buffer clock_leaf_$clock [expr {([$box xMin] + [$box xMax]) / 2.0 / $::trunk_dbu}] \
+                                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::trunk_dbu}]]
+      [lindex $sinks 0 2] connect [[$driver findITerm X] getNet]
+      set loads [list [list {*}[instance_center $driver] [$driver findITerm A]]]
       lappend stub_nets [$gated getName]
     } else {
       set loads [cluster_buffers $sinks $::cluster_sinks $::cluster_span clock_leaf_$clock]
@@ -272,7 +317,27 @@ foreach clock {clk_core clk_ltx clk_lrx clk_apb} {
 
   # Ungated registers in clusters
   set clusters [cluster_buffers $registers $::cluster_sinks $::cluster_span clock_leaf_$clock]
-  fan_out $port_net $root_x $root_y $clusters clock_trunk_$clock
+  tree_drive $port_net $root_x $root_y $clusters clock_trunk_$clock 0
+
+  # Root buffers at the pin, each taking up to eight gates or cluster
+  # buffers, or two clkinv_16. The port's driver (a clkbuf_8 in the SDC)
+  # gave 0.29 ns at tt on the gates and trunk buffers of a whole domain.
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend roots $iterm }
+  }
+  set weight $::root_fanout
+  foreach iterm $roots {
+    $iterm disconnect
+    set load [expr {[string match *__clkinv_* [[[$iterm getInst] getMaster] getName]] ? 4 : 1}]
+    if {$weight + $load > $::root_fanout} {
+      set root [trunk_buffer clock_trunk_$clock $root_x $root_y]
+      [$root findITerm A] connect $port_net
+      set weight 0
+    }
+    $iterm connect [[$root findITerm X] getNet]
+    incr weight $load
+  }
 
   utl::info FLW 941 [format "%s: %d gates, %d ungated registers, %d buffers" \
     $clock [llength $gates] [llength $registers] \
@@ -289,3 +354,11 @@ foreach clock {clk_core clk_ltx clk_lrx clk_apb} {
 # are left as they are.
 set ::env(CTS_ARGS) [list -clk_nets [join $stub_nets " "]]
 global_connect
+
+# The flow's next step clones every clock inverter beside each of its
+# loads, which would put the long wire of each trunk pair back on the cell
+# ahead of it (0.28 ns at tt, run cts_2). The trees hold no other inverter,
+# so the step is skipped.
+proc ::repair_clock_inverters {} {
+  utl::info FLW 943 "Clock inverters are the trunk pairs; no cloning."
+}

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_tree_check.tcl    Insertion delay and skew of each clock tree
+# clock_tree_check.tcl    Insertion delay, skew and slew of each clock tree
 # ----------------------------------------------------------------------------
 
 # Usage: openroad -exit scripts/clock_tree_check.tcl, with CHECK_ODB (a
@@ -8,16 +8,21 @@
 # SDC's derates, from the clock port to every register and SRAM clock pin of
 # the domain; skew is the spread of those arrivals. A routed database is
 # extracted with the platform's rules, an unrouted one estimated from
-# placement. Prints PASS or FAIL per domain and corner and exits with 1 on
-# any failure; a missing input or an empty domain fails too.
+# placement. The slew at every clock input of the tree (register, clock
+# gate and SRAM clock pins, and the inputs of the tree's buffers and
+# inverters) is judged against the specification's limit at tt and reported
+# at ss and ff. Prints PASS or FAIL per domain and corner and exits with 1
+# on any failure; a missing input or an empty domain fails too.
 set insertion_limit {
   clk_core 3.5
   clk_ltx  3.0
   clk_lrx  3.0
   clk_apb  3.5
 }
-set skew_limit 0.6
-set corners    {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set skew_limit       0.6
+set pin_slew_limit   0.150
+set pin_slew_corner  tt_025C_1v80
+set corners          {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
 set script   [file normalize [info script]]
 set project  [file dirname [file dirname $script]]
@@ -36,10 +41,11 @@ if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
 # ----------------------------------------------------------------------------
 
 if {![info exists ::env(CHECK_CORNER)]} {
+  set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 8}]
   set failed 0
   foreach corner $corners {
     set ::env(CHECK_CORNER) $corner
-    if {[catch {exec openroad -no_splash -threads 8 -exit $script 2>@1} output]} {
+    if {[catch {exec openroad -no_splash -threads $threads -exit $script 2>@1} output]} {
       set failed 1
     }
     foreach line [split $output \n] {
@@ -112,12 +118,14 @@ proc dummy_load {inst} {
   return 1
 }
 
-# From a clock port through buffers and clock gates to the sinks. Any load
-# that is neither a tree cell nor a register or SRAM clock pin fails.
+# From a clock port through buffers, inverters and clock gates to the
+# sinks. Any load that is neither a tree cell nor a register or SRAM clock
+# pin fails.
 proc tree_pins {port_name} {
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm $port_name] getNet]]
   set tree {}
+  set inputs {}
   set sinks {}
   set strays {}
   while {[llength $nets]} {
@@ -133,10 +141,13 @@ proc tree_pins {port_name} {
       set pin    [$inst getName]/[[$iterm getMTerm] getName]
       if {[regexp {__sdlclkp_} $name]} {
         lappend tree $pin [$inst getName]/GCLK
+        lappend inputs $pin
         lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$} $name]} {
-        lappend tree $pin [$inst getName]/X
-        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$} $name]} {
+        set output [$inst findITerm [expr {[string match *__clkinv_* $name] ? "Y" : "X"}]]
+        lappend tree $pin [$inst getName]/[[$output getMTerm] getName]
+        lappend inputs $pin
+        lappend nets [$output getNet]
       } elseif {[$master isBlock] && [regexp {^clk\d$} [[$iterm getMTerm] getName]]} {
         lappend sinks $pin
       } elseif {[regexp {__(s?e?df|dl)[a-z]*_\d+$} $name] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
@@ -148,7 +159,7 @@ proc tree_pins {port_name} {
       }
     }
   }
-  return [list $tree $sinks $strays]
+  return [list $tree [concat $inputs $sinks] $sinks $strays]
 }
 
 # ----------------------------------------------------------------------------
@@ -166,7 +177,7 @@ foreach line [split [read $sdc_channel] \n] {
 close $sdc_channel
 
 dict for {clock limit} $insertion_limit {
-  lassign [tree_pins $clock] tree sinks strays
+  lassign [tree_pins $clock] tree inputs sinks strays
   if {[llength $strays]} {
     puts "FAIL $clock $corner: the tree reaches [llength $strays] pins that are not clock sinks, first [lindex $strays 0]"
     set failed 1
@@ -226,6 +237,30 @@ dict for {clock limit} $insertion_limit {
     puts [format "INFO %s %s clock slew %.3f ns at %s over %d pins (no clock-path limit in the SDC)" \
       $clock $corner $worst_slew $worst_slew_pin [llength [concat $tree $sinks]]]
   }
+
+  # Slew at every clock input, judged at tt only
+  set over       0
+  set worst_slew -inf
+  foreach name $inputs {
+    set slew [get_property [get_pins $name] slew_max]
+    if {![string is double -strict $slew]} {
+      puts "FAIL $clock $corner: no slew at $name"
+      set failed 1
+      continue
+    }
+    if {$slew > $pin_slew_limit} { incr over }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $name
+    }
+  }
+  set verdict INFO
+  if {$corner eq $pin_slew_corner} {
+    set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { set failed 1 }
+  }
+  puts [format "%s %s %s clock pin slew %.3f ns (limit %.3f at tt) at %s, %d of %d pins over" \
+    $verdict $clock $corner $worst_slew $pin_slew_limit $worst_slew_pin $over [llength $inputs]]
 }
 
 puts "DONE $corner"
