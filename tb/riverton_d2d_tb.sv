@@ -80,7 +80,7 @@ module riverton_d2d_tb;
   logic        clk_ltx      = 1'b0;
   logic        clk_lrx      = 1'b0;
   logic        clk_apb      = 1'b0;
-  logic        rst_n        = 1'b0;
+  logic        rst_n        = 1'b1;
   logic        test_mode    = 1'b0;
   logic        scan_en      = 1'b0;
   logic [7:0]  scan_in      = 8'd0;
@@ -675,10 +675,15 @@ module riverton_d2d_tb;
   bit           partner_sent_up_after  = 1'b0;
   realtime      partner_down_time      = -1.0;
 
-  // Deadline by which the design must have taken each acknowledgment
+  // Deadline by which the design must have taken each acknowledgment, in
+  // clk_ltx cycles with phy_tx_valid high. The count stands still while ltx
+  // is stopped, because a stopped domain takes no acknowledgment, and its
+  // first running cycle may take a resend with the acknowledgment step
+  // (Interface Specification, section 6.2).
   bit           ack_deadline_check  = 1'b0;
   seq_t         partner_ack_sent    = '0;
-  realtime      ack_deadline[SEQUENCES];
+  longint       ack_deadline[SEQUENCES];
+  longint       ltx_active_cycles   = 0;
 
   logic [191:0] partner_beats;
   int           partner_beat        = 0;
@@ -747,7 +752,7 @@ module riverton_d2d_tb;
     int           bit_b;
     seq_t         stale;
     bit           good;
-    realtime      deadline;
+    longint       deadline;
     if (partner_hold || (!partner_enable && partner_beat == 0)) begin
       phy_rx_valid <= 1'b0;
       phy_rx_start <= 1'b0;
@@ -812,7 +817,7 @@ module riverton_d2d_tb;
           last_data_payload = payload;
         end
         if (good && header.link_up && !header.nak && seq_before(partner_ack_sent, header.ack)) begin
-          deadline = $realtime + (2 * distance(partner_ack_sent, header.ack) + 30) * 20.0;
+          deadline = ltx_active_cycles + 2 * distance(partner_ack_sent, header.ack) + 30;
           for (seq_t s = partner_ack_sent; s != header.ack; s++)
             ack_deadline[s] = deadline;
           partner_ack_sent = header.ack;
@@ -886,6 +891,7 @@ module riverton_d2d_tb;
   logic [191:0] monitor_beats;
   int           monitor_beat        = 0;
   realtime      monitor_launch      = 0;
+  longint       monitor_start_cycle = 0;
   bit           previous_flit_nak   = 1'b0;
   seq_t         dut_frontier        = '0;
   bit           frontier_valid      = 1'b0;
@@ -947,7 +953,7 @@ module riverton_d2d_tb;
     previous_flit_nak     = 1'b0;
     for (int i = 0; i < SEQUENCES; i++) begin
       sent_known[i]   = 1'b0;
-      ack_deadline[i] = -1.0;
+      ack_deadline[i] = -1;
       nak_pending[i]  = 1'b0;
     end
     partner_ack_sent = partner.head;
@@ -1096,16 +1102,17 @@ module riverton_d2d_tb;
         fresh          = 1'b1;
         sent_known[header.seq]   = 1'b1;
         sent_payload[header.seq] = flit.payload;
-        ack_deadline[header.seq] = -1.0;
+        ack_deadline[header.seq] = -1;
       end else if (seq_before(header.seq, dut_frontier)) begin
         dut_resends++;
         if (sent_known[header.seq] && sent_payload[header.seq] != flit.payload)
           fail($sformatf("resend of flit %0d carries another payload than its first send", header.seq));
         sent_known[header.seq]   = 1'b1;
         sent_payload[header.seq] = flit.payload;
-        if (ack_deadline_check && ack_deadline[header.seq] >= 0.0 && launch > ack_deadline[header.seq])
-          fail($sformatf("flit %0d resent %0.1f ns after its acknowledgment was due to be taken",
-                         header.seq, launch - ack_deadline[header.seq]));
+        if (ack_deadline_check && ack_deadline[header.seq] >= 0 &&
+            monitor_start_cycle > ack_deadline[header.seq])
+          fail($sformatf("flit %0d resent %0d running ltx cycles after its acknowledgment was due to be taken",
+                         header.seq, monitor_start_cycle - ack_deadline[header.seq]));
       end else begin
         if (strict_monitor && !ltx_reset_seen)
           fail($sformatf("data flit %0d skips ahead of next_new %0d", header.seq, dut_frontier));
@@ -1161,6 +1168,9 @@ module riverton_d2d_tb;
   endfunction
 
   always @(posedge clk_ltx) begin : partner_receive
+    if (phy_tx_valid)
+      ltx_active_cycles++;
+
     if (!checks_on) begin
       monitor_beat = 0;
     end else if (phy_tx_valid) begin
@@ -1183,6 +1193,7 @@ module riverton_d2d_tb;
         monitor_beats[63:0] = phy_tx_data;
         monitor_beat        = 1;
         monitor_launch      = $realtime - 2.0 * ltx_half;
+        monitor_start_cycle = ltx_active_cycles;
       end else if (monitor_beat == 0) begin
         fail("phy_tx beat without phy_tx_start outside a flit");
       end else begin
@@ -1429,6 +1440,11 @@ module riverton_d2d_tb;
     run_test(test_name);
     finish_run();
   end
+
+  // rst_n falls at time 0, so that a clear whose net starts high acts at
+  // once and not only at the first edge of its clock.
+  initial
+    rst_n = 1'b0;
 
   // Outputs are judged once rst_n has acted on every clock.
   initial begin
