@@ -146,7 +146,7 @@ scan-check:
 
 # Insertion delay and skew per domain and corner, from the tree onwards
 clock-check:
-	CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -no_splash -exit scripts/clock_tree_check.tcl
+	CHECK_THREADS=$(FLOW_THREADS) CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -no_splash -exit scripts/clock_tree_check.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
