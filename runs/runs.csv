@@ -8,3 +8,4 @@ signoff_1,sign-off of flow_4 files,func ss worst -0.264 (fab_in_valid to packer)
 cts_1,clock tree on flow_4 placement (variant clocks4),clk_core +0.225; clk_ltx +4.024; clk_lrx +2.227; clk_apb +7.437,0.0,+0.243,not routed,not routed,506695,43580,8fa5f22
 flow_5,clock tree,all clocks at least +0.302 after repair (clk_ltx -0.928 at placement before repair),0.0,+0.245,not routed,not routed,not recorded,not recorded,906357d
 cts_2,clock tree on flow_4 placement (variant clocks8),clk_core +0.180; clk_ltx +3.967; clk_lrx +2.193; clk_apb +7.396,0.0,+0.235,not routed,not routed,546811,45056,8fa5f22
+ci_2,CI (fresh clone; function and global placement),not judged,not judged,not judged,not run,not routed,not recorded,not recorded,2bb3f25

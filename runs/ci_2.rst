@@ -1,0 +1,28 @@
+=======================================================
+Run ci_2: CI in a Fresh Clone on the Frozen RTL
+=======================================================
+
+``.ci/run`` was run in a fresh clone of commit 2bb3f25, with an empty
+HOME and CI set, at the lowest scheduling priority beside a routing run.
+It ended with exit code 0 after 32 minutes.
+
+The function part, ``signoff run --only lock,design,bench,coverage,mutants``
+on 8 threads, passed every check, as the next lines from its log show.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  bench        18 of 18 items passed, 416 s
+  PASS  coverage     3 of 3 items passed, 418 s
+  PASS  mutants      2 of 2 items passed, 1078 s
+
+The flow part took the CI variant through global placement. The flow
+check, the floorplan check and the triplication count passed, and
+``signoff run --early`` on the placed database ended PARTIAL with its five
+checks passed. The floorplan check read a utilization of 44.94% against
+the target of 45% and a core of 3,364.44 by 2,105.28 um.
+
+The lock check compared the clone with the locked limits, which this
+machine holds beside the clone. Mutant survivors and their tests are
+listed in the README.
