@@ -23,6 +23,4 @@ check, the floorplan check and the triplication count passed, and
 checks passed. The floorplan check read a utilization of 44.94% against
 the target of 45% and a core of 3,364.44 by 2,105.28 um.
 
-The lock check compared the clone with the locked limits, which this
-machine holds beside the clone. Mutant survivors and their tests are
-listed in the README.
+The mutant survivors of this run are listed in the README.
