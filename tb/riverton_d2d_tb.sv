@@ -72,6 +72,12 @@ module riverton_d2d_tb;
   // ports and fails if it differs.
   localparam int WINDOW = riverton_pkg::WINDOW;
 
+  // Link reset hold in clk_apb cycles (Interface Specification, section 5.9)
+  localparam int LINK_RESET_CYCLES = 256;
+
+  // Bitmap refresh period in link cycles (Specification, section 6)
+  localparam int REFRESH_CYCLES = 64;
+
   // ==========================================================================
   // Ports and design
   // ==========================================================================

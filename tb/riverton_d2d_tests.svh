@@ -749,6 +749,52 @@
                      name, after_count - before_count));
   endtask
 
+  // On a quiet link only the refresh, every REFRESH_CYCLES link cycles,
+  // finds an upset bitmap copy. The injections step through the refresh
+  // period, so the time from each injection to its count must spread over
+  // at least half the period and never exceed the period by more than the
+  // handshake and the event crossing.
+  task automatic refresh_period(input int target, input logic [11:0] counter, input string name);
+    longint  before_count;
+    longint  after_count;
+    realtime start;
+    realtime latency;
+    realtime shortest;
+    realtime longest;
+    bit      polling;
+    shortest    = 1.0e9;
+    longest     = 0.0;
+    polling     = poll_enable;
+    poll_enable = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      read_counter(counter, before_count);
+      start = $realtime;
+      inject(target, 2 * i);
+      do
+        read_counter(counter, after_count);
+      while (after_count == before_count && $realtime - start < 8000.0);
+      latency = $realtime - start;
+      if (after_count != before_count + 1) begin
+        fail($sformatf("INJECT target %0d: %s moved by %0d within %0.0f ns, expected 1", target, name,
+                       after_count - before_count, latency));
+        poll_enable = polling;
+        return;
+      end
+      if (latency < shortest)
+        shortest = latency;
+      if (latency > longest)
+        longest = latency;
+      repeat (2 * i + 1) @(posedge clk_apb);
+    end
+    poll_enable = polling;
+    if (longest - shortest < REFRESH_CYCLES * 20.0 / 2.0 || longest > REFRESH_CYCLES * 20.0 + 1000.0)
+      fail($sformatf("INJECT target %0d: %s counted %0.0f to %0.0f ns after each injection, refresh every %0d link cycles",
+                     target, name, shortest, longest, REFRESH_CYCLES));
+    else
+      note($sformatf("INJECT target %0d: %s counted %0.0f to %0.0f ns after each injection", target, name,
+                     shortest, longest));
+  endtask
+
   // An entry injection written while the domain is stopped after a
   // reset_stay flips a bit of the next entry written once it runs again.
   // The scrubber is off, so that entry is read once and the counter moves
@@ -799,6 +845,8 @@
     traffic(OFF, OFF, FULL);
     inject_every_position(INJECT_SENT,     SENT_DISAGREE,     "SENT_DISAGREE");
     inject_every_position(INJECT_RECEIVED, RECEIVED_DISAGREE, "RECEIVED_DISAGREE");
+    refresh_period(INJECT_SENT,     SENT_DISAGREE,     "SENT_DISAGREE");
+    refresh_period(INJECT_RECEIVED, RECEIVED_DISAGREE, "RECEIVED_DISAGREE");
     inject_and_count(INJECT_TX_POINTER, SENT_DISAGREE,     "SENT_DISAGREE",     3, 1'b1);
     inject_and_count(INJECT_RX_POINTER, RECEIVED_DISAGREE, "RECEIVED_DISAGREE", 3, 1'b1);
 
@@ -1083,6 +1131,31 @@
     end
     apb_write(CONTROL, 32'h3);
 
+    // FLUSH_CYCLES reaches the core domain. With 0 a partial flit waits
+    // for a stop, and a later value flushes it once the fabric has been
+    // idle that long.
+    drain(40000.0);
+    apb_write(FLUSH_CYCLES, 32'd0);
+    core_wait(40);
+    source_limit = to_partner.produced + 1;
+    traffic(FULL, OFF, FULL);
+    core_wait(8 * flush_cycles);
+    if (to_partner.consumed >= source_limit)
+      fail("a partial flit was sent with FLUSH_CYCLES = 0");
+    apb_write(FLUSH_CYCLES, 32'd16);
+    begin
+      realtime start;
+      start = $realtime;
+      while (to_partner.consumed < source_limit && $realtime - start < 8000.0)
+        core_wait(4);
+      if (to_partner.consumed < source_limit)
+        fail("a partial flit was not sent after FLUSH_CYCLES was set to 16");
+      else
+        note($sformatf("partial flit delivered %0.0f ns after FLUSH_CYCLES was set to 16", $realtime - start));
+    end
+    source_limit = -1;
+    traffic(OFF, OFF, FULL);
+
     // LINK_RESET keeps the register values
     apb_write(FLUSH_CYCLES, 32'd99);
     note("LINK_RESET with the partner reset alongside");
@@ -1111,6 +1184,7 @@
     logic [31:0] value;
     logic [2:0]  pending_expected;
     realtime     start;
+    realtime     hold_start;
     apb_write(CONTROL, 32'h2);
     partner_enable = !partner_also;
     start = $realtime;
@@ -1163,6 +1237,22 @@
     if (value[5:0] == 6'd0)
       fail("DOMAIN_STATE never left RUNNING after LINK_RESET");
     to_partner.allow_loss(to_partner.consumed, to_partner.produced, 1 << 30);
+
+    // Every domain shows RESETTING for the hold of LINK_RESET_CYCLES
+    // clk_apb cycles, within one DOMAIN_STATE read at each end.
+    hold_start = -1.0;
+    start      = $realtime;
+    do begin
+      apb_read(DOMAIN_STATE, value);
+      if (hold_start < 0.0 && value[5:0] == 6'h3F)
+        hold_start = $realtime;
+    end while (value[9] && $realtime - start < 80000.0);
+    if (hold_start < 0.0 || $realtime - hold_start < LINK_RESET_CYCLES * 40.0 - 1000.0 ||
+        $realtime - hold_start > LINK_RESET_CYCLES * 40.0 + 1000.0)
+      fail($sformatf("link reset held every domain for %0.0f ns, %0d clk_apb cycles expected",
+                     hold_start < 0.0 ? 0.0 : $realtime - hold_start, LINK_RESET_CYCLES));
+    else
+      note($sformatf("link reset held every domain for %0.0f ns", $realtime - hold_start));
 
     // core and ltx restart while lrx waits for its clock
     if (variant == LINK_RESET_LRX_LOST) begin
