@@ -102,7 +102,7 @@ set sram_buffers 0
 set offset [expr {14 * $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
-  set prefix [string map {. _ [ _ ] _} [$inst getName]]
+  set prefix [string map {\\ {} . _ [ _ ] _} [$inst getName]]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [regexp {^clk} $pin]} continue

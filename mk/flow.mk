@@ -24,7 +24,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: views synth floorplan place cts route final signoff-inputs handoff
 .PHONY: timing-report place-congestion global-place layout-image
-.PHONY: floorplan-check tmr-count flow-check scan-check clock-check ci-flow
+.PHONY: floorplan-check tmr-count flow-check scan-check clock-check ci-flow eco
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -165,3 +165,26 @@ ci-flow:
 	$(MAKE) --no-print-directory floorplan-check FLOW_VARIANT=ci CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory tmr-count       FLOW_VARIANT=ci
 	signoff run $(CONFIG) --early $(FLOW_WORK)/results/sky130hd/$(TOP)/ci/3_3_place_gp.odb --out $(BUILD)/signoff_early
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The base variant's routed results are copied to a variant of their own,
+# mended by flow/eco.tcl, reported and streamed again.
+ECO_VARIANT ?= eco
+ECO_ANTENNA ?= 1
+ECO_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS)
+
+eco:
+	$(foreach dir,results logs objects reports,\
+	  rm -rf $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) && \
+	  cp -a $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/base $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) &&) true
+	rm -f $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
+	ECO_ANTENNA=$(ECO_ANTENNA) $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_MAKE) do-6_report do-gds
+	mkdir -p $(SIGNOFF_FILES)
+	cp $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
+	cp $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.odb $(SIGNOFF_FILES)/final.odb
+	cp $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.gds $(SIGNOFF_FILES)/final.gds
