@@ -362,7 +362,8 @@ proc clock_root {net} {
     set inst [$driver getInst]
     if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {__((clk)?buf_\d+|clkinv_\d+|clkdlybuf4s\d+_\d+)$} [[$inst getMaster] getName]]} {
+      # The tree hook drives long wires through pairs of inverters.
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
