@@ -112,3 +112,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 # The flow's own antenna repair after global routing has no ratio margin;
 # the hook runs it with one instead.
 export SKIP_ANTENNA_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# Names that the SPEF reader cannot resolve (backslashes from the placement
+# hook of run flow_6, nets named like instances by the tree hook) are mended
+# before the final database and its SPEF are written.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco_names.tcl

@@ -171,7 +171,9 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The base variant's routed results are copied to a variant of their own,
-# mended by flow/eco.tcl, reported and streamed again.
+# mended by flow/eco.tcl, reported and streamed again. The results stay in
+# that variant; they replace the sign-off files only by hand, once judged
+# (run eco_1 made them worse).
 ECO_VARIANT ?= eco
 ECO_ANTENNA ?= 1
 ECO_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -184,7 +186,3 @@ eco:
 	rm -f $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
 	ECO_ANTENNA=$(ECO_ANTENNA) $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_MAKE) do-6_report do-gds
-	mkdir -p $(SIGNOFF_FILES)
-	cp $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
-	cp $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.odb $(SIGNOFF_FILES)/final.odb
-	cp $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.gds $(SIGNOFF_FILES)/final.gds
