@@ -170,18 +170,24 @@ between the software of the two dies is needed.
 ================
 
 ``make handoff`` builds the views below from the final database into
-``build/riverton_d2d/``.
+``build/handoff/``.
 
 ==============  ====================================================================
 View            Contents
 ==============  ====================================================================
 GDS             layout with the SRAM macros merged
 LEF             abstract with pins, obstructions and the met5 supply straps
-Liberty         timing model of the block at the slow and fast corners
+Liberty         timing model of the block at ss, tt and ff, each written in a
+                session with only its own corner loaded
 Netlist         gate-level Verilog after routing
-SPEF            extracted parasitics at each corner
+SPEF            parasitics of the flow's own extraction with nominal rules
 SDC             constraints for the functional mode and the scan shift mode
 ==============  ====================================================================
+
+Each corner's timing model is written alone because, with several corners
+loaded, the fast model takes the slow corner's clock-to-output delays and
+hides hold misses at the chip level. The models of run flow_6 give
+apb_prdata[0] a clock-to-output delay of 4.03 ns at ss and 1.51 ns at ff.
 
 9 Known limits
 ==============
@@ -191,8 +197,8 @@ SDC             constraints for the functional mode and the scan shift mode
   involves an SRAM pin, the buffer read half cycle in particular, is
   therefore an estimate.
 * The IR drop counts each SRAM at 5 mW, which is an estimate as well.
-* The block's Liberty view is generated from its own timing at the slow and
-  fast corners, and inherits the estimate on SRAM paths.
+* The block's Liberty views are generated from its own timing at ss, tt and
+  ff, and inherit the estimate on SRAM paths.
 * A partner restart loses the words that were not acknowledged when it was
   detected. OUTSTANDING adds, at each detection, the flits written to the
   replay buffer and not acknowledged. It is 16 bits wide, saturates, and is
