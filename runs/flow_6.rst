@@ -172,6 +172,8 @@ The project's own checks were run on the final database of the variant
 
 - The ECO of the antenna and electrical misses was started after this
   sign-off run and is not part of these figures.
-- Hand-off views were not written for this run.
+- The hand-off views were written afterwards by ``flow/handoff_views.tcl``
+  from the final database of the variant ``names``, one corner a session,
+  and were not read back at a chip level.
 - DRC density was not checked by sign-off, and the SRAMs were not checked
   inside by DRC or LVS.
