@@ -177,3 +177,25 @@ The project's own checks were run on the final database of the variant
   and were not read back at a chip level.
 - DRC density was not checked by sign-off, and the SRAMs were not checked
   inside by DRC or LVS.
+
+8 Netlist Against the RTL
+=========================
+
+The rtl check's differences come from registers that synthesis merged
+because their next states are equal: link_state[1] into link_block_reset,
+link_member[2] into link_member[1], prdata[18], [22], [25] and [30] (the
+ID bits above bit 15) into prdata[28], and the top bit of each NAK FIFO
+pointer into its Gray copy. The check could not pair them, and every
+register fed by link_state[1] showed as differing. Each merge was proved
+an invariant of the RTL by one-step induction in Yosys (sat -tempinduct).
+With the merged registers listed under ``[[retimed]]``, the rtl check on
+the same files passed all seven of its items:
+
+::
+
+  signoff run signoff/riverton_d2d.toml --only rtl
+  577 of 21114 compare points rest on 20000 random cycles
+
+The points that rest on random cycles are in the replay and reorder
+buffers and the deframer, outside the domain controller. The whole run
+was not repeated with the entry.

@@ -118,3 +118,15 @@ reason = "NAK FIFO words are read only at entries that the read side's synchroni
 scheme = "qualified"
 from   = ["u_apb_registers.*_sync.held_data"]
 reason = "Configuration, injection and OUTSTANDING words are held still from the request until the acknowledge, and captured only on the synchronized request (Specification, section 10)."
+
+# ----------------------------------------------------------------------------
+# Registers merged by synthesis
+# ----------------------------------------------------------------------------
+
+# Each merge was proved an invariant of the RTL by induction (run flow_6).
+[[retimed]]
+registers = ["u_domain_control.link_state", "u_domain_control.link_member",
+             "u_apb_registers.prdata",
+             "u_nak_send_fifo.read_pointer", "u_nak_send_fifo.write_pointer",
+             "u_nak_received_fifo.read_pointer", "u_nak_received_fifo.write_pointer"]
+reason    = "Synthesis merges registers of equal next state: link_state[1] into link_block_reset, link_member[2] into link_member[1], prdata[18], [22], [25] and [30] into prdata[28], and each NAK FIFO pointer's top bit into its Gray copy."
