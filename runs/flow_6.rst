@@ -186,8 +186,10 @@ because their next states are equal: link_state[1] into link_block_reset,
 link_member[2] into link_member[1], prdata[18], [22], [25] and [30] (the
 ID bits above bit 15) into prdata[28], and the top bit of each NAK FIFO
 pointer into its Gray copy. The check could not pair them, and every
-register fed by link_state[1] showed as differing. Each merge was proved
-an invariant of the RTL by one-step induction in Yosys (sat -tempinduct).
+register fed by link_state[1] showed as differing. The merges in the
+domain controller and of prdata were proved invariants of the RTL by
+one-step induction in Yosys (sat -tempinduct). A Gray code's top bit is
+its binary top bit by construction.
 With the merged registers listed under ``[[retimed]]``, the rtl check on
 the same files passed all seven of its items:
 

@@ -123,7 +123,8 @@ reason = "Configuration, injection and OUTSTANDING words are held still from the
 # Registers merged by synthesis
 # ----------------------------------------------------------------------------
 
-# Each merge was proved an invariant of the RTL by induction (run flow_6).
+# The domain controller and prdata merges were proved invariants of the RTL
+# by induction (run flow_6); a Gray code's top bit is its binary top bit.
 [[retimed]]
 registers = ["u_domain_control.link_state", "u_domain_control.link_member",
              "u_apb_registers.prdata",
