@@ -24,3 +24,9 @@ checks passed. The floorplan check read a utilization of 44.94% against
 the target of 45% and a core of 3,364.44 by 2,105.28 um.
 
 The mutant survivors of this run are listed in the README.
+
+Run ci_3 repeated ``.ci/run`` in a fresh clone of commit b20823a, after
+the sign-off configuration gained its crossing, allow and retimed entries
+and the bench its last tests. It ended with exit code 0 after 30 minutes,
+with lock, design, bench, coverage and mutants passed and the flow, floorplan
+and triplication checks passed on the CI placement.

@@ -12,3 +12,4 @@ ci_2,CI (fresh clone; function and global placement),not judged,not judged,not j
 flow_6,GDS (variant names) and sign-off,setup +0.328 and hold +0.158 at sign-off (both modes; all corners),0.0,+0.158,0,drc and lvs pass; 3 antenna nets,535550,37614 placed,12cbe1d
 eco_1,ECO on flow_6 (variant eco; failed),not judged,not judged,not judged,not run,149 router violations; 62 antenna nets,not recorded,not recorded,fe5876f
 cts_3,clock tree on flow_6 placement (variant cts3),all clocks at least +0.552 after repair,0.0,+0.246,not routed,not routed,not recorded,not recorded,24075b2
+ci_3,CI (fresh clone of b20823a; function and global placement),not judged,not judged,not judged,not run,not routed,not recorded,not recorded,b20823a
