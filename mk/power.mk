@@ -58,7 +58,8 @@ $(POWER_BINARY): $(POWER_WORK)/final.v $(POWER_WORK)/cells.v scripts/power_cells
 # 6,000 core cycles on idle flits and the workload's 20,000-cycle throughput
 # window, both after the link is up and the traffic has settled.
 $(POWER_WORK)/%.saif: $(POWER_BINARY) scripts/power_window.py
-	python3 scripts/power_window.py $(POWER_BINARY) $* $@ --period-ns $(POWER_PERIOD) --seed $(POWER_SEED)
+	python3 scripts/power_window.py $(POWER_BINARY) $* $@ --period-ns $(POWER_PERIOD) --seed $(POWER_SEED) \
+	  --netlist $(POWER_WORK)/final.v
 
 # ----------------------------------------------------------------------------
 # Idle power check

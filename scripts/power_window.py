@@ -71,6 +71,23 @@ def toggles(to_ns, name):
     return counts
 
 
+# Verilator writes characters outside identifiers as __0 and two hex digits.
+def demangle(name):
+    return re.sub(r"__0([0-9a-fA-F]{2})", lambda match: chr(int(match.group(1), 16)), name)
+
+
+# Cell pins of the netlist and the nets on them: {(instance, pin): net}
+def connections(netlist):
+    text = pathlib.Path(netlist).read_text()
+    pins = {}
+    for master, name, body in re.findall(r"\n\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S):
+        for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)", body):
+            pins[(name.lstrip("\\"), pin)] = net.lstrip("\\")
+    if not pins:
+        fail(f"no cell pin found in {netlist}")
+    return pins
+
+
 # SAIF names escape the characters that the database escapes.
 def saif_name(name):
     return re.sub(r"([\[\]\\/])", r"\\\1", name)
@@ -83,6 +100,7 @@ parser.add_argument("saif")
 parser.add_argument("--scope", default="riverton_d2d_tb.dut")
 parser.add_argument("--period-ns", default="13.333")
 parser.add_argument("--seed", default="1")
+parser.add_argument("--netlist", required=True)
 options = parser.parse_args()
 
 saif = pathlib.Path(options.saif)
@@ -122,6 +140,29 @@ if before.keys() != after.keys():
 window = {pin: after[pin] - before[pin] for pin in after}
 if min(window.values()) < 0:
     fail("a pin toggles fewer times up to the window's end than up to its start")
+
+# ----------------------------------------------------------------------------
+# Cell pins from their nets
+# ----------------------------------------------------------------------------
+
+# Verilator's count on a cell's own input port can stay at zero while the
+# net on it toggles (the clock pins of the flip-flops with a reset, run
+# flow_6), so every cell pin takes the count of the netlist's net on it.
+nets = {demangle(pin): count for (instance, pin), count in window.items() if not instance}
+replaced = 0
+differed = 0
+for (instance, pin), net in connections(options.netlist).items():
+    if net in ("1'b0", "1'b1"):
+        count = 0
+    elif net in nets:
+        count = nets[net]
+    else:
+        fail(f"net {net} on {instance}/{pin} has no toggle count")
+    if window.get((instance, pin)) != count:
+        differed += 1
+    window[(instance, pin)] = count
+    replaced += 1
+print(f"{options.test}: {replaced} cell pins take their net's count, {differed} of them differed from the cell's own")
 
 # ----------------------------------------------------------------------------
 # SAIF file

@@ -132,3 +132,9 @@ min    = 888
 [[goal]]
 figure = "bench_resend_link_cycles"
 max    = 16
+
+# Outline at RTL freeze: 1.6:1 at 45% starting utilization, a core of
+# 3,364.44 by 2,105.28 um in a die of 3,399.40 by 2,127.04 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 7231000
