@@ -12,12 +12,204 @@ fabric ports on the south edge and the APB, reset and test ports on the west
 edge. The Specification describes the design, and the Interface Specification
 lists every port and register.
 
-2 Clocks
+The outline is 3399.4 um by 2127.04 um. The block routes on met1 to met5,
+and its abstract obstructs every one of those layers from x = 0 to
+3381.92 um over the full height, so the chip routes nothing across the
+block.
+
+Every figure in these notes comes from run flow_6 (frozen RTL of commit
+12cbe1d, flow variant ``names``). The figures of sections 3, 6 and 9 were
+taken by ``make handoff`` and ``make handoff-check`` from its final
+database. They will change with the final run, which repeats both targets
+on its own database.
+
+2 Pins
+======
+
+Every signal pin is 2 um deep, 0.28 um wide on met2 along the north and
+south edges and 0.3 um wide on met3 along the west edge. The east edge has
+no pin. The pins are listed by edge and layer in the next table, which is
+generated from the hand-off LEF by ``scripts/handoff_pins.tcl``
+(``make handoff-pins``).
+Spans are measured from the lower left corner of the outline, along x on
+the north and south edges and along y on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 10 38
+
+   * - Pins
+     - Direction
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``clk_lrx``
+     - input
+     - north
+     - met2
+     - 2598.8 to 2598.8
+   * - ``clk_ltx``
+     - input
+     - north
+     - met2
+     - 1072.5 to 1072.5
+   * - ``phy_rx_data[63:0]``
+     - input
+     - north
+     - met2
+     - 1712.3 to 3319.1
+   * - ``phy_rx_start``
+     - input
+     - north
+     - met2
+     - 3344.4 to 3344.4
+   * - ``phy_rx_valid``
+     - input
+     - north
+     - met2
+     - 3369.3 to 3369.3
+   * - ``phy_tx_data[63:0]``
+     - output
+     - north
+     - met2
+     - 30.1 to 1636.9
+   * - ``phy_tx_start``
+     - output
+     - north
+     - met2
+     - 1662.2 to 1662.2
+   * - ``phy_tx_valid``
+     - output
+     - north
+     - met2
+     - 1687.1 to 1687.1
+   * - ``clk_core``
+     - input
+     - south
+     - met2
+     - 1699.9 to 1699.9
+   * - ``fab_in_data[31:0]``
+     - input
+     - south
+     - met2
+     - 42.1 to 1576.2
+   * - ``fab_in_ready``
+     - output
+     - south
+     - met2
+     - 1675.1 to 1675.1
+   * - ``fab_in_valid``
+     - input
+     - south
+     - met2
+     - 1625.4 to 1625.4
+   * - ``fab_out_data[31:0]``
+     - output
+     - south
+     - met2
+     - 1724.3 to 3258.4
+   * - ``fab_out_ready``
+     - input
+     - south
+     - met2
+     - 3357.3 to 3357.3
+   * - ``fab_out_valid``
+     - output
+     - south
+     - met2
+     - 3307.6 to 3307.6
+   * - ``apb_irq``
+     - output
+     - west
+     - met3
+     - 20.7 to 20.7
+   * - ``apb_paddr[11:0]``
+     - input
+     - west
+     - met3
+     - 1524.2 to 1736.4
+   * - ``apb_penable``
+     - input
+     - west
+     - met3
+     - 1485.5 to 1485.5
+   * - ``apb_pprot[2:0]``
+     - input
+     - west
+     - met3
+     - 695.3 to 734.1
+   * - ``apb_prdata[31:0]``
+     - output
+     - west
+     - met3
+     - 78.5 to 676.3
+   * - ``apb_pready``
+     - output
+     - west
+     - met3
+     - 58.8 to 58.8
+   * - ``apb_psel``
+     - input
+     - west
+     - met3
+     - 1505.2 to 1505.2
+   * - ``apb_pslverr``
+     - output
+     - west
+     - met3
+     - 39.8 to 39.8
+   * - ``apb_pstrb[3:0]``
+     - input
+     - west
+     - met3
+     - 753.1 to 810.9
+   * - ``apb_pwdata[31:0]``
+     - input
+     - west
+     - met3
+     - 829.9 to 1447.4
+   * - ``apb_pwrite``
+     - input
+     - west
+     - met3
+     - 1466.4 to 1466.4
+   * - ``clk_apb``
+     - input
+     - west
+     - met3
+     - 888.4 to 888.4
+   * - ``rst_n``
+     - input
+     - west
+     - met3
+     - 1755.4 to 1755.4
+   * - ``scan_en``
+     - input
+     - west
+     - met3
+     - 2086.6 to 2086.6
+   * - ``scan_in[7:0]``
+     - input
+     - west
+     - met3
+     - 1930.9 to 2067.5
+   * - ``scan_out[7:0]``
+     - output
+     - west
+     - met3
+     - 1775.1 to 1911.8
+   * - ``test_mode``
+     - input
+     - west
+     - met3
+     - 2106.3 to 2106.3
+
+3 Clocks
 ========
 
 The block takes four functional clocks, all asynchronous to each other. No
 clock is generated, divided or multiplexed inside the block. The clocks are
-listed below.
+listed below with the specification's limit on insertion delay.
 
 ==========  ==========  ========================================  =======  ===================
 Clock       Frequency   Source                                    Edge     Insertion delay
@@ -29,23 +221,126 @@ clk_lrx     50 MHz      forwarded by the partner die through the  north    at mo
 clk_apb     25 MHz      system controller. Must never stop.       west     at most 3.5 ns
 ==========  ==========  ========================================  =======  ===================
 
-Skew is at most 0.6 ns within each domain. The chip's clock tree for
-clk_core and clk_apb is balanced to the block's insertion delay, because the
-fabric and APB ports are timed against the mean clock arrival at the port
-registers. clk_ltx and clk_lrx need no balancing, because the PHY ports are
-timed at the pins.
+The fabric and APB ports are timed against the mean clock arrival at the
+block's registers, so the chip's trees for clk_core and clk_apb are balanced
+to that mean. clk_ltx and clk_lrx need no balancing, because the PHY ports
+are timed at the pins. In scan shift the chip's test controller drives all
+four clock pins from one test clock of 20 MHz.
 
-In scan shift the chip's test controller drives all four clock pins from one
-test clock of 20 MHz.
+The measured insertion delays are given in the next table, in ns from the
+rising edge at the clock pin to the clock pins of the registers and SRAMs.
+Earliest and latest carry the 5% early and late derates of the block's
+constraints, so their difference is larger than the skew that the clock
+tree check reports without derates (0.820 ns for clk_core at ss in run
+flow_6). The mean is taken over every register, midway between its early
+and late arrival. The figures come from the hand-off check's flat timing of
+run flow_6 with the hand-off parasitics, and equal those of the Liberty
+views.
 
-3 Reset
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Difference
+     - Mean
+   * - clk_core
+     - ss
+     - 1.915
+     - 2.986
+     - 1.071
+     - 2.262
+   * - clk_core
+     - tt
+     - 1.070
+     - 1.705
+     - 0.635
+     - 1.287
+   * - clk_core
+     - ff
+     - 0.726
+     - 1.149
+     - 0.424
+     - 0.876
+   * - clk_ltx
+     - ss
+     - 1.580
+     - 2.332
+     - 0.752
+     - 1.930
+   * - clk_ltx
+     - tt
+     - 0.866
+     - 1.306
+     - 0.440
+     - 1.090
+   * - clk_ltx
+     - ff
+     - 0.583
+     - 0.880
+     - 0.297
+     - 0.742
+   * - clk_lrx
+     - ss
+     - 1.798
+     - 2.448
+     - 0.649
+     - 2.049
+   * - clk_lrx
+     - tt
+     - 1.009
+     - 1.381
+     - 0.372
+     - 1.151
+   * - clk_lrx
+     - ff
+     - 0.676
+     - 0.940
+     - 0.263
+     - 0.783
+   * - clk_apb
+     - ss
+     - 1.583
+     - 2.257
+     - 0.674
+     - 1.858
+   * - clk_apb
+     - tt
+     - 0.932
+     - 1.322
+     - 0.390
+     - 1.086
+   * - clk_apb
+     - ff
+     - 0.652
+     - 0.916
+     - 0.264
+     - 0.754
+
+4 Reset
 =======
 
 ``rst_n`` is active low and asynchronous. It needs no synchronization
 outside the block, since each domain releases it through its own voted
-synchronizer. It may be asserted with any clock stopped. After ``rst_n``
-every domain runs and the link comes up without software action, because
-CONTROL.enable resets to 1 (Interface Specification, section 3.3).
+synchronizer. It may be asserted with any clock stopped. Its assertion must
+reach every register that it clears within one core period, and the
+functional constraints bound the path from the pin by a maximum delay of
+13.333 ns with clock latency ignored. The Liberty views therefore hold no
+arc for ``rst_n``, and the chip treats it as an asynchronous input.
+
+After ``rst_n`` rises, each domain leaves reset on its own clock. The three
+chains of each voted synchronizer release on the same edge, and the domain
+leaves reset at the second rising edge of its clock after ``rst_n`` rises
+(Stop and Restart Specification, section 5.3), and its ports stay idle for
+4 more cycles of that clock (Specification, section 9.2). The order between
+domains follows their clocks and is not fixed, and a domain whose clock is
+stopped stays in reset until the clock runs. No port accepts a transfer
+while the logic behind it is in reset. The link comes up without software
+action, because CONTROL.enable resets to 1 (Interface Specification,
+section 3.3).
 
 Resets of a single domain and the link reset are requested over APB and need
 no chip-level signal. A block reset or a link reset must last longer than
@@ -67,7 +362,7 @@ the default of 256 cycles (10.24 us at 25 MHz), and a flight time above
 that needs a new build of the block (Stop and Restart Specification,
 section 6).
 
-4 Test
+5 Test
 ======
 
 The test ports are listed below.
@@ -86,26 +381,31 @@ scan_in[i]    input of chain i from the test controller
 scan_out[i]   output of chain i to the test controller
 ============  ============================================================
 
-The block has 8 chains, two per domain, as follows.
+In shift the tester holds ``rst_n`` high and drives all four clock pins from
+one 20 MHz test clock, and every scan port is given 10 ns of input and output
+delay against it (the shift mode's constraints). In functional use scan_en
+and test_mode are held at 0.
 
-=========  ========
-Chains     Domain
-=========  ========
-0, 1       core
-2, 3       ltx
-4, 5       lrx
-6, 7       apb
-=========  ========
+The block has eight chains, two per domain. Chains never cross a domain and
+never end on a synchronizer's first stage. The SRAMs are not scanned. The
+chain lengths of run flow_6 are given in the next table. The longest chain
+takes 1,126 shift cycles, 56.3 us at 20 MHz. The scan shift simulation of
+run flow_6 shifted every chain of the final netlist in and out.
 
-Chains never cross a domain and never end on a synchronizer's first stage.
-The SRAMs are not scanned. Each domain's flip-flops are split evenly between
-its two chains at scan insertion.
+=========  ========  ===========================
+Chains     Domain    Registers per chain
+=========  ========  ===========================
+0, 1       core      830, 829
+2, 3       ltx       1,025, 1,024
+4, 5       lrx       1,126, 1,126
+6, 7       apb       391, 390
+=========  ========  ===========================
 
-5 Timing at the pins
+6 Timing at the pins
 ====================
 
-5.1 PHY
--------
+6.1 Budgets
+-----------
 
 The PHY ports are timed against the clock at the block's pin, as follows.
 
@@ -122,9 +422,6 @@ phy_rx_*        clk_lrx     the PHY's data must be valid from 1.0 ns to 9.0 ns a
 The PHY's windows already allow for the block's 3.0 ns of link clock
 insertion delay. Hold buffers on the receive inputs are inside the block.
 
-5.2 Fabric and APB
-------------------
-
 The fabric and APB ports are timed against the mean clock arrival at the
 port registers, as follows.
 
@@ -136,19 +433,271 @@ apb_*           clk_apb     20 ns input delay and 20 ns output delay
 ==============  ==========  ================================================================
 
 The PHY ports are driven by a buf_4 and loaded with 20 fF in the block's
-constraints, and the other ports by a buf_2 with 30 fF.
+constraints, and the other ports by a buf_2 with 30 fF. The budgets of
+every port were met at ss, tt and ff in both modes at the sign-off of run
+flow_6.
 
-6 Power
+6.2 Measured port timing
+------------------------
+
+The block's own timing at its pins is given in the next table, in ns from
+the rising edge at the clock pin, for the worst pin of each group. Setup is
+the time that an input must be stable before the next edge and hold the
+time after the edge, so a negative hold needs none. Latest and earliest
+give the output's arrival after the edge at the block's load of 20 or 30
+fF. The figures carry the 5% derates of the block's constraints and no
+clock uncertainty, which the chip adds. They exclude the delay of the
+chip's driver, which the chip's timing adds at the pin. They are the
+hand-off check's flat figures of run flow_6, and the Liberty views give
+the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 16 16 14
+
+   * - Pins
+     - Clock
+     - Figure
+     - ss
+     - tt
+     - ff
+   * - ``phy_rx_*``
+     - clk_lrx
+     - setup
+     - 1.503
+     - 0.699
+     - 0.424
+   * - ``phy_rx_*``
+     - clk_lrx
+     - hold
+     - 0.726
+     - 0.420
+     - 0.306
+   * - ``fab_in_data[31:0]``
+     - clk_core
+     - setup
+     - 1.414
+     - 0.608
+     - 0.284
+   * - ``fab_in_data[31:0]``
+     - clk_core
+     - hold
+     - 1.389
+     - 0.856
+     - 0.611
+   * - ``fab_in_valid``
+     - clk_core
+     - setup
+     - 3.413
+     - 1.794
+     - 1.124
+   * - ``fab_in_valid``
+     - clk_core
+     - hold
+     - 0.286
+     - 0.287
+     - 0.265
+   * - ``fab_out_ready``
+     - clk_core
+     - setup
+     - 3.139
+     - 1.614
+     - 0.959
+   * - ``fab_out_ready``
+     - clk_core
+     - hold
+     - 0.735
+     - 0.450
+     - 0.345
+   * - ``apb_paddr[11:0]``
+     - clk_apb
+     - setup
+     - 10.996
+     - 5.134
+     - 2.929
+   * - ``apb_paddr[11:0]``
+     - clk_apb
+     - hold
+     - 0.396
+     - 0.341
+     - 0.289
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - clk_apb
+     - setup
+     - 8.008
+     - 3.735
+     - 2.132
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - clk_apb
+     - hold
+     - 0.745
+     - 0.500
+     - 0.390
+   * - ``apb_pwdata[31:0]``
+     - clk_apb
+     - setup
+     - 6.408
+     - 3.083
+     - 1.816
+   * - ``apb_pwdata[31:0]``
+     - clk_apb
+     - hold
+     - 1.159
+     - 0.741
+     - 0.547
+   * - ``apb_pstrb[3:0]``
+     - clk_apb
+     - setup
+     - 5.246
+     - 2.498
+     - 1.414
+   * - ``apb_pstrb[3:0]``
+     - clk_apb
+     - hold
+     - 0.862
+     - 0.586
+     - 0.460
+   * - ``phy_tx_*``
+     - clk_ltx
+     - latest
+     - 5.796
+     - 3.107
+     - 2.006
+   * - ``phy_tx_*``
+     - clk_ltx
+     - earliest
+     - 3.312
+     - 1.771
+     - 1.170
+   * - ``fab_out_data[31:0]``
+     - clk_core
+     - latest
+     - 4.511
+     - 2.370
+     - 1.580
+   * - ``fab_out_data[31:0]``
+     - clk_core
+     - earliest
+     - 3.029
+     - 1.642
+     - 1.095
+   * - ``fab_out_valid``
+     - clk_core
+     - latest
+     - 6.393
+     - 3.564
+     - 2.334
+   * - ``fab_out_valid``
+     - clk_core
+     - earliest
+     - 4.116
+     - 2.232
+     - 1.486
+   * - ``fab_in_ready``
+     - clk_core
+     - latest
+     - 5.296
+     - 2.908
+     - 1.910
+   * - ``fab_in_ready``
+     - clk_core
+     - earliest
+     - 4.502
+     - 2.433
+     - 1.616
+   * - ``apb_prdata[31:0]``
+     - clk_apb
+     - latest
+     - 4.796
+     - 2.625
+     - 1.771
+   * - ``apb_prdata[31:0]``
+     - clk_apb
+     - earliest
+     - 3.224
+     - 1.756
+     - 1.182
+   * - ``apb_pslverr``
+     - clk_apb
+     - latest
+     - 3.981
+     - 2.231
+     - 1.504
+   * - ``apb_pslverr``
+     - clk_apb
+     - earliest
+     - 3.279
+     - 1.812
+     - 1.224
+   * - ``apb_irq``
+     - clk_apb
+     - latest
+     - 4.083
+     - 2.222
+     - 1.479
+   * - ``apb_irq``
+     - clk_apb
+     - earliest
+     - 3.680
+     - 1.993
+     - 1.330
+
+At ss the PHY receive window leaves 9.49 ns of setup margin before clock
+uncertainty (data valid at 9.0 ns, 1.503 ns required before the edge at
+19.994 ns), and its 1.0 ns of hold covers the 0.726 ns required. The transmit outputs change no earlier than 1.170 ns
+(ff) and settle by 5.796 ns (ss), inside the PHY's 1.0 to 12.0 ns window.
+Against the mean arrival, fab_in_valid leaves 1.66 ns at ss before clock
+uncertainty (6.0 ns of input delay after a mean of 2.262 ns, 3.413 ns of
+setup before 13.333 ns). Its setup is set by the clock gate of the transmit
+packer, which is clocked near the root of the tree.
+
+7 Power
 =======
 
-The block has one supply pair, VDD and VSS, on its met5 horizontal straps,
-which are its supply pins. The SRAM macros are connected to the block's grid
-inside the block. There are no power switches, and no retention. Idle power
-is reduced by clock gating only. Static IR drop inside the block is held to
-3% of each rail with each SRAM counted at 5 mW, so the chip's grid must keep
-its own share of the drop to the straps.
+7.1 Supply pins
+---------------
 
-7 Stop and restart
+The block has one supply pair, VDD and VSS. Its supply pins are its met5
+straps: 78 for VDD and 78 for VSS, 1.6 um wide, horizontal from x = 17.48 to
+3381.92 um, each net at a pitch of 27.2 um with VDD and VSS 13.6 um apart.
+The chip's grid connects to them from above. The SRAM macros are connected
+to the block's grid inside the block. There are no power switches and no
+retention. Idle power is reduced by clock gating only.
+
+7.2 IR drop
+-----------
+
+The specification allows 3% of each rail for static drop, with each SRAM
+counted at 5 mW. The block and the chip share it, since their drops add.
+Sign-off feeds the block's grid over every met5 strap, so its figure is the
+block's own share. Sign-off of run flow_6 passed this check, and its figure
+was not recorded. The last recorded figure is that of sign-off of run
+flow_4 (run signoff_1), 0.53 mV or 0.03% of 1.8 V at 102.7 mW, where the
+SRAMs counted 59.2 mW. The chip's grid may therefore take nearly all of the
+3% down to the straps, and this split will be restated with the final
+run's recorded figure.
+
+7.3 Power figures
+-----------------
+
+Power at tt is given in the next table, from the idle power check of run
+flow_6 on the final netlist with extracted parasitics and the activity of
+the bench's sustained workload (full load) and of link-up idle flits
+without traffic (idle). The SRAM figures rest on the macro's typical-only
+model and are estimates.
+
+================================  ===========  ===========
+Part                              Full load    Idle
+================================  ===========  ===========
+Standard cells                    47.21 mW     22.08 mW
+Clock tree and clock gates        28.98 mW     15.44 mW
+SRAMs (estimate)                  9.58 mW      0.18 mW
+================================  ===========  ===========
+
+The clock row is part of the standard-cell row. Idle standard-cell power is
+46.8% of full load, against the specification's 15%, and is open.
+
+8 Stop and restart
 ==================
 
 The core, ltx and lrx domains stop, restart and reset independently on APB
@@ -166,39 +715,112 @@ interrupt. Its software recovers it by a link reset of that end only, and
 the restarted end comes up without software action. No coordination
 between the software of the two dies is needed.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-``make handoff`` builds the views below from the final database into
-``build/handoff/``.
+9.1 Views
+---------
 
-==============  ====================================================================
-View            Contents
-==============  ====================================================================
-GDS             layout with the SRAM macros merged
-LEF             abstract with pins, obstructions and the met5 supply straps
-Liberty         timing model of the block at ss, tt and ff, each written in a
-                session with only its own corner loaded
-Netlist         gate-level Verilog after routing
-SPEF            parasitics of the flow's own extraction with nominal rules
-SDC             constraints for the functional mode and the scan shift mode
-==============  ====================================================================
+``make handoff`` builds the views below from the final database of the flow
+into ``build/handoff/`` (``HANDOFF_DIR``). It runs the flow first only where
+the final database is missing.
 
-Each corner's timing model is written alone because, with several corners
-loaded, the fast model takes the slow corner's clock-to-output delays and
-hides hold misses at the chip level. The models of run flow_6 give
-apb_prdata[0] a clock-to-output delay of 4.03 ns at ss and 1.51 ns at ff.
+=================================  ==================================================================
+File                               Contents
+=================================  ==================================================================
+riverton_d2d.gds                   layout with the SRAM macros merged
+riverton_d2d.lef                   abstract with pins, the met5 supply pins and obstructions by layer
+riverton_d2d_CORNER_max.lib        timing model of the functional mode for setup: input setup,
+                                   latest clock-to-output, insertion delay, pin capacitance
+riverton_d2d_CORNER_min.lib        the same cell for hold: input hold, earliest clock-to-output
+riverton_d2d.v                     final netlist without supply pins, antenna diodes kept
+riverton_d2d.pg.v                  final netlist with supply pins, taps, decaps and fill included
+riverton_d2d_CORNER.spef           parasitics at the corner's RC (ss maximum, tt nominal, ff minimum)
+riverton_d2d_func.sdc              constraints of the functional mode
+riverton_d2d_shift.sdc             constraints of the scan shift mode
+riverton_d2d_func_views.sdc        the functional constraints that the Liberty views were written from
+=================================  ==================================================================
 
-9 Known limits
-==============
+CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. Each corner is written
+in an OpenROAD session of its own, because with several corners loaded the
+fast model takes the slow corner's clock-to-output delays and hides hold
+misses at the chip level. The parasitics are extracted in that session with
+the kit's OpenRCX rules for the corner and the kit's via resistances, as
+sign-off extracts them.
+
+The timing models are written by ``write_timing_model`` from the functional
+constraints without their driving cells and port delays, since a driving
+cell on a clock port is counted into every arc. That command sets the
+derates aside and keeps only the latest clock-to-output, so the values of
+its arcs are measured again in the same session with the block's derates
+(``flow/handoff_views.tcl``): setup and the latest outputs go into the max
+view, hold and the earliest outputs into the min view. The chip reads them
+as a pair (``read_liberty -max`` and ``read_liberty -min``) and sets a derate
+of 1.0 on the block's instance, since the views already hold the block's 5%
+derates. Read alone, the max view would give hold at the chip the latest
+clock-to-output, which is up to 2.199 ns later than the earliest at ss and
+0.806 ns at ff (fab_out_valid).
+
+The functional and shift SDC source the sign-off tool's ``sdc.tcl`` for the
+mean clock arrival. They serve the block's flat timing and are not meant to
+be read at the chip level, where the budgets of section 6.1 are the chip's
+own port delays.
+
+9.2 Read-back check
+-------------------
+
+``make handoff-check`` reads the views back as the chip will and compares
+them with the block's flat timing at each corner
+(``scripts/handoff_check.tcl``). The flat side times the final database with
+the corner's hand-off SPEF and the views' SDC. The other side reads the
+technology LEF, the block's LEF and both Liberty views under a wrapper whose
+ports are the LEF's signal pins, checks that the LEF and both views have the
+same pins, and times the wrapper with the same SDC. Both sides set port
+delays of 0 ns against every clock and take out clock uncertainty, and give
+each input's setup and hold, each output's latest and earliest arrival and
+each clock's earliest and latest insertion. A figure that differs by more
+than 10 ps fails, and so does one that only one side has. The tolerance
+covers the interpolation of the load table and the rounding of the views. A view that cannot be read, a SPEF that leaves a loaded net without
+parasitics or a line that cannot be parsed fails the check too.
+
+The check was run on the views of run flow_6 with the results in the next
+table.
+
+==============  =========  ======  ==============
+Corner          Figures    Failed  Worst difference
+==============  =========  ======  ==============
+ss_100C_1v60    1,044      0       below 0.1 ps
+tt_025C_1v80    1,044      0       below 0.1 ps
+ff_n40C_1v95    1,044      0       below 0.1 ps
+==============  =========  ======  ==============
+
+The check was seen to fail on bad views in a scratch copy. With the ff views
+offered as the ss views, 1,033 of 1,044 ss figures failed (clk_core latest
+insertion 1.149 against 2.986 ns). With one hold value of fab_in_valid
+raised by 20 ps in the min view, exactly that figure failed. The model as
+``write_timing_model`` writes it, read as both views, failed all 1,044
+figures: setup up to 0.648 ns and hold up to 0.303 ns short of the flat
+figures, and the earliest outputs up to 1.985 ns late.
+
+10 Open items
+=============
 
 * The SRAM macro has a typical-only timing view (tt, 1.8 V, 25 C). Its delays
   and checks are derated by 10% at every corner. Every timing figure that
   involves an SRAM pin, the buffer read half cycle in particular, is
-  therefore an estimate.
-* The IR drop counts each SRAM at 5 mW, which is an estimate as well.
-* The block's Liberty views are generated from its own timing at ss, tt and
-  ff, and inherit the estimate on SRAM paths.
+  therefore an estimate, and the Liberty views inherit the estimate.
+* The IR drop counts each SRAM at 5 mW, which is an estimate as well. The
+  drop of run flow_6 was not recorded (section 7.2).
+* The block is not signed off. Run flow_6 misses the antenna rule on three
+  nets, slew at ss on scan_en into the SRAM clock gates, clk_core port
+  register spread (0.581 ns against 0.5 ns at ss) and routed clk_core skew
+  (0.820 ns against 0.6 ns). Idle power is 46.8% of full load against 15%.
+  The final run will change the views and every figure in these notes.
+* OpenSTA reports no internal latency for clk_lrx from the views, because
+  the model's clk_lrx pin launches no output. The insertion delay of
+  clk_lrx is held in the views' clock tree arcs and in section 3.
+* The views were read back in OpenROAD only. The GDS was not read back by the
+  check, and neither netlist was timed at the chip level.
 * A partner restart loses the words that were not acknowledged when it was
   detected. OUTSTANDING adds, at each detection, the flits written to the
   replay buffer and not acknowledged. It is 16 bits wide, saturates, and is

@@ -84,18 +84,20 @@ signoff-inputs: final
 # ----------------------------------------------------------------------------
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_ENV      = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
-                   HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ODB      = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS      = $(FLOW_RESULTS)/6_final.gds
+HANDOFF_THREADS := $(FLOW_THREADS)
+HANDOFF_VIEWS    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+                   openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl
 
-handoff: final
+# The flow runs only where its final database is missing, so that the views
+# of a finished variant never start it again.
+handoff: $(if $(wildcard $(HANDOFF_ODB)),,final)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds   $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FLOW_RESULTS)/6_final.v     $(HANDOFF_DIR)/$(TOP).v
-	cp $(FLOW_RESULTS)/6_final.spef  $(HANDOFF_DIR)/$(TOP).spef
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
-	$(HANDOFF_ENV) HANDOFF_VIEW=lef openroad -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_views.tcl
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(HANDOFF_ENV) HANDOFF_VIEW=$(corner) openroad -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_views.tcl &&) true
+	HANDOFF_VIEW=layout $(HANDOFF_VIEWS)
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_VIEW=$(corner) $(HANDOFF_VIEWS) &&) true
 
 # ----------------------------------------------------------------------------
 # Reports
