@@ -30,6 +30,7 @@ module domain_control #(
   // Domain handshakes, each in its own domain
   output logic        run_core,
   output logic        stop_request_core,
+  output logic        keep_words_core,
   input  logic        quiescent_core,
   output logic        run_ltx,
   output logic        stop_request_ltx,
@@ -99,6 +100,8 @@ module domain_control #(
   logic        in_release_set [3];
   logic        not_blocking   [3];
   logic        core_stopping;
+  logic        link_stalled;
+  logic        keep_request;
 
   logic [2:0]  stop_request;
   logic [2:0]  run_request;
@@ -417,6 +420,13 @@ module domain_control #(
     end
   end
 
+  // A full replay buffer drains only while ltx and lrx both run. Otherwise a
+  // core stop or reset requested over DOMAIN_REQ ends with the packer's words
+  // held, instead of waiting for STOP_TIMEOUT and losing them. A link reset
+  // clears those words anyway and keeps its forced stop.
+  assign link_stalled = !((state_next[LTX] == RUNNING) || (state_next[LTX] == STARTING))
+                     || !((state_next[LRX] == RUNNING) || (state_next[LRX] == STARTING));
+
   // The reset request registers feed the synchronizers' asynchronous clears,
   // so they are decoded from the next state and held in flip-flops.
   always_ff @(posedge clock_apb or negedge reset_apb_n) begin
@@ -431,6 +441,7 @@ module domain_control #(
       end
       stop_request       <= 3'b000;
       run_request        <= 3'b111;
+      keep_request       <= 1'b0;
       reset_assert       <= 3'b000;
       stop_timeout_event <= 1'b0;
     end else begin
@@ -452,6 +463,7 @@ module domain_control #(
         run_request[d]  <= (state_next[d] == RUNNING) || (state_next[d] == STARTING) || (state_next[d] == STOPPING);
         reset_assert[d] <= (state_next[d] == RESETTING) || (state_next[d] == LOST);
       end
+      keep_request       <= link_stalled && !member_next[CORE];
       stop_timeout_event <= timed_out[CORE] || timed_out[LTX] || timed_out[LRX];
     end
   end
@@ -510,11 +522,11 @@ module domain_control #(
     .reset_n   (config_reset_core_n)
   );
 
-  sync_stage #(.WIDTH(2)) u_core_request_sync (
+  sync_stage #(.WIDTH(3)) u_core_request_sync (
     .clock    (clock_core),
     .reset_n  (block_reset_core_n),
-    .data_in  ({run_request[CORE], stop_request[CORE]}),
-    .data_out ({core_run_sync, stop_request_core})
+    .data_in  ({run_request[CORE], stop_request[CORE], keep_request}),
+    .data_out ({core_run_sync, stop_request_core, keep_words_core})
   );
 
   // The run enable stays low for 3 cycles after the reset ends, while the

@@ -76,6 +76,7 @@ module riverton_d2d
   logic                     run_ltx;
   logic                     run_lrx;
   logic                     stop_request_core;
+  logic                     keep_words_core;
   logic                     stop_request_ltx;
   logic                     stop_request_lrx;
   logic                     quiescent_core;
@@ -257,6 +258,7 @@ module riverton_d2d
     .config_reset_lrx_n  (config_reset_lrx_n),
     .run_core            (run_core),
     .stop_request_core   (stop_request_core),
+    .keep_words_core     (keep_words_core),
     .quiescent_core      (quiescent_core),
     .run_ltx             (run_ltx),
     .stop_request_ltx    (stop_request_ltx),
@@ -369,6 +371,7 @@ module riverton_d2d
     .fab_in_ready  (fab_in_ready),
     .flush_cycles  (flush_cycles_core),
     .stop_request  (stop_request_core),
+    .keep_words    (keep_words_core),
     .accept_enable (run_core),
     .write_valid   (packer_write_valid),
     .write_ready   (packer_write_ready),

@@ -8,9 +8,7 @@ module tx_packer
   input  logic                     clock,
   input  logic                     run,
   input  logic                     reset_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                     block_reset_n,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic                     test_enable,
   output logic                     quiescent,
 
@@ -20,6 +18,7 @@ module tx_packer
 
   input  logic [15:0]              flush_cycles,
   input  logic                     stop_request,
+  input  logic                     keep_words,
   input  logic                     accept_enable,
 
   output logic                     write_valid,
@@ -127,10 +126,12 @@ module tx_packer
 
   assign write_valid_next = form_flit | (write_valid & !write_ready);
 
-  always_ff @(posedge gated_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // The held words and the formed flit are cleared by the block reset alone.
+  // A core stop may end with them held while the replay buffer is full, and
+  // a domain reset after that stop must not lose them.
+  always_ff @(posedge gated_clock or negedge block_reset_n) begin
+    if (!block_reset_n) begin
       word_count  <= 2'd0;
-      idle_count  <= 16'd0;
       write_valid <= 1'b0;
       write_words <= 3'd0;
     end
@@ -138,15 +139,22 @@ module tx_packer
       word_count  <= word_count_next;
       write_valid <= write_valid_next;
 
+      if (form_flit) begin
+        write_words <= flit_words;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      idle_count <= 16'd0;
+    end
+    else begin
       if (accept | form_flit) begin
         idle_count <= 16'd0;
       end
       else if ((word_count != 2'd0) & (idle_count != 16'hffff)) begin
         idle_count <= idle_count + 16'd1;
-      end
-
-      if (form_flit) begin
-        write_words <= flit_words;
       end
     end
   end
@@ -165,6 +173,9 @@ module tx_packer
     end
   end
 
-  assign quiescent = (word_count == 2'd0) & !write_valid;
+  // Quiescent when empty, or when keep_words says that the replay buffer
+  // cannot drain and the formed flit waits for it. The words then stay in
+  // these registers across the stop.
+  assign quiescent = ((word_count == 2'd0) & !write_valid) | (keep_words & write_valid & !write_ready);
 
 endmodule
