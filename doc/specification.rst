@@ -790,10 +790,14 @@ domain always follows a forced stop. A restart opens the gates again. The
 loss of clk_lrx stops the lrx domain at once, which is safe because the clock
 simply stops and every crossing pointer is Gray coded.
 
-A core stop completes only after the replay buffer has taken the packer's
-words, and a full replay buffer drains only while the ltx and lrx domains
-run. A running ltx or lrx domain therefore takes no request while a core
-stop is under way, and its request waits until the core is stopped or in
+A full replay buffer drains only while the ltx and lrx domains both run.
+While they do, a core stop completes only after the replay buffer has taken
+the packer's words. While either is not running, a core stop or reset
+requested over DOMAIN_REQ completes without space in the buffer. The words
+that the buffer cannot take then stay in the packer's registers across the
+stop and are written after the restart. A running ltx or lrx domain takes no
+request while a core stop is under way, so that the packer flushes while the
+link can still drain, and its request waits until the core is stopped or in
 reset.
 
 The Stop and Restart Specification gives the per-domain state machine, the
@@ -816,9 +820,10 @@ Reset               Asserted by              Effect                             
 rst_n               pin                      every register of the block, crossing registers     100 ns, and longer than the link flight
                                              included. This end restarts from sequence 0 with    time (section 5.6)
                                              link_up = 0.
-core domain         DOMAIN_REQ, forced stop  packer and unpacker state, replay write side and    4 clk_apb cycles (160 ns), and until
-                                             scrubber, reorder read side. The write and release  the reset is seen to have reached the
-                                             pointers are kept.                                  domain
+core domain         DOMAIN_REQ, forced stop  packer flush timer and fab_in_ready, unpacker       4 clk_apb cycles (160 ns), and until
+                                             state, replay write side and scrubber, reorder      the reset is seen to have reached the
+                                             read side. The write and release pointers and the   domain
+                                             packer's held words and formed flit are kept.
 ltx domain          DOMAIN_REQ, forced stop  framer, replay read side, transmit tracker. The     as core
                                              sent bitmap is cleared, ack_base is reloaded from
                                              the free pointer, next_new = min(write pointer,
@@ -836,9 +841,8 @@ A reset requested over APB first stops the domain, so it loses, duplicates
 and reorders no word. A forced reset, after a stop that timed out or with the
 clock absent, still loses nothing in the ltx or lrx domain, because the
 partner resends whatever was not acknowledged. A forced core reset discards
-at most the words that the packer holds (a partial flit and a formed flit
-that the replay buffer has not yet taken) and the words of the flit in
-delivery that the fabric has not taken. It never duplicates or reorders a
+at most the words of the flit in delivery that the fabric has not taken.
+The packer's words are kept. It never duplicates or reorders a
 word. A forced reset is asserted only after the domain's gates have closed
 or while its clock is absent, so it never tears a register that survives it.
 
