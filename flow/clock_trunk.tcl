@@ -18,7 +18,8 @@ set ::trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 # at register, gate and SRAM clock pins. A clkbuf_16 then drives about
 # 0.1 pF and a clkinv_16 about 0.17 pF, one of whose inputs is 0.038 pF.
 # Clusters of 32 registers within 200 um and trunk wires of 1,000 um gave
-# up to 0.17 and 0.36 ns (run cts_2).
+# up to 0.17 and 0.36 ns (run cts_2). Every cell is placed here at its
+# largest drive and sized to its load by flow/clock_balance.tcl.
 set ::cluster_sinks     16
 set ::cluster_span      140
 set ::driver_fanout     10
@@ -94,12 +95,13 @@ proc span {loads} {
 # ----------------------------------------------------------------------------
 
 # A clkbuf_16 (or with an output Y, a clkinv_16) at (x, y) with a new
-# output net; returns the instance.
+# output net; returns the instance. The net takes the instance's name with
+# a suffix, since the SPEF name map cannot hold one name twice.
 proc trunk_buffer {prefix x y {output X}} {
   set name [format "%s_%d" $prefix [incr ::trunk_count($prefix)]]
   set master [expr {$output eq "Y" ? $::trunk_inverter : $::trunk_buffer}]
   set inst [odb::dbInst_create $::trunk_block $master $name]
-  set net  [odb::dbNet_create $::trunk_block $name]
+  set net  [odb::dbNet_create $::trunk_block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm $output] connect $net
   lassign [free_point $x $y] x y

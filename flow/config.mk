@@ -91,16 +91,19 @@ export CAP_MARGIN         = 20
 # ----------------------------------------------------------------------------
 
 # The clock trees are built by the hook, which leaves the flow's tree
-# builder nothing to build, and their branches are balanced in the hook
-# after it (run cts_1). Port budgets follow the built tree, so timing repair
-# runs there too, after the SDC is read again.
+# builder nothing to build; their cells are sized and their branches
+# balanced in the hook after it (run cts_1), and again on the global
+# routes. Port budgets follow the built tree, so timing repair runs there
+# too, after the SDC is read again.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-# Hold met by 0.05 ns after the tree ended 0.015 ns short once routed and
-# extracted with the flow's nominal rules (run flow_4); the margin also
-# leaves room for sign-off's minimum-RC fast corner.
-export HOLD_SLACK_MARGIN      = 0.25
+# Hold at ff lost 0.067 ns from the repair after the tree to the routed
+# extraction in run flow_4 (+0.052 to -0.015 ns), and 0.088 ns to
+# sign-off's minimum-RC fast corner in run flow_6 (+0.246 to +0.158 ns).
+# The margin covers the larger loss with 0.03 ns to spare; 0.25 cost about
+# 2,700 hold buffers (run cts_2).
+export HOLD_SLACK_MARGIN      = 0.12
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -110,14 +113,5 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # The flow's own antenna repair after global routing has no ratio margin;
-# the hook runs it with one instead.
+# the hook runs it with one instead, after the trees are balanced again.
 export SKIP_ANTENNA_REPAIR = 1
-
-# ----------------------------------------------------------------------------
-# Final report
-# ----------------------------------------------------------------------------
-
-# Names that the SPEF reader cannot resolve (backslashes from the placement
-# hook of run flow_6, nets named like instances by the tree hook) are mended
-# before the final database and its SPEF are written.
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco_names.tcl

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Antenna and electrical fixes on the routed database
+# eco.tcl    Antenna fixes on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,98 +8,120 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-source [file dirname [info script]]/eco_names.tcl
-
 # ----------------------------------------------------------------------------
 # Violations as the router's checker reads them
 # ----------------------------------------------------------------------------
 
+# For each violating pin, the net and the largest ratio over its limit
 set before $::env(REPORTS_DIR)/eco_antennas_before.log
 check_antennas -report_file $before
-
 set violations {}
 set channel [open $before]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
     set pin ""
   } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-    set pin $name
-  } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-    dict set violations $pin $net
+    set pin [string map {\\ {}} $name]
+  } elseif {[regexp {(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio]} {
+  } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $pin ne ""} {
+    set excess [expr {$ratio / max($required, 1.0)}]
+    set deficit [expr {$ratio - $required}]
+    if {![dict exists $violations $pin] || [lindex [dict get $violations $pin] 1] < $excess} {
+      dict set violations $pin [list $net $excess $deficit]
+    }
   }
 }
 close $channel
 puts "ECO antenna pins: [dict size $violations]"
 
-# ECO_ANTENNA=0 writes the database with its names mended only.
-if {[info exists ::env(ECO_ANTENNA)] && $::env(ECO_ANTENNA) eq "0"} {
-  set violations {}
+# Gate area of each input pin, from the cell LEF
+set gate_area {}
+set channel [open $::env(SC_LEF)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+  if {[regexp {^\s+PIN\s+(\S+)} $line -> lef_pin]} continue
+  if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} { dict set gate_area $macro/$lef_pin $area }
+}
+close $channel
+
+if {[dict size $violations] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  return
 }
 
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
-# ECO_REPAIR=0 leaves out the electrical repair.
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-
-if {[dict size $violations] > 0 || $repair} {
 remove_fillers
 global_route -start_incremental
+set touched {}
+set added   {}
 
-# Masters and net pins before the edits
-set master_before {}
-foreach inst [$block getInsts] { dict set master_before [$inst getName] [[$inst getMaster] getName] }
-set pins_before {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  dict set pins_before [$net getName] [lsort $pins]
-}
+# A pin a little over its limit gets diodes beside it. The metal side-area
+# limit of sky130 rises by about 400 for each um2 of diffusion on the net,
+# so a diode_2 (0.4347 um2) buys 174; the count carries a margin of 30%
+# for the new wire. A pin further over gets a buffer beside it, whose
+# larger input gate takes the long wire; the gate itself then sees only
+# the buffer's short output wire. One gate's ratio of 2.7 times its limit
+# on met5 needed about 30 diodes (run flow_6).
+set diode_limit  8
+set diode_gain   174.0
+set margin       1.3
+set buffer_cells {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+                  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
-# A buffer beside each gate that breaks the antenna rule. The long wire then
-# ends on a buffer of larger gate area, and the gate sees only the buffer's
-# short output wire. Diodes beside these pins did not clear them in the
-# flow's five rounds.
 set index 0
-dict for {pin net_name} $violations {
-  set pin   [string map {\\ {}} $pin]
+dict for {pin violation} $violations {
+  lassign $violation net_name excess deficit
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 951 "antenna pin $pin is not in the database"
   }
+  set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [get_nets [[$iterm getNet] getName]] \
-    -load_pins [get_pins $pin] -location $location \
-    -buffer_name eco_antenna_$index -net_name eco_antenna_net_$index
-  incr index
-}
-
-# The tree hook moved the clock gates to the clock pins after the
-# placement repair, and the later repairs left scan_en alone under its
-# case analysis, so its wires to the gates' SCE pins reached 2.3 ns of slew
-# at ss (sign-off of run flow_6). The repair runs here with the test inputs
-# free, at the flow's margins.
-if {$repair} {
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
-}
-
-# Only new and resized cells move: every other placed cell is locked around
-# the legalization, since a moved neighbour would keep its old wires.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $master_before $name] || [dict get $master_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  set diodes [expr {int(ceil($deficit * $margin / $diode_gain))}]
+  if {$diodes <= $diode_limit} {
+    for {set i 0} {$i < $diodes} {incr i} {
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[incr index]]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend added $diode
+    }
+    dict set touched [$net getName] 1
+    puts "ECO $pin: $diodes diodes (ratio [format %.2f $excess] of its limit)"
+    continue
   }
+  set pin_area [dict get $gate_area [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+  set chosen [lindex $buffer_cells end]
+  foreach cell $buffer_cells {
+    if {[dict get $gate_area $cell/A] >= $pin_area * $excess * $margin} {
+      set chosen $cell
+      break
+    }
+  }
+  set name eco_antenna_buffer_[incr index]
+  insert_buffer -buffer_cell $chosen -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 954 "buffer $name was not inserted"
+  }
+  lappend added $buffer
+  dict set touched [$net getName] 1
+  dict set touched [[[$buffer findITerm X] getNet] getName] 1
+  puts "ECO $pin: $chosen (ratio [format %.2f $excess] of its limit)"
 }
+
+# Only the new cells move: every other placed cell is locked around the
+# legalization, since a moved neighbour would keep its old wires.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -107,28 +129,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-puts "ECO changed cells: [llength $changed]"
 
-# Nets of changed cells and nets whose pins changed are routed again.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-  }
-}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-    dict set touched $name 1
-  }
-}
+# The changed nets alone lose their wires and are routed again.
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
 }
 puts "ECO nets routed again: $rerouted"
 global_route -end_incremental
@@ -137,40 +145,12 @@ global_route -end_incremental
 # Detailed route, fill and write
 # ----------------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. The pin is read back from this stage's log, its
-# net's wires are destroyed too, and the route is run again.
-set stage_log $::env(LOG_DIR)/6_0_eco.log
-for {set attempt 0} {$attempt < 8} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}]} {
-    break
-  }
-  set channel [open $stage_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {[llength $pins] == 0} {
-    utl::error FLW 952 "detailed route failed without a pin access error"
-  }
-  set pin      [lindex $pins end]
-  set divider  [string last / $pin]
-  set inst     [$block findInst [string range $pin 0 [expr {$divider - 1}]]]
-  set iterm    NULL
-  if {$inst ne "NULL"} { set iterm [$inst findITerm [string range $pin [expr {$divider + 1}] end]] }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 953 "no net at $pin"
-  }
-  puts "ECO routes the net at $pin again"
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  global_route -start_incremental
-  global_route -end_incremental
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -173,11 +173,11 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The base variant's routed results are copied to a variant of their own,
-# mended by flow/eco.tcl, reported and streamed again. The results stay in
-# that variant; they replace the sign-off files only by hand, once judged
-# (run eco_1 made them worse).
+# where flow/eco.tcl places diodes or buffers at the antenna pins and routes
+# only the nets it changed; the variant is then reported and streamed again.
+# The results stay in that variant and replace the sign-off files only by
+# hand, once judged.
 ECO_VARIANT ?= eco
-ECO_ANTENNA ?= 1
 ECO_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS)
 
@@ -186,5 +186,5 @@ eco:
 	  rm -rf $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) && \
 	  cp -a $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/base $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) &&) true
 	rm -f $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
-	ECO_ANTENNA=$(ECO_ANTENNA) $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_MAKE) do-6_report do-gds
