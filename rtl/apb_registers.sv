@@ -5,6 +5,7 @@
 module apb_registers (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   // APB4 target. The two low address bits and the upper data bits are unused.
   // verilator lint_off UNUSEDSIGNAL
@@ -189,6 +190,9 @@ module apb_registers (
   logic        counter_clear;
   logic [15:0] counter   [COUNTERS];
   logic [1:0]  increment [COUNTERS];
+  logic        counting;
+  logic        read_clock;
+  logic        counter_clock;
   logic [9:0]  outstanding_flits;
   logic        outstanding_update;
   logic [15:0] outstanding;
@@ -335,11 +339,18 @@ module apb_registers (
   // Read data and error are taken in the setup phase, so the access phase
   // drives them from flip-flops with no wait state. The capture reads
   // settle[1], which is the value of accepting in the access phase.
-  always_ff @(posedge clock or negedge reset_n) begin
+  clock_gate u_gate_read (
+    .clock       (clock),
+    .enable      (setup),
+    .test_enable (test_enable),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge reset_n) begin
     if (!reset_n) begin
       prdata  <= 32'd0;
       pslverr <= 1'b1;
-    end else if (setup) begin
+    end else begin
       prdata  <= (pwrite || !settle[1]) ? 32'd0 : read_value;
       pslverr <= !settle[1] || !mapped || (pwrite && read_only);
     end
@@ -463,8 +474,23 @@ module apb_registers (
   assign increment[NAKS_STALE]            = {1'b0, nak_stale_pulse};
   assign increment[NAKS_DROPPED]          = {1'b0, nak_dropped_pulse};
 
+  // The counters are clocked only in cycles with an event or a clear.
+  always_comb begin
+    counting = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counting = counting | (increment[i] != 2'd0);
+    end
+  end
+
+  clock_gate u_gate_counters (
+    .clock       (clock),
+    .enable      (counter_clear | counting),
+    .test_enable (test_enable),
+    .gated_clock (counter_clock)
+  );
+
   // Saturating counts. A clear in the cycle of an event drops that event.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge counter_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
         counter[i] <= 16'd0;

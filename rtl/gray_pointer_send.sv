@@ -3,10 +3,13 @@
 // ----------------------------------------------------------------------------
 
 module gray_pointer_send #(
-  parameter int WIDTH = 10
+  parameter int WIDTH = 10,
+  parameter bit GATED = 1'b1
 ) (
   input  logic               clock,
+  input  logic               test_enable,
   input  logic               block_reset_n,
+  input  logic               scrub_tick,
   input  logic [WIDTH-1:0]   target,
   input  logic               load,
   input  logic               hold,
@@ -34,6 +37,7 @@ module gray_pointer_send #(
   logic             ahead_next;
   logic [WIDTH-1:0] next_value;
   logic [WIDTH-1:0] next_gray;
+  logic             copy_clock;
 
   // ---------------------------------------------------------------------------
   // Vote
@@ -80,13 +84,32 @@ module gray_pointer_send #(
   assign ahead_next = !load & (step ? ahead_two : ahead_one);
 
   // ---------------------------------------------------------------------------
+  // Copy clock gate
+  // ---------------------------------------------------------------------------
+
+  // The copies are clocked while the value walks or is about to, and on
+  // every scrub tick, which rewrites them from the vote so that an upset copy
+  // lives one tick period at most. A sender on a gated clock is rewritten
+  // whenever that clock runs.
+  if (GATED) begin : g_gate
+    clock_gate u_gate_copies (
+      .clock       (clock),
+      .enable      (load | ahead | ahead_one | scrub_tick),
+      .test_enable (test_enable),
+      .gated_clock (copy_clock)
+    );
+  end
+  else begin : g_clock
+    assign copy_clock = clock;
+  end
+
+  // ---------------------------------------------------------------------------
   // Copies
   // ---------------------------------------------------------------------------
 
-  // All copies are rewritten from the vote every cycle. The Gray copies leave
-  // the domain straight from their flops.
+  // The Gray copies leave the domain straight from their flops.
   (* keep *)
-  always_ff @(posedge clock or negedge block_reset_n) begin
+  always_ff @(posedge copy_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       binary_a <= '0;
       ahead_a  <= 1'b0;
@@ -97,7 +120,7 @@ module gray_pointer_send #(
   end
 
   (* keep *)
-  always_ff @(posedge clock or negedge block_reset_n) begin
+  always_ff @(posedge copy_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       binary_b <= '0;
       ahead_b  <= 1'b0;
@@ -108,7 +131,7 @@ module gray_pointer_send #(
   end
 
   (* keep *)
-  always_ff @(posedge clock or negedge block_reset_n) begin
+  always_ff @(posedge copy_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       binary_c <= '0;
       ahead_c  <= 1'b0;
@@ -119,7 +142,7 @@ module gray_pointer_send #(
   end
 
   (* keep *)
-  always_ff @(posedge clock or negedge block_reset_n) begin
+  always_ff @(posedge copy_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       copy_a <= '0;
     end else begin
@@ -128,7 +151,7 @@ module gray_pointer_send #(
   end
 
   (* keep *)
-  always_ff @(posedge clock or negedge block_reset_n) begin
+  always_ff @(posedge copy_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       copy_b <= '0;
     end else begin
@@ -137,7 +160,7 @@ module gray_pointer_send #(
   end
 
   (* keep *)
-  always_ff @(posedge clock or negedge block_reset_n) begin
+  always_ff @(posedge copy_clock or negedge block_reset_n) begin
     if (!block_reset_n) begin
       copy_c <= '0;
     end else begin

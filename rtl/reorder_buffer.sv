@@ -15,6 +15,7 @@ module reorder_buffer
   input  logic                     run_lrx,
   input  logic                     reset_lrx_n,
   input  logic                     block_reset_lrx_n,
+  input  logic                     refresh_lrx,
   output logic                     quiescent_lrx,
 
   input  logic                     write_valid,
@@ -37,6 +38,7 @@ module reorder_buffer
   input  logic                     run_core,
   input  logic                     reset_core_n,
   input  logic                     block_reset_core_n,
+  input  logic                     refresh_core,
   output logic                     quiescent_core,
 
   output logic [SEQ_WIDTH-1:0]     head_pointer_core,
@@ -77,6 +79,7 @@ module reorder_buffer
   logic                     write_clock;
   logic                     stage_clock;
   logic                     scrub_clock;
+  logic                     interval_clock;
   logic [1:0]               lrx_start_count;
   logic                     lrx_started;
   logic [3*SEQ_WIDTH-1:0]   head_gray;
@@ -175,9 +178,18 @@ module reorder_buffer
     .gated_clock (stage_clock)
   );
 
+  // The interval counter has its own gate, so the scrubber's registers are
+  // clocked only from the cycle that a scrub falls due until it is done.
+  clock_gate u_gate_interval (
+    .clock       (clock_lrx),
+    .enable      (run_lrx & (scrub_interval != 16'd0) & (scrub_state == SCRUB_IDLE)),
+    .test_enable (test_enable),
+    .gated_clock (interval_clock)
+  );
+
   clock_gate u_gate_scrub (
     .clock       (clock_lrx),
-    .enable      (run_lrx & ((scrub_interval != 16'd0) | (scrub_state != SCRUB_IDLE))),
+    .enable      (run_lrx & (scrub_due | (scrub_state != SCRUB_IDLE))),
     .test_enable (test_enable),
     .gated_clock (scrub_clock)
   );
@@ -193,7 +205,9 @@ module reorder_buffer
     .WIDTH (SEQ_WIDTH)
   ) u_head_sender (
     .clock         (clock_lrx),
+    .test_enable   (test_enable),
     .block_reset_n (block_reset_lrx_n),
+    .scrub_tick    (refresh_lrx),
     .target        (head_sender_target),
     .load          (1'b0),
     .hold          (1'b0),
@@ -386,13 +400,25 @@ module reorder_buffer
     .data_out (scrub_grant)
   );
 
+  // Interval counter
+  always_ff @(posedge interval_clock or negedge reset_lrx_n) begin
+    if (!reset_lrx_n) begin
+      scrub_count <= 16'd0;
+    end
+    else if (scrub_due) begin
+      scrub_count <= 16'd0;
+    end
+    else begin
+      scrub_count <= scrub_count + 16'd1;
+    end
+  end
+
   // The request is cleared by the lrx reset, which is held while clk_lrx is
   // lost, so a write-back that was waiting is dropped with it. It is held
   // for one cycle after the write-back leaves the stage.
   always_ff @(posedge scrub_clock or negedge reset_lrx_n) begin
     if (!reset_lrx_n) begin
       scrub_state   <= SCRUB_IDLE;
-      scrub_count   <= 16'd0;
       scrub_seq     <= '0;
       scrub_cancel  <= 1'b0;
       scrub_request <= 1'b0;
@@ -400,10 +426,8 @@ module reorder_buffer
     else begin
       case (scrub_state)
         SCRUB_IDLE: begin
-          scrub_count  <= scrub_count + 16'd1;
           scrub_cancel <= 1'b0;
           if (scrub_due) begin
-            scrub_count <= 16'd0;
             if (scrub_live) begin
               scrub_state <= SCRUB_READ;
               if (!scrub_inside) begin
@@ -549,7 +573,9 @@ module reorder_buffer
     .WIDTH (SEQ_WIDTH)
   ) u_release_sender (
     .clock         (clock_core),
+    .test_enable   (test_enable),
     .block_reset_n (block_reset_core_n),
+    .scrub_tick    (refresh_core),
     .target        (release_sender_target),
     .load          (1'b0),
     .hold          (release_hold),
@@ -588,7 +614,9 @@ module reorder_buffer
     .WIDTH (SEQ_WIDTH)
   ) u_ack_sender (
     .clock         (clock_core),
+    .test_enable   (test_enable),
     .block_reset_n (block_reset_core_n),
+    .scrub_tick    (refresh_core),
     .target        (ack_target),
     .load          (1'b0),
     .hold          (1'b0),

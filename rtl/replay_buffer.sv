@@ -14,6 +14,7 @@ module replay_buffer
   input  logic                     run_core,
   input  logic                     reset_core_n,
   input  logic                     block_reset_core_n,
+  input  logic                     refresh_core,
   output logic                     quiescent_core,
 
   input  logic                     write_valid,
@@ -32,6 +33,7 @@ module replay_buffer
   input  logic                     run_ltx,
   input  logic                     reset_ltx_n,
   input  logic                     block_reset_ltx_n,
+  input  logic                     refresh_ltx,
   output logic                     quiescent_ltx,
 
   input  logic                     read_valid,
@@ -70,6 +72,7 @@ module replay_buffer
   logic                     write_clock;
   logic                     stage_clock;
   logic                     scrub_clock;
+  logic                     interval_clock;
   logic [1:0]               core_start_count;
   logic                     core_started;
   logic [SEQ_WIDTH-1:0]     write_pointer;
@@ -162,9 +165,18 @@ module replay_buffer
     .gated_clock (stage_clock)
   );
 
+  // The interval counter has its own gate, so the scrubber's registers are
+  // clocked only from the cycle that a scrub falls due until it is done.
+  clock_gate u_gate_interval (
+    .clock       (clock_core),
+    .enable      (run_core & (scrub_interval != 16'd0) & (scrub_state == SCRUB_IDLE)),
+    .test_enable (test_enable),
+    .gated_clock (interval_clock)
+  );
+
   clock_gate u_gate_scrub (
     .clock       (clock_core),
-    .enable      (run_core & ((scrub_interval != 16'd0) | (scrub_state != SCRUB_IDLE))),
+    .enable      (run_core & (scrub_due | (scrub_state != SCRUB_IDLE))),
     .test_enable (test_enable),
     .gated_clock (scrub_clock)
   );
@@ -177,7 +189,9 @@ module replay_buffer
     .WIDTH (SEQ_WIDTH)
   ) u_write_sender (
     .clock         (clock_core),
+    .test_enable   (test_enable),
     .block_reset_n (block_reset_core_n),
+    .scrub_tick    (refresh_core),
     .target        (write_pointer),
     .load          (1'b0),
     .hold          (1'b0),
@@ -395,11 +409,23 @@ module replay_buffer
     .data_out (scrub_grant)
   );
 
+  // Interval counter
+  always_ff @(posedge interval_clock or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      scrub_count <= 16'd0;
+    end
+    else if (scrub_due) begin
+      scrub_count <= 16'd0;
+    end
+    else begin
+      scrub_count <= scrub_count + 16'd1;
+    end
+  end
+
   // The request is held for one cycle after the write-back leaves the stage.
   always_ff @(posedge scrub_clock or negedge reset_core_n) begin
     if (!reset_core_n) begin
       scrub_state   <= SCRUB_IDLE;
-      scrub_count   <= 16'd0;
       scrub_seq     <= '0;
       scrub_cancel  <= 1'b0;
       scrub_request <= 1'b0;
@@ -407,10 +433,8 @@ module replay_buffer
     else begin
       case (scrub_state)
         SCRUB_IDLE: begin
-          scrub_count  <= scrub_count + 16'd1;
           scrub_cancel <= 1'b0;
           if (scrub_due) begin
-            scrub_count <= 16'd0;
             if (scrub_live) begin
               scrub_state <= SCRUB_READ;
               if (!scrub_inside) begin
@@ -556,7 +580,9 @@ module replay_buffer
     .WIDTH (SEQ_WIDTH)
   ) u_free_sender (
     .clock         (clock_ltx),
+    .test_enable   (test_enable),
     .block_reset_n (block_reset_ltx_n),
+    .scrub_tick    (refresh_ltx),
     .target        (free_sender_target),
     .load          (1'b0),
     .hold          (free_hold),

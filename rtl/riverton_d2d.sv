@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module riverton_d2d
+  import riverton_pkg::REFRESH_CYCLES;
   import riverton_pkg::SEQ_WIDTH;
   import riverton_pkg::PAYLOAD_WIDTH;
   import riverton_pkg::HEADER_DATA;
@@ -60,6 +61,19 @@ module riverton_d2d
   // ==========================================================================
   // Nets
   // ==========================================================================
+
+  // Refresh timers
+  localparam int REFRESH_WIDTH = $clog2(REFRESH_CYCLES);
+
+  logic                     refresh_clock_core;
+  logic [REFRESH_WIDTH-1:0] refresh_count_core;
+  logic                     refresh_core;
+  logic                     refresh_clock_ltx;
+  logic [REFRESH_WIDTH-1:0] refresh_count_ltx;
+  logic                     refresh_ltx;
+  logic                     refresh_clock_lrx;
+  logic [REFRESH_WIDTH-1:0] refresh_count_lrx;
+  logic                     refresh_lrx;
 
   // Resets and domain control
   logic                     reset_apb_n;
@@ -280,6 +294,7 @@ module riverton_d2d
   apb_registers u_apb_registers (
     .clock                       (clk_apb),
     .reset_n                     (reset_apb_n),
+    .test_enable                 (scan_en),
     .paddr                       (apb_paddr),
     .psel                        (apb_psel),
     .penable                     (apb_penable),
@@ -356,6 +371,76 @@ module riverton_d2d
   );
 
   // ==========================================================================
+  // Refresh timers
+  // ==========================================================================
+
+  // Each stoppable domain has one timer, whose tick rewrites the voted
+  // bitmaps and the Gray pointer copies from their vote every REFRESH_CYCLES
+  // cycles of the running domain.
+  clock_gate u_gate_refresh_core (
+    .clock       (clk_core),
+    .enable      (run_core),
+    .test_enable (scan_en),
+    .gated_clock (refresh_clock_core)
+  );
+
+  voted_register #(
+    .WIDTH (REFRESH_WIDTH)
+  ) u_refresh_core (
+    .clock    (refresh_clock_core),
+    .reset_n  (reset_core_n),
+    .enable   (1'b1),
+    .data_in  (refresh_count_core + 1'b1),
+    .upset    ('0),
+    .data_out (refresh_count_core),
+    .disagree ()
+  );
+
+  assign refresh_core = run_core & (refresh_count_core == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
+
+  clock_gate u_gate_refresh_ltx (
+    .clock       (clk_ltx),
+    .enable      (run_ltx),
+    .test_enable (scan_en),
+    .gated_clock (refresh_clock_ltx)
+  );
+
+  voted_register #(
+    .WIDTH (REFRESH_WIDTH)
+  ) u_refresh_ltx (
+    .clock    (refresh_clock_ltx),
+    .reset_n  (reset_ltx_n),
+    .enable   (1'b1),
+    .data_in  (refresh_count_ltx + 1'b1),
+    .upset    ('0),
+    .data_out (refresh_count_ltx),
+    .disagree ()
+  );
+
+  assign refresh_ltx = run_ltx & (refresh_count_ltx == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
+
+  clock_gate u_gate_refresh_lrx (
+    .clock       (clk_lrx),
+    .enable      (run_lrx),
+    .test_enable (scan_en),
+    .gated_clock (refresh_clock_lrx)
+  );
+
+  voted_register #(
+    .WIDTH (REFRESH_WIDTH)
+  ) u_refresh_lrx (
+    .clock    (refresh_clock_lrx),
+    .reset_n  (reset_lrx_n),
+    .enable   (1'b1),
+    .data_in  (refresh_count_lrx + 1'b1),
+    .upset    ('0),
+    .data_out (refresh_count_lrx),
+    .disagree ()
+  );
+
+  assign refresh_lrx = run_lrx & (refresh_count_lrx == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
+
+  // ==========================================================================
   // Transmit path
   // ==========================================================================
 
@@ -385,6 +470,7 @@ module riverton_d2d
     .run_core            (run_core),
     .reset_core_n        (reset_core_n),
     .block_reset_core_n  (block_reset_core_n),
+    .refresh_core        (refresh_core),
     .quiescent_core      (replay_quiescent_core),
     .write_valid         (packer_write_valid),
     .write_ready         (packer_write_ready),
@@ -400,6 +486,7 @@ module riverton_d2d
     .run_ltx             (run_ltx),
     .reset_ltx_n         (reset_ltx_n),
     .block_reset_ltx_n   (block_reset_ltx_n),
+    .refresh_ltx         (refresh_ltx),
     .quiescent_ltx       (replay_quiescent_ltx),
     .read_valid          (replay_read_valid),
     .read_ready          (replay_read_ready),
@@ -465,6 +552,7 @@ module riverton_d2d
     .reset_n          (reset_ltx_n),
     .block_reset_n    (block_reset_ltx_n),
     .test_enable      (scan_en),
+    .refresh          (refresh_ltx),
     .quiescent        (tracker_tx_quiescent),
     .partner_ack_gray (partner_ack_gray),
     .nak_valid        (nak_intake_valid),
@@ -536,6 +624,7 @@ module riverton_d2d
     .reset_n       (reset_lrx_n),
     .block_reset_n (block_reset_lrx_n),
     .test_enable   (scan_en),
+    .refresh       (refresh_lrx),
     .quiescent     (tracker_rx_quiescent),
     .flit_valid    (flit_valid),
     .flit_good     (flit_good),
@@ -567,6 +656,7 @@ module riverton_d2d
     .run_lrx              (run_lrx),
     .reset_lrx_n          (reset_lrx_n),
     .block_reset_lrx_n    (block_reset_lrx_n),
+    .refresh_lrx          (refresh_lrx),
     .quiescent_lrx        (reorder_quiescent_lrx),
     .write_valid          (tracker_write_valid),
     .write_seq            (tracker_write_seq),
@@ -585,6 +675,7 @@ module riverton_d2d
     .run_core             (run_core),
     .reset_core_n         (reset_core_n),
     .block_reset_core_n   (block_reset_core_n),
+    .refresh_core         (refresh_core),
     .quiescent_core       (reorder_quiescent_core),
     .head_pointer_core    (reorder_head_pointer_core),
     .read_valid           (reorder_read_valid),

@@ -48,7 +48,13 @@ module rx_deframer
   localparam int LOCK_FLITS = 4;
 
   logic                     gated_input_clock;
+  logic                     beat_clock;
   logic                     gated_clock;
+  logic                     frame_enable;
+  logic                     beat1_load;
+  logic                     beat0_clock;
+  logic                     beat1_clock;
+  logic                     complete_clock;
   logic                     activity;
   logic                     pulses_pending;
 
@@ -110,12 +116,47 @@ module rx_deframer
     .gated_clock (gated_input_clock)
   );
 
+  // The beat registers load only on a valid beat. The register that samples
+  // phy_rx_valid stays on the run gate, so the first beat is still taken.
+  clock_gate u_gate_beat (
+    .clock       (clock),
+    .enable      (run & phy_rx_valid),
+    .test_enable (test_enable),
+    .gated_clock (beat_clock)
+  );
+
   // Pulses are cleared even with run low, so a stop never holds one.
+  assign frame_enable = (run & activity) | pulses_pending;
+
   clock_gate u_gate_frame (
     .clock       (clock),
-    .enable      ((run & activity) | pulses_pending),
+    .enable      (frame_enable),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
+  );
+
+  // Each hold register of a flit is clocked only in the cycle that loads it.
+  assign beat1_load = beat_valid & !beat_start & (beat_count == 2'd1);
+
+  clock_gate u_gate_beat0 (
+    .clock       (clock),
+    .enable      (frame_enable & start_beat),
+    .test_enable (test_enable),
+    .gated_clock (beat0_clock)
+  );
+
+  clock_gate u_gate_beat1 (
+    .clock       (clock),
+    .enable      (frame_enable & beat1_load),
+    .test_enable (test_enable),
+    .gated_clock (beat1_clock)
+  );
+
+  clock_gate u_gate_complete (
+    .clock       (clock),
+    .enable      (frame_enable & complete),
+    .test_enable (test_enable),
+    .gated_clock (complete_clock)
   );
 
   // --------------------------------------------------------------------------
@@ -134,12 +175,21 @@ module rx_deframer
     end
     else begin
       beat_valid <= phy_rx_valid;
+    end
+  end
+
+  always_ff @(posedge beat_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_start <= 1'b0;
+      beat_opens <= 1'b0;
+    end
+    else begin
       beat_start <= phy_rx_start;
       beat_opens <= phy_rx_start & !stop_request;
     end
   end
 
-  always_ff @(posedge gated_input_clock) begin
+  always_ff @(posedge beat_clock) begin
     beat_data <= phy_rx_data;
   end
 
@@ -240,7 +290,7 @@ module rx_deframer
       if (start_beat) begin
         beat_count <= 2'd1;
       end
-      else if (beat_valid & !beat_start & (beat_count == 2'd1)) begin
+      else if (beat1_load) begin
         beat_count <= 2'd2;
       end
       else begin
@@ -271,19 +321,17 @@ module rx_deframer
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (start_beat) begin
-      beat0_hold <= beat_data;
-    end
+  always_ff @(posedge beat0_clock) begin
+    beat0_hold <= beat_data;
+  end
 
-    if (beat_valid & !beat_start & (beat_count == 2'd1)) begin
-      beat1_hold <= beat_data;
-    end
+  always_ff @(posedge beat1_clock) begin
+    beat1_hold <= beat_data;
+  end
 
-    if (complete) begin
-      last_word_hold <= beat_data[31:0];
-      flit_header    <= header_data;
-    end
+  always_ff @(posedge complete_clock) begin
+    last_word_hold <= beat_data[31:0];
+    flit_header    <= header_data;
   end
 
   // The payload is read from the beat registers in the cycle of flit_valid,
@@ -366,11 +414,15 @@ module rx_deframer
     end
   end
 
+  // The frame clock is gated already, so this sender takes no gate of its own.
   gray_pointer_send #(
-    .WIDTH (SEQ_WIDTH)
+    .WIDTH (SEQ_WIDTH),
+    .GATED (1'b0)
   ) u_ack_send (
     .clock         (gated_clock),
+    .test_enable   (test_enable),
     .block_reset_n (block_reset_n),
+    .scrub_tick    (1'b0),
     .target        (ack_target),
     .load          (1'b0),
     .hold          (1'b0),

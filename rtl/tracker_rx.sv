@@ -23,6 +23,7 @@ module tracker_rx
   input  logic                     block_reset_n,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     test_enable,
+  input  logic                     refresh,
   output logic                     quiescent,
 
   input  logic                     flit_valid,
@@ -441,6 +442,7 @@ module tracker_rx
     .run            (run),
     .test_enable    (test_enable),
     .reset_n        (reset_n),
+    .refresh        (refresh),
     .clear_all      (1'b0),
     .set_valid      (run & write_held),
     .set_index      (flit_held_index),

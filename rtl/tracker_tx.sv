@@ -17,6 +17,7 @@ module tracker_tx
   input  logic                   reset_n,
   input  logic                   block_reset_n,
   input  logic                   test_enable,
+  input  logic                   refresh,
   output logic                   quiescent,
 
   input  logic [3*SEQ_WIDTH-1:0] partner_ack_gray,
@@ -608,6 +609,7 @@ module tracker_tx
     .run            (run),
     .test_enable    (test_enable),
     .reset_n        (reset_n),
+    .refresh        (refresh),
     .clear_all      (1'b0),
     .set_valid      (set_valid),
     .set_index      (set_index),

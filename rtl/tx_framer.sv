@@ -58,6 +58,8 @@ module tx_framer
 
   logic                     gated_clock;
   logic                     gated_payload_clock;
+  logic                     gated_header_clock;
+  logic                     header_load;
   logic                     activity;
   logic                     events_pending;
 
@@ -150,6 +152,16 @@ module tx_framer
     .gated_clock (gated_payload_clock)
   );
 
+  // The header register and the flags sent with it load once per flit.
+  assign header_load = (phase == 2'd2) & launch;
+
+  clock_gate u_gate_header (
+    .clock       (clock),
+    .enable      (header_load),
+    .test_enable (test_enable),
+    .gated_clock (gated_header_clock)
+  );
+
   // --------------------------------------------------------------------------
   // Slot decision
   // --------------------------------------------------------------------------
@@ -227,10 +239,6 @@ module tx_framer
       fetch_data           <= 1'b0;
       fetch_resend         <= 1'b0;
       fetch_seq            <= '0;
-      last_was_nak         <= 1'b0;
-      poison               <= 1'b0;
-      payload_zero         <= 1'b0;
-      header_register      <= 32'd0;
       phy_tx_data          <= 64'd0;
       phy_tx_start         <= 1'b0;
       phy_tx_valid         <= 1'b0;
@@ -271,10 +279,6 @@ module tx_framer
           phy_tx_data     <= {flit_payload[31:0], header_code};
           phy_tx_start    <= 1'b1;
           phy_tx_valid    <= 1'b1;
-          header_register <= header_code;
-          poison          <= flit_poison;
-          payload_zero    <= !fetch_data;
-          last_was_nak    <= carry_nak;
         end
         else begin
           phy_tx_data  <= 64'd0;
@@ -298,6 +302,21 @@ module tx_framer
       nak_sent             <= carry_nak;
       replay_corrected     <= launch & fetch_data & read_data_valid & read_corrected;
       replay_uncorrectable <= launch & flit_poison;
+    end
+  end
+
+  always_ff @(posedge gated_header_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      last_was_nak    <= 1'b0;
+      poison          <= 1'b0;
+      payload_zero    <= 1'b0;
+      header_register <= 32'd0;
+    end
+    else begin
+      header_register <= header_code;
+      poison          <= flit_poison;
+      payload_zero    <= !fetch_data;
+      last_was_nak    <= carry_nak;
     end
   end
 

@@ -9,6 +9,7 @@ module voted_bitmap #(
   input  logic                    run,
   input  logic                    test_enable,
   input  logic                    reset_n,
+  input  logic                    refresh,
   input  logic                    clear_all,
   input  logic                    set_valid,
   input  logic [$clog2(BITS)-1:0] set_index,
@@ -21,40 +22,6 @@ module voted_bitmap #(
   output logic [BITS-1:0]         bits,
   output logic                    disagree_event
 );
-
-  import riverton_pkg::REFRESH_CYCLES;
-
-  localparam int REFRESH_WIDTH = $clog2(REFRESH_CYCLES);
-
-  // ---------------------------------------------------------------------------
-  // Refresh timer
-  // ---------------------------------------------------------------------------
-
-  logic                     refresh_clock;
-  logic [REFRESH_WIDTH-1:0] refresh_count;
-  logic                     refresh_disagree;
-  logic                     refresh;
-
-  clock_gate u_gate_refresh (
-    .clock       (clock),
-    .enable      (run),
-    .test_enable (test_enable),
-    .gated_clock (refresh_clock)
-  );
-
-  voted_register #(
-    .WIDTH (REFRESH_WIDTH)
-  ) u_refresh (
-    .clock    (refresh_clock),
-    .reset_n  (reset_n),
-    .enable   (1'b1),
-    .data_in  (refresh_count + 1'b1),
-    .upset    ('0),
-    .data_out (refresh_count),
-    .disagree (refresh_disagree)
-  );
-
-  assign refresh = (refresh_count == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
 
   // ---------------------------------------------------------------------------
   // Bitmap clock gate
@@ -143,7 +110,7 @@ module voted_bitmap #(
     if (!reset_n) begin
       disagree_event <= 1'b0;
     end else begin
-      disagree_event <= run & ((write & (|differ)) | refresh_disagree);
+      disagree_event <= run & write & (|differ);
     end
   end
 
