@@ -47,7 +47,6 @@
       "+test=workload",
       "+test=idle",
       "+test=stops",
-      "+test=resets",
       "+test=resend",
       "+test=link_errors",
       "+test=inject",
@@ -55,7 +54,8 @@
       "+test=restart",
       "+test=review",
       "+test=cases",
-      "+test=resets +seed=7"
+      "+test=findings",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,31 +2,45 @@
 # signoff.mk    Sign-off run followed by the project's own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_OUT    := $(BUILD)/signoff
-SIGNOFF_LOGS   := $(BUILD)/signoff_checks
-SIGNOFF_STAGE  := 6_final
-SIGNOFF_CHECKS := idle-power four-state floorplan-check tmr-count scan-check clock-check
+SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_LOGS    := $(BUILD)/signoff_checks
+SIGNOFF_STAGE   := 6_final
+SIGNOFF_THREADS ?= 6
+SIGNOFF_ARGS    ?= --record
 
-# Every check runs even when an earlier one fails, each with its own log, and
-# the target fails at the end if any did. The flow checks are pointed at the
-# final database.
-signoff: signoff-inputs
-	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; results=(); \
-	if signoff run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1; then \
-	  results+=("$$(printf '%-16s pass  %s' signoff "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)")"); \
-	else \
-	  failed=$$((failed + 1)); \
-	  results+=("$$(printf '%-16s FAIL  %s' signoff "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)")"); \
-	fi; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check CHECK_STAGE=$(SIGNOFF_STAGE) > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
-	    results+=("$$(printf '%-16s pass  %s' $$check $(SIGNOFF_LOGS)/$$check.log)"); \
+# The project's checks in two lanes. The first builds the netlist bench and
+# runs what uses it, the second the flow checks, each at 4 threads.
+SIGNOFF_LANE_1  := idle-power restart-run-netlist four-state
+SIGNOFF_LANE_2  := handoff handoff-check floorplan-check tmr-count scan-check clock-check restart-run
+SIGNOFF_CHECKS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
+CHECK_SETTINGS  := CHECK_STAGE=$(SIGNOFF_STAGE) FLOW_THREADS=4
+
+# Each check's result is a line in a file of its own
+define signoff_lane
+	for check in $(1); do \
+	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS) > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    printf '%-20s pass  %s\n' $$check $(SIGNOFF_LOGS)/$$check.log > $(SIGNOFF_LOGS)/$$check.result; \
 	  else \
-	    failed=$$((failed + 1)); \
-	    results+=("$$(printf '%-16s FAIL  %s' $$check $(SIGNOFF_LOGS)/$$check.log)"); \
+	    printf '%-20s FAIL  %s\n' $$check $(SIGNOFF_LOGS)/$$check.log > $(SIGNOFF_LOGS)/$$check.result; \
 	  fi; \
-	done; \
-	printf '%s\n' "$${results[@]}"; \
-	echo "$$failed of $$(( $(words $(SIGNOFF_CHECKS)) + 1 )) checks failed"; \
-	test $$failed -eq 0
+	done
+endef
+
+# The sign-off run and both lanes read the same final files and run side by
+# side. Every check runs even when another fails, and the target fails at
+# the end if any did.
+signoff: signoff-inputs
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	printf '%-20s %-4s  %s\n' signoff $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)" \
+	  > $(SIGNOFF_LOGS)/signoff.result & \
+	($(call signoff_lane,$(SIGNOFF_LANE_1))) & \
+	($(call signoff_lane,$(SIGNOFF_LANE_2))) & \
+	wait
+	@cat $(SIGNOFF_LOGS)/signoff.result $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).result)
+	@failed=$$(cat $(SIGNOFF_LOGS)/*.result | grep -c ' FAIL '); \
+	results=$$(ls $(SIGNOFF_LOGS)/*.result | wc -l); \
+	echo "$$failed of $$(( $(words $(SIGNOFF_CHECKS)) + 1 )) checks failed, $$results results"; \
+	test $$failed -eq 0 && test $$results -eq $$(( $(words $(SIGNOFF_CHECKS)) + 1 ))

@@ -1075,16 +1075,16 @@ module riverton_d2d_tb;
       if (frontier_valid && header.seq == dut_frontier) begin
         ltx_reset_seen = 1'b0;
       end else if (frontier_valid) begin
-        if (ltx_reset_seen && header.seq == '0 && !idle_zero_reported) begin
-          fail($sformatf("idle flit after an ltx reset carries seq 0, not next_new (%0d before the reset)",
-                         dut_frontier));
-          idle_zero_reported = 1'b1;
-        end else if (ltx_reset_seen && header.seq != '0 &&
-                     (distance(dut_frontier, header.seq) <= WINDOW ||
-                      distance(header.seq, dut_frontier) <= WINDOW)) begin
+        // Seq 0 within a window of the frontier is a next_new that wrapped.
+        if (ltx_reset_seen && (distance(dut_frontier, header.seq) <= WINDOW ||
+                               distance(header.seq, dut_frontier) <= WINDOW)) begin
           forget_payloads(dut_frontier, header.seq);
           dut_frontier   = header.seq;
           ltx_reset_seen = 1'b0;
+        end else if (ltx_reset_seen && header.seq == '0 && !idle_zero_reported) begin
+          fail($sformatf("idle flit after an ltx reset carries seq 0, not next_new (%0d before the reset)",
+                         dut_frontier));
+          idle_zero_reported = 1'b1;
         end else if (!ltx_reset_seen && strict_monitor && !idle_seq_reported) begin
           fail($sformatf("idle flit seq %0d differs from next_new %0d", header.seq, dut_frontier));
           idle_seq_reported = 1'b1;

@@ -11,6 +11,8 @@
       "workload": return 700_000.0;
       "idle":     return 700_000.0;
       "cases":    return 4_000_000.0;
+      "findings": return 4_000_000.0;
+      "reset_all": return 3_000_000.0;
       default:    return 1_500_000.0;
     endcase
   endfunction
@@ -2053,22 +2055,363 @@
   endtask
 
   // ==========================================================================
+  // stop_full_replay: core stop with a link domain stopped and the replay
+  // buffer full (Design Review, R25)
+  // ==========================================================================
+
+  // Poll DOMAIN_STATE until a domain shows the state, without failing.
+  task automatic poll_domain(input int domain, input int state, input realtime timeout_ns,
+                             output bit reached, output logic [31:0] value);
+    realtime start;
+    start   = $realtime;
+    reached = 1'b0;
+    do begin
+      apb_read(DOMAIN_STATE, value);
+      reached = domain_field(value, domain) == state && !value[10 + domain];
+    end while (!reached && $realtime - start < timeout_ns);
+  endtask
+
+  // The transmit domain (and in rounds 2 and 3 the receive domain) is
+  // stopped, the fabric fills the replay buffer, and the core is stopped on
+  // top. A stop in any order loses no word, so the core stop must complete
+  // without STOP_TIMEOUT, and every word must arrive once and in order
+  // after the restarts. Even rounds restart the core first, odd rounds the
+  // link domains first.
+  task automatic test_stop_full_replay();
+    logic [31:0] value;
+    bit          reached;
+    bit          core_first;
+    bit          both_links;
+    string       stopped_links;
+    string       first_restart;
+    realtime     start;
+    longint      words_before;
+    start_up(plusarg_ppm(300));
+    traffic(FULL, OFF, FULL);
+    poll_enable = 1'b1;
+    core_wait(500);
+
+    for (int round = 0; round < 4; round++) begin
+      core_first    = round % 2 == 0;
+      both_links    = round >= 2;
+      stopped_links = both_links ? "ltx and lrx" : "ltx";
+      first_restart = core_first ? "core" : "the link domains";
+      note($sformatf("R25 round %0d: %s stopped, replay buffer full, core stopped, %s restarted first",
+                     round, stopped_links, first_restart));
+      traffic(FULL, OFF, FULL);
+      core_wait(300);
+
+      // link domains stopped, fabric fills the replay buffer
+      domain_request(1 << LTX, REQUEST_STOP);
+      wait_states(1 << LTX, STOPPED, 40000.0, "R25 transmit stop");
+      if (both_links) begin
+        domain_request(1 << LRX, REQUEST_STOP);
+        wait_states(1 << LRX, STOPPED, 40000.0, "R25 receive stop");
+      end
+      words_before = to_partner.produced;
+      start        = $realtime;
+      while ($realtime - last_fab_in_ready < 1000.0 && $realtime - start < 80000.0)
+        core_wait(20);
+      if ($realtime - last_fab_in_ready < 1000.0)
+        fail("R25 scenario: fab_in_ready did not stay low with ltx stopped, the replay buffer did not fill");
+      note($sformatf("R25 round %0d: %0d words taken with %s stopped, fab_in_ready low since %0.0f ns",
+                     round, to_partner.produced - words_before, stopped_links, last_fab_in_ready));
+
+      // core stop on the full buffer
+      irq_allowed = 1'b1;
+      apb_write(IRQ_STATUS, 32'h8);
+      domain_request(1 << CORE, REQUEST_STOP);
+      start = $realtime;
+      do
+        apb_read(DOMAIN_STATE, value);
+      while (domain_field(value, CORE) < STOPPED && $realtime - start < stop_timeout * 40.0 + 20000.0);
+      apb_read(IRQ_STATUS, value);
+      if (value[3])
+        fail($sformatf("R25 round %0d: core stop forced after STOP_TIMEOUT (IRQ_STATUS 0x%08h)",
+                       round, value));
+      apb_read(DOMAIN_STATE, value);
+      if (domain_field(value, CORE) != STOPPED)
+        fail($sformatf("R25 round %0d: DOMAIN_STATE 0x%04h after the core stop, core not STOPPED",
+                       round, value));
+      core_wait(200);
+
+      // restart in the round's order
+      if (core_first) begin
+        domain_request(1 << CORE, REQUEST_RESTART);
+        poll_domain(CORE, RUNNING, 20000.0, reached, value);
+        if (!reached)
+          fail($sformatf("R25 round %0d: core not RUNNING 20 us after its restart with %s stopped (DOMAIN_STATE 0x%04h)",
+                         round, stopped_links, value));
+        core_wait(200);
+        if (both_links) begin
+          domain_request(1 << LRX, REQUEST_RESTART);
+          wait_states(1 << LRX, RUNNING, 40000.0, "R25 receive restart");
+        end
+        domain_request(1 << LTX, REQUEST_RESTART);
+      end else begin
+        domain_request(1 << LTX, REQUEST_RESTART);
+        wait_states(1 << LTX, RUNNING, 40000.0, "R25 transmit restart");
+        if (both_links) begin
+          domain_request(1 << LRX, REQUEST_RESTART);
+          wait_states(1 << LRX, RUNNING, 40000.0, "R25 receive restart");
+        end
+        core_wait(300);
+        domain_request(1 << CORE, REQUEST_RESTART);
+      end
+      wait_states(7, RUNNING, 80000.0, "R25 restart all");
+      core_wait(600);
+      apb_write(IRQ_STATUS, 32'hF);
+      core_wait(4);
+      irq_allowed = 1'b0;
+      settle(80000.0);
+    end
+
+    poll_enable = 1'b0;
+    drain(80000.0);
+  endtask
+
+  // ==========================================================================
+  // receive_stop_streaming: receive stops while the partner streams
+  // (Design Review, R22)
+  // ==========================================================================
+
+  // The partner sends back to back across every receive stop, so start
+  // beats arrive while the stop is requested, while the domain is stopped
+  // and as it restarts. None of them may open a flit (Interface
+  // Specification, section 3.2), so CRC_ERRORS counts exactly the flits
+  // sent with a bad CRC, one in each even round, each placed while the
+  // receive domain runs. The stop completes at a fixed distance from a flit
+  // end, so a gap of 1 to 3 idle cycles before each stop moves the partner's
+  // flit boundaries, and the beat held over the stop is a start beat in
+  // about a third of the rounds. The restart steps by single lrx cycles.
+  task automatic test_receive_stop_streaming();
+    logic [31:0] value;
+    longint      flips;
+    start_up(plusarg_ppm(300));
+    traffic(RANDOM, FULL, FULL);
+    poll_enable = 1'b1;
+    core_wait(300);
+    clear_counters();
+    repeat (8) @(posedge clk_apb);
+    flips = 0;
+
+    for (int round = 0; round < 40; round++) begin
+      if (round % 2 == 0) begin
+        corruption_queue.push_back(CRC_FLIP);
+        while (corruption_queue.size() != 0)
+          @(posedge clk_lrx);
+        flips++;
+      end
+      core_wait(20);
+      partner_enable = 1'b0;
+      repeat (1 + $urandom % 3) @(posedge clk_lrx);
+      partner_enable = 1'b1;
+      core_wait(60 + $urandom % 120);
+      #(1.37 * round);
+      domain_request(1 << LRX, REQUEST_STOP);
+      wait_states(1 << LRX, STOPPED, 40000.0, "R22 receive stop");
+      #(20.0 * ($urandom % 100) + 0.71 * round);
+      domain_request(1 << LRX, REQUEST_RESTART);
+      wait_states(7, RUNNING, 40000.0, "R22 receive restart");
+    end
+    core_wait(300);
+
+    apb_read(IRQ_STATUS, value);
+    if (value[3])
+      fail($sformatf("R22: a receive stop timed out (IRQ_STATUS 0x%08h)", value));
+    poll_enable = 1'b0;
+    drain(80000.0);
+    repeat (12) @(posedge clk_apb);
+    expect_counter(CRC_ERRORS,           "CRC_ERRORS across receive stops", flips, flips);
+    expect_counter(HEADER_UNCORRECTABLE, "HEADER_UNCORRECTABLE across receive stops", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // inject_in_reset: INJECT written while the target domain is in reset
+  // (Design Review, R23)
+  // ==========================================================================
+
+  // The target domain is held in RESETTING by a stopped neighbour, INJECT
+  // is written, and the reset is held for 100 clk_apb cycles more, longer
+  // than any handshake. The injection is held and reaches the domain once
+  // its run enable is 1 (Interface Specification, section 6.4), so the
+  // counter of the target moves by exactly one.
+  task automatic inject_held_in_reset(input int domain, input int neighbour, input int target,
+                                      input int index, input logic [11:0] counter,
+                                      input string name);
+    logic [31:0] value;
+    longint      before_count;
+    longint      after_count;
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    core_wait(50);
+    read_counter(counter, before_count);
+
+    domain_request(1 << neighbour, REQUEST_STOP);
+    wait_states(1 << neighbour, STOPPED, 40000.0, "R23 neighbour stop");
+    domain_request(1 << domain, REQUEST_RESET);
+    wait_states(1 << domain, RESETTING, 40000.0, "R23 reset held");
+    inject(target, index);
+    repeat (100) @(posedge clk_apb);
+    apb_read(DOMAIN_STATE, value);
+    if (domain_field(value, domain) != RESETTING || domain_field(value, neighbour) != STOPPED)
+      fail($sformatf("R23 scenario: DOMAIN_STATE 0x%04h, domain %0d not held in reset", value, domain));
+    domain_request(1 << neighbour, REQUEST_RESTART);
+    wait_states(7, RUNNING, 40000.0, "R23 release");
+
+    // buffer entries need a write and a read
+    if (target == INJECT_REPLAY)
+      traffic(RANDOM, OFF, FULL);
+    if (target == INJECT_REORDER)
+      traffic(OFF, RANDOM, FULL);
+    core_wait(300);
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    core_wait(300);
+    read_counter(counter, after_count);
+    if (after_count - before_count != 1)
+      fail($sformatf("R23: INJECT target %0d written while domain %0d was in reset: %s moved by %0d, expected 1",
+                     target, domain, name, after_count - before_count));
+    else
+      note($sformatf("R23: INJECT target %0d written while domain %0d was in reset: %s moved by 1",
+                     target, domain, name));
+  endtask
+
+  task automatic test_inject_in_reset();
+    start_up(plusarg_ppm(300));
+    poll_enable = 1'b1;
+    traffic(RANDOM, RANDOM, FULL);
+    core_wait(500);
+
+    // Scrubbing is off, so an entry error is counted by its one read.
+    apb_write(SCRUB_INTERVAL, 32'd0);
+    inject_held_in_reset(CORE, LTX,  INJECT_REPLAY,   $urandom % 160,    REPLAY_CORRECTED,
+                         "REPLAY_CORRECTED");
+    inject_held_in_reset(LTX,  CORE, INJECT_SENT,     $urandom % WINDOW, SENT_DISAGREE,
+                         "SENT_DISAGREE");
+    inject_held_in_reset(LTX,  LRX,  INJECT_SENT,     $urandom % WINDOW, SENT_DISAGREE,
+                         "SENT_DISAGREE");
+    inject_held_in_reset(LRX,  LTX,  INJECT_RECEIVED, $urandom % WINDOW, RECEIVED_DISAGREE,
+                         "RECEIVED_DISAGREE");
+    inject_held_in_reset(LRX,  CORE, INJECT_REORDER,  $urandom % 160,    REORDER_CORRECTED,
+                         "REORDER_CORRECTED");
+    inject_held_in_reset(LRX,  LTX,  INJECT_HEADER,   $urandom % 32,     HEADER_CORRECTED,
+                         "HEADER_CORRECTED");
+    apb_write(SCRUB_INTERVAL, 32'(scrub_interval));
+
+    poll_enable = 1'b0;
+    drain(80000.0);
+  endtask
+
+  // ==========================================================================
+  // writeback_cancel: replay write-back against its acknowledgment
+  // ==========================================================================
+
+  // Two to four flits are written, the first with a single-bit error, while
+  // the partner holds their acknowledgment. The scrubber is then turned on
+  // with an interval of 1, so it corrects the entry at the free pointer and
+  // writes it back under the lock. The acknowledgment is let through from
+  // 400 ns before to 420 ns after the scrub starts, in steps of 6.9 ns, so
+  // the free pointer passes the entry before, during and after the
+  // write-back. A write-back that meets the free pointer's step in its own
+  // cycle is the case that the bound replay assertions report and check.
+  // Every word must still arrive.
+  task automatic test_writeback_cancel();
+    realtime offset;
+    start_up(plusarg_ppm(300));
+    poll_enable = 1'b1;
+    traffic(OFF, OFF, FULL);
+    apb_write(SCRUB_INTERVAL, 32'd0);
+    settle(40000.0);
+
+    for (int trial = 0; trial < 120; trial++) begin
+      partner.freeze_ack = 1'b1;
+      core_wait(20);
+      inject(INJECT_REPLAY, $urandom % 128);
+      repeat (12) @(posedge clk_apb);
+      source_limit = to_partner.produced + 4 * (2 + trial % 3);
+      traffic(FULL, OFF, FULL);
+      while (to_partner.produced < source_limit)
+        core_wait(1);
+      core_wait(120);
+      source_limit = -1;
+      traffic(OFF, OFF, FULL);
+
+      // the acknowledgment from 400 ns before to 420 ns after the scrub
+      offset = -400.0 + 6.9 * trial;
+      fork
+        begin
+          if (offset > 0.0)
+            #(offset);
+          apb_write(SCRUB_INTERVAL, 32'd1);
+        end
+        begin
+          if (offset < 0.0)
+            #(-offset);
+          partner.freeze_ack = 1'b0;
+        end
+      join
+      core_wait(300);
+      apb_write(SCRUB_INTERVAL, 32'd0);
+      settle(40000.0);
+    end
+
+    poll_enable = 1'b0;
+    drain(80000.0);
+    expect_counter(REPLAY_UNCORRECTABLE, "REPLAY_UNCORRECTABLE", 0, 0);
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
 
+  // ==========================================================================
+  // findings: the review findings' directed tests in one run
+  // ==========================================================================
+
+  // The run limit of the bench list keeps these four in one run. Each
+  // starts the link again from a block reset, so the state poller is
+  // stopped first: a read in flight at the reset ends in pslverr.
+  task automatic quiet_poller();
+    poll_enable = 1'b0;
+    repeat (8) @(posedge clk_apb);
+  endtask
+
+  task automatic test_findings();
+    test_stop_full_replay();
+    quiet_poller();
+    test_receive_stop_streaming();
+    quiet_poller();
+    test_inject_in_reset();
+    quiet_poller();
+    test_writeback_cancel();
+  endtask
+
+  `include "riverton_d2d_reset_tests.svh"
+
   task automatic run_test(input string name);
     case (name)
-      "workload":    test_workload();
-      "idle":        test_idle();
-      "stops":       test_stops();
-      "resets":      test_resets();
-      "resend":      test_resend();
-      "link_errors": test_link_errors();
-      "inject":      test_inject();
-      "apb":         test_apb();
-      "restart":     test_restart();
-      "review":      test_review();
-      "cases":       test_cases();
-      default:       fail($sformatf("unknown test %s", name));
+      "workload":               test_workload();
+      "idle":                   test_idle();
+      "stops":                  test_stops();
+      "resets":                 test_resets();
+      "resend":                 test_resend();
+      "link_errors":            test_link_errors();
+      "inject":                 test_inject();
+      "apb":                    test_apb();
+      "restart":                test_restart();
+      "review":                 test_review();
+      "cases":                  test_cases();
+      "stop_full_replay":       test_stop_full_replay();
+      "receive_stop_streaming": test_receive_stop_streaming();
+      "inject_in_reset":        test_inject_in_reset();
+      "writeback_cancel":       test_writeback_cancel();
+      "findings":               test_findings();
+      default: begin
+        bit known;
+        run_reset_test(name, known);
+        if (!known)
+          fail($sformatf("unknown test %s", name));
+      end
     endcase
   endtask
