@@ -12,8 +12,11 @@ design's own hazards) and by recomputing its budgets. Every finding below has
 a failing case that can be shown. The plan was then fixed. Findings R15 to
 R19 were found later, by reading the fixed plan against its own rules, and
 findings R20 and R21 by the message model of the protocol. Finding R24
-came from global routing of the placed design. Every fix is made in the
-RTL or the flow.
+came from global routing of the placed design. Findings R26 to R29 came
+from reading the clock gates of commit 6556b0a (idle power) against the
+requirements, and R30 to R32 from the fix and the tests of R25 and the
+reset runs. A fix is made in the RTL or the flow. Findings marked open have
+no fix yet.
 
 Severity is serious where the case loses, corrupts or hangs data or misses a
 limit of the specification, and minor where it costs performance or margin
@@ -246,16 +249,20 @@ script name.
      - minor
      - A start beat taken while a stop is requested is marked as opening no
        flit, so the restart begins on the next start beat.
-     - Seen in a scratch variant of ``+test=link_errors`` on four seeds. The
-       committed bench keeps the partner quiet across that stop, so the fix
-       is not tested.
+     - ``+test=findings``, part receive_stop_streaming: the partner sends
+       back to back across 40 receive stops with its flit boundaries shifted
+       and the restart stepped by one clk_lrx cycle, and CRC_ERRORS must
+       equal the 20 flits sent with a bad CRC. With the fix removed it read
+       21 to 25 on 7 of 8 seeds.
    * - R23
      - An INJECT write made while the target domain is in reset can be lost,
        because the configuration handshake may complete before the reset
        ends.
      - minor
      - An INJECT transfer waits until the target domain's run enable is 1.
-     - Found by reading the RTL. The fix is not tested.
+     - ``+test=findings``, part inject_in_reset: INJECT is written for six
+       targets while each domain is held in reset, and each counter must
+       move by exactly one. With the fix removed every counter moved by 0.
    * - R24
      - The floorplan alternates the SRAM tiers so that the middle tier's
        link port faces channel B. The link logic settles in the north band
@@ -272,12 +279,84 @@ script name.
        no acknowledgment can free an entry while a link domain is stopped,
        and the core stop is forced after STOP_TIMEOUT. The words in the
        packer are lost.
+     - serious
+     - The core sequencer sends a keep_words level while ltx or lrx is not
+       running and the core is not in a link reset. The packer then reports
+       quiescent with its formed flit waiting, and its word registers sit on
+       the block reset, so a stop or a core reset keeps them (Specification,
+       section 9.1).
+     - ``+test=findings``, part stop_full_replay: ltx, or ltx and lrx,
+       stopped with the replay buffer full, then the core stopped and
+       restarted in both orders. It failed on the frozen RTL with 7 words
+       lost a round and passes since commit 7cda60e. Not covered are lrx
+       stopped alone, a core reset over DOMAIN_REQ with words held, and a
+       link domain restarted during the core stop.
+   * - R26
+     - A domain stops for a long time. The Gray copies of its pointer
+       senders are clocked only while the value walks or on the refresh
+       tick, and the tick is gated by run, so an upset copy is not
+       rewritten during the stop. A second upset of the same bit in another
+       copy makes the neighbour's vote wrong, and a pointer ahead of its
+       value frees or sends replay entries in error. A scratch simulation
+       of the sender kept an upset copy for 100,000 stopped cycles.
+     - serious
+     - Open. Clock the refresh timers from the root clock without run, so
+       that the senders are refreshed while stopped, and state the
+       exception in the specification's power intent. A clk_lrx loss stays
+       uncovered.
+     - No bench run. Needs a run that upsets one Gray copy in a stopped
+       domain and checks its repair within 64 cycles of that domain's clock.
+   * - R27
+     - The lrx domain runs while the partner sends no beats. The partner
+       acknowledgment's Gray sender in the deframer runs on the frame gate,
+       which stays closed without beats, and never gets the refresh tick,
+       so two upsets of one bit give ltx a wrong acknowledgment that frees
+       unacknowledged replay entries.
+     - serious
+     - Open. Add the lrx refresh tick to the frame gate's enable, or move
+       the sender to the root clock with the tick.
+     - No bench run. Needs the same upset run as R26 with the partner
+       quiet.
+   * - R28
+     - One gate latch clocks the three copies of a Gray sender. An upset
+       of the latch while the clock is high gives every copy an extra or a
+       cut edge at once, and on a carry the copies can resolve to different
+       values.
      - minor
-     - None in the RTL. Requests that meet are ordered so that core stops
-       first (Specification, section 9.1). Software must restart the link
-       domains before it stops the core with a full replay buffer.
-     - Found by reasoning about the fix for a random-start failure of
-       ``+test=resets``. Not tested.
+     - Open. Give each copy its own gate, or state in the specification
+       that a shared gate is accepted, as it is for the bitmaps.
+     - Needs gate-level fault injection on the latch output.
+   * - R29
+     - The disagreement outputs of the new refresh timers are left open,
+       so a disagreement of a timer copy is no longer counted in
+       SENT_DISAGREE or RECEIVED_DISAGREE.
+     - minor
+     - Open. Add each timer's disagreement to its domain's counter, or
+       document that it is not counted.
+     - No bench run.
+   * - R30
+     - In the first cycle of a core stop request fab_in_ready can still
+       take a word while the registered quiescent is 1, which gives a
+       quiescent pulse of one cycle. The word stays in the packer and is not
+       lost, but it may not be flushed before the stop.
+     - minor
+     - Open.
+     - Found by reading the RTL. No bench run shows it.
+   * - R31
+     - The replay scrubber takes no stop request. A scrub that starts
+       between the quiescent report and the fall of run could hold its lock
+       request over the stop and block ltx reads while the core is stopped.
+     - minor
+     - Open, not confirmed.
+     - Found by reading the RTL. Not tested.
+   * - R32
+     - ``+test=reset_hold`` ends its hold of the transmit domain at
+       31,615 ns on the RTL and at 30,895 ns on the final netlist of run
+       flow_6 for the same stimulus. The cause is not known. Both runs pass.
+     - minor
+     - Open.
+     - ``make restart-run`` and ``make restart-run-netlist`` both pass; the
+       difference was seen in their logs.
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.

@@ -602,12 +602,21 @@ computed once from the voted value and written to all three copies.
 * ``voted_register`` holds the three copies of a pointer or counter. Its
   copies are named ``copy_a``, ``copy_b`` and ``copy_c``.
 * ``voted_bitmap`` holds the three copies of a bitmap. An update writes the
-  voted value into all three copies. The whole bitmap is refreshed, that is
-  its voted value rewritten, every 64 cycles, so that an upset never lives
-  long. The bitmap's clock gate opens only for updates and the refresh.
+  voted value into all three copies. While its domain runs, the whole bitmap
+  is refreshed, that is its voted value rewritten, every 64 cycles on the
+  tick of the domain's refresh timer, so that an upset never lives long. The
+  bitmap's clock gate opens only for updates and the refresh.
+* Each stoppable domain has one refresh timer, a voted 6-bit counter on a
+  gate enabled by run, which ticks every REFRESH_CYCLES (64) cycles.
 * Each Gray pointer crosses as three copies. ``gray_pointer_send`` holds three
   copies of its Gray register, and ``gray_pointer_receive`` synchronizes each
-  copy with its own two-stage chain and votes after the chains.
+  copy with its own two-stage chain and votes after the chains. The sender's
+  copies are clocked only while the value walks toward its target and on
+  the refresh tick of its domain, which rewrites them from the vote, so an
+  upset copy lasts at most 64 cycles while the domain runs. A stopped domain
+  does not refresh its senders, and the partner acknowledgment's sender in
+  the deframer is clocked only with the frame path (Design Review, findings
+  R26 and R27, open).
 * Each domain reset synchronizer holds three chains and a vote (section 2.3).
 
 Disagreements between copies are counted in SENT_DISAGREE and
@@ -712,6 +721,10 @@ scrub read, or the entry has left the live range. A reorder lock lapses when
 the clk_lrx monitor reports the clock lost, and the lrx domain is then held in
 reset until the clock returns, so a lapsed lock never causes a late
 write-back.
+
+The scrub interval counter has a clock gate of its own, open while the
+scrubber waits. The scrubber's gate opens only from the cycle in which a
+scrub falls due until the scrub is finished.
 
 Every read also corrects on the fly, so scrubbing only keeps errors from
 accumulating. A replay read that is uncorrectable or carries a tag mismatch
@@ -949,7 +962,12 @@ tracker, each SRAM port), and each group has one clock gate
 activity qualified by the domain's run enable, and its test enable is
 ``scan_en``. A few gates stay open after run falls until their group has
 finished, such as the framer's until the flit on the pins is complete.
-There is one gate level, not a stop gate followed by activity gates,
+The Gray senders, the deframer's beat and flit-hold registers, the framer's
+header register, the APB read data and the error counters each have a gate
+whose enable is the cycle that loads them. The Gray sender gates on the root
+clock are not qualified by run, so such a sender completes its walk while
+its domain stops. There is one gate level, not a stop gate followed by
+activity gates,
 because a second gate costs about 0.5 ns of insertion delay at ss. The run
 enable is synchronized on the ungated root clock, so a gated domain can be
 restarted.
@@ -1017,10 +1035,14 @@ edge and the tree adds up to 3.0 ns.
 The block has one supply domain with no power switches and no retention.
 Power is managed by clock gating alone.
 
-Idle is the link up on idle flits with no fabric traffic. In idle the frame
-paths of the framer and deframer, the APB domain and the domain controller
-still run, the bitmaps open their gates for the refresh every 64 cycles, and
-every other register group is gated off by its activity. A stopped domain
+Idle is the link up on idle flits with no fabric traffic. In idle the
+deframer's input and frame-control registers and the framer's beat
+registers run in every cycle, and the flit-hold and header registers load
+once per flit. The refresh timers, the scrub interval counters, the Gray
+receivers, the configuration crossings, the APB domain's writable registers
+and the domain controller also run in every cycle. The bitmaps and the
+Gray senders open their gates for the refresh every 64 cycles, and every
+other register group, the scrubbers included, is gated off by its activity. A stopped domain
 has every gate closed, and only its root tree up to the gates and its
 synchronizer stages toggle. Idle standard-cell power must be at most 15% of
 the power at full load. The testbench's idle and workload runs give the

@@ -21,7 +21,7 @@ BENCH_INCLUDES = $(call design_field,["-I" + p for p in d["inc"] + d["bench"]["i
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -j $(BENCH_JOBS)
 
-.PHONY: bench bench-build bench-run bench-model
+.PHONY: bench bench-build bench-run bench-model bench-assertions
 
 # ----------------------------------------------------------------------------
 # Build
@@ -74,3 +74,32 @@ bench-model:
 	  -Mdir $(BENCH_WORK)/model > $(BENCH_WORK)/model/build.log 2>&1 || (tail -40 $(BENCH_WORK)/model/build.log; exit 1)
 	$(BENCH_WORK)/model/Vreference_model_tb | tee $(BENCH_WORK)/model/run.log
 	test "$$(grep -v '^- ' $(BENCH_WORK)/model/run.log | tail -n 1)" = "BENCH PASS"
+
+# ----------------------------------------------------------------------------
+# Bench with the bound assertions
+# ----------------------------------------------------------------------------
+
+# Sign-off's bench list refuses bind statements, so the assertions on the
+# SRAM clock gates and the replay write-back are built here, into a binary
+# of their own, and judged on the runs that reach their cases.
+ASSERT_WORK   := $(BUILD)/bench_assertions
+ASSERT_BINARY := $(ASSERT_WORK)/obj/V$(BENCH_TOP)
+ASSERT_RUNS   := workload findings
+
+$(ASSERT_BINARY): design.json tb/riverton_d2d_bind_assertions.sv $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
+	mkdir -p $(ASSERT_WORK)
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) $(BENCH_INCLUDES) $(BENCH_SOURCES) tb/riverton_d2d_bind_assertions.sv \
+	  -Mdir $(ASSERT_WORK)/obj > $(ASSERT_WORK)/build.log 2>&1 || (tail -40 $(ASSERT_WORK)/build.log; exit 1)
+
+bench-assertions: $(ASSERT_BINARY)
+	@failed=0; \
+	for run in $(ASSERT_RUNS); do \
+	  log=$(ASSERT_WORK)/$$run.log; \
+	  $(ASSERT_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    printf '%-12s pass\n' $$run; \
+	  else \
+	    printf '%-12s FAIL  %s\n' $$run $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
