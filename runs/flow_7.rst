@@ -106,5 +106,45 @@ from +0.158 to +0.036 ns with the smaller margin, which is still met.
 The run is on the RTL of commit 12cbe1d, not on the present RTL. Sign-off
 ran six of its checks, not DRC, LVS, crossings, equivalence, gate-level
 simulation, IR or power. The ECO stage (``make eco``) was not run, since
-no antenna violation was left. Idle power was measured separately
-(section 6 if present).
+no antenna violation was left.
+
+6 Idle Power
+============
+
+The idle power check was run on the final database of run flow_7 with
+the bench as it stood for run power_1. The next table compares the
+standard-cell figures at tt in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - power_1 (flow_6)
+     - flow_7
+     - Change
+   * - Clock network, idle
+     - 15.44
+     - 12.66
+     - -18%
+   * - Clock network, full load
+     - 28.98
+     - 23.52
+     - -19%
+   * - Idle, standard cells
+     - 23.36
+     - 20.58
+     - -12%
+   * - Full load, standard cells
+     - 54.37
+     - 48.75
+     - -10%
+   * - Ratio (limit 15%)
+     - 42.97%
+     - 42.22%
+     -
+
+Sizing the trees to their loads saves power in both runs alike, so the
+ratio hardly moves. The idle figure is held by the registers that are
+clocked in every cycle and by their ungated trees, as run power_1 found.
+The gates of commit 6556b0a are not in this netlist.
