@@ -47,7 +47,7 @@ measurements of run flow_6.
      - Idle (mW)
      - Full load (mW)
      - Ratio
-   * - Cell port counts (session record of run flow_6)
+   * - Cell port counts (as recorded for run flow_6)
      - 22.078
      - 47.210
      - 46.77%
