@@ -124,6 +124,8 @@
   // idle: link up on idle flits, clk_lrx at 0 and +-300 ppm
   // ==========================================================================
 
+  int idle_slice_flits = 100;
+
   task automatic test_idle();
     realtime     start;
     logic [31:0] value;
@@ -134,7 +136,23 @@
 
     start = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(start));
-    core_wait(6000);
+
+    // The link stays up through the measured window. In each slice of 500
+    // core cycles (333 link cycles, 111 flit slots) both ends send and take
+    // at least 100 good idle flits, and the partner keeps the design up.
+    for (int slice = 0; slice < 12; slice++) begin
+      longint received = partner.flits_received;
+      longint sent     = partner.flits_sent;
+      longint sent_by_design = dut_flits;
+      core_wait(500);
+      if (partner.flits_received - received < idle_slice_flits ||
+          partner.flits_sent - sent < idle_slice_flits || dut_flits - sent_by_design < idle_slice_flits)
+        fail($sformatf("idle slice %0d: %0d flits taken by the partner, %0d sent by it, %0d by the design",
+                       slice, partner.flits_received - received, partner.flits_sent - sent,
+                       dut_flits - sent_by_design));
+      if (!partner.link_up || !partner.partner_up || partner.partner_restart)
+        fail($sformatf("idle slice %0d: the partner no longer holds the link up", slice));
+    end
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (dut_data_flits != 0 || partner.data_sent != 0 || from_partner.consumed != 0)
       fail("data moved during the idle window");
