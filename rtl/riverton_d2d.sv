@@ -65,13 +65,10 @@ module riverton_d2d
   // Refresh timers
   localparam int REFRESH_WIDTH = $clog2(REFRESH_CYCLES);
 
-  logic                     refresh_clock_core;
   logic [REFRESH_WIDTH-1:0] refresh_count_core;
   logic                     refresh_core;
-  logic                     refresh_clock_ltx;
   logic [REFRESH_WIDTH-1:0] refresh_count_ltx;
   logic                     refresh_ltx;
-  logic                     refresh_clock_lrx;
   logic [REFRESH_WIDTH-1:0] refresh_count_lrx;
   logic                     refresh_lrx;
 
@@ -376,18 +373,13 @@ module riverton_d2d
 
   // Each stoppable domain has one timer, whose tick rewrites the voted
   // bitmaps and the Gray pointer copies from their vote every REFRESH_CYCLES
-  // cycles of the running domain.
-  clock_gate u_gate_refresh_core (
-    .clock       (clk_core),
-    .enable      (run_core),
-    .test_enable (scan_en),
-    .gated_clock (refresh_clock_core)
-  );
-
+  // cycles of the domain's clock. The timers run on the root clocks, also
+  // while their domain is stopped, so that an upset copy never outlives a
+  // long stop (Design Review, finding R26).
   voted_register #(
     .WIDTH (REFRESH_WIDTH)
   ) u_refresh_core (
-    .clock    (refresh_clock_core),
+    .clock    (clk_core),
     .reset_n  (reset_core_n),
     .enable   (1'b1),
     .data_in  (refresh_count_core + 1'b1),
@@ -396,19 +388,12 @@ module riverton_d2d
     .disagree ()
   );
 
-  assign refresh_core = run_core & (refresh_count_core == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
-
-  clock_gate u_gate_refresh_ltx (
-    .clock       (clk_ltx),
-    .enable      (run_ltx),
-    .test_enable (scan_en),
-    .gated_clock (refresh_clock_ltx)
-  );
+  assign refresh_core = (refresh_count_core == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
 
   voted_register #(
     .WIDTH (REFRESH_WIDTH)
   ) u_refresh_ltx (
-    .clock    (refresh_clock_ltx),
+    .clock    (clk_ltx),
     .reset_n  (reset_ltx_n),
     .enable   (1'b1),
     .data_in  (refresh_count_ltx + 1'b1),
@@ -417,19 +402,12 @@ module riverton_d2d
     .disagree ()
   );
 
-  assign refresh_ltx = run_ltx & (refresh_count_ltx == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
-
-  clock_gate u_gate_refresh_lrx (
-    .clock       (clk_lrx),
-    .enable      (run_lrx),
-    .test_enable (scan_en),
-    .gated_clock (refresh_clock_lrx)
-  );
+  assign refresh_ltx = (refresh_count_ltx == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
 
   voted_register #(
     .WIDTH (REFRESH_WIDTH)
   ) u_refresh_lrx (
-    .clock    (refresh_clock_lrx),
+    .clock    (clk_lrx),
     .reset_n  (reset_lrx_n),
     .enable   (1'b1),
     .data_in  (refresh_count_lrx + 1'b1),
@@ -438,7 +416,7 @@ module riverton_d2d
     .disagree ()
   );
 
-  assign refresh_lrx = run_lrx & (refresh_count_lrx == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
+  assign refresh_lrx = (refresh_count_lrx == REFRESH_WIDTH'(REFRESH_CYCLES - 1));
 
   // ==========================================================================
   // Transmit path
@@ -587,6 +565,7 @@ module riverton_d2d
     .reset_n              (reset_lrx_n),
     .block_reset_n        (block_reset_lrx_n),
     .test_enable          (scan_en),
+    .refresh              (refresh_lrx),
     .quiescent            (deframer_quiescent),
     .stop_request         (stop_request_lrx),
     .phy_rx_data          (phy_rx_data),

@@ -10,6 +10,7 @@ module rx_deframer
   input  logic                     reset_n,
   input  logic                     block_reset_n,
   input  logic                     test_enable,
+  input  logic                     refresh,
   output logic                     quiescent,
 
   input  logic                     stop_request,
@@ -107,7 +108,7 @@ module rx_deframer
   // --------------------------------------------------------------------------
 
   assign pulses_pending = flit_valid | nak_received_valid | partner_restart | crc_error | header_corrected | header_uncorrectable | nak_dropped;
-  assign activity       = beat_valid | (beat_count != 2'd0) | (ack_sent != ack_target) | inject_header_valid;
+  assign activity       = beat_valid | (beat_count != 2'd0) | inject_header_valid;
 
   clock_gate u_gate_input (
     .clock       (clock),
@@ -414,15 +415,16 @@ module rx_deframer
     end
   end
 
-  // The frame clock is gated already, so this sender takes no gate of its own.
+  // The sender has its own gate on the root clock, so that the refresh tick
+  // rewrites its copies while no beats arrive (Design Review, finding R27).
   gray_pointer_send #(
     .WIDTH (SEQ_WIDTH),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_ack_send (
-    .clock         (gated_clock),
+    .clock         (clock),
     .test_enable   (test_enable),
     .block_reset_n (block_reset_n),
-    .scrub_tick    (1'b0),
+    .scrub_tick    (refresh),
     .target        (ack_target),
     .load          (1'b0),
     .hold          (1'b0),

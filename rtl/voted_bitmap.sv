@@ -30,13 +30,27 @@ module voted_bitmap #(
   logic bitmap_clock;
   logic update;
   logic write;
+  logic clear_all_run;
+  logic set_run;
+  logic clear_run;
+  logic clear2_run;
+  logic inject_run;
 
   assign update = clear_all | set_valid | clear_valid | clear2_valid | inject_valid;
   assign write  = update | refresh;
 
+  // Updates act only while the domain runs. The refresh tick comes also in a
+  // stopped domain and then rewrites the voted value alone (Design Review,
+  // finding R26).
+  assign clear_all_run = run & clear_all;
+  assign set_run       = run & set_valid;
+  assign clear_run     = run & clear_valid;
+  assign clear2_run    = run & clear2_valid;
+  assign inject_run    = run & inject_valid;
+
   clock_gate u_gate_bitmap (
     .clock       (clock),
-    .enable      (run & write),
+    .enable      ((run & update) | refresh),
     .test_enable (test_enable),
     .gated_clock (bitmap_clock)
   );
@@ -61,14 +75,14 @@ module voted_bitmap #(
 
   // Index decoders
   for (genvar i = 0; i < BITS; i++) begin : g_decode
-    assign set_hit[i]    = set_valid & (set_index == ($clog2(BITS))'(i));
-    assign clear_hit[i]  = clear_valid & (clear_index == ($clog2(BITS))'(i));
-    assign clear2_hit[i] = clear2_valid & (clear2_index == ($clog2(BITS))'(i));
-    assign inject_hit[i] = inject_valid & (inject_index == ($clog2(BITS))'(i));
+    assign set_hit[i]    = set_run & (set_index == ($clog2(BITS))'(i));
+    assign clear_hit[i]  = clear_run & (clear_index == ($clog2(BITS))'(i));
+    assign clear2_hit[i] = clear2_run & (clear2_index == ($clog2(BITS))'(i));
+    assign inject_hit[i] = inject_run & (inject_index == ($clog2(BITS))'(i));
   end
 
   // A set wins over a clear of the same bit in one cycle.
-  assign next_bits = clear_all ? '0 : ((bits & ~clear_hit & ~clear2_hit) | set_hit);
+  assign next_bits = clear_all_run ? '0 : ((bits & ~clear_hit & ~clear2_hit) | set_hit);
 
   (* keep *)
   always_ff @(posedge bitmap_clock or negedge reset_n) begin

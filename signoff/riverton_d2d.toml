@@ -90,7 +90,7 @@ scheme = "synchroniser"
 from   = ["rx_locked", "u_rx_deframer.heard", "u_rx_deframer.link_up",
           "u_rx_deframer.partner_restarted", "u_rx_deframer.partner_up",
           "u_domain_control.*_quiescent", "u_domain_control.run_*",
-          "u_domain_control.stop_request",
+          "u_domain_control.stop_request", "u_domain_control.keep_request",
           "u_domain_control.u_clock_monitor.divider_gray*",
           "u_domain_control.u_clock_monitor.lost",
           "u_apb_registers.*_sync.request", "u_apb_registers.*_sync.acknowledge",
