@@ -14,9 +14,9 @@ R19 were found later, by reading the fixed plan against its own rules, and
 findings R20 and R21 by the message model of the protocol. Finding R24
 came from global routing of the placed design. Findings R26 to R29 came
 from reading the clock gates of commit 6556b0a (idle power) against the
-requirements, and R30 to R32 from the fix and the tests of R25 and the
-reset runs. A fix is made in the RTL or the flow. Findings marked open have
-no fix yet.
+requirements, R30 to R32 from the fix and the tests of R25 and the
+reset runs, and R33 and R34 from the fix of R26. A fix is made in the RTL
+or the flow. Findings marked open have no fix yet.
 
 Severity is serious where the case loses, corrupts or hangs data or misses a
 limit of the specification, and minor where it costs performance or margin
@@ -300,12 +300,16 @@ script name.
        value frees or sends replay entries in error. A scratch simulation
        of the sender kept an upset copy for 100,000 stopped cycles.
      - serious
-     - Open. Clock the refresh timers from the root clock without run, so
-       that the senders are refreshed while stopped, and state the
-       exception in the specification's power intent. A clk_lrx loss stays
+     - Fixed in commit 6df04c0. The refresh timers run on the root clocks
+       without run, and the voted bitmaps take the refresh also while
+       stopped, with their updates still held to run. A clk_lrx loss stays
        uncovered.
-     - No bench run. Needs a run that upsets one Gray copy in a stopped
-       domain and checks its repair within 64 cycles of that domain's clock.
+     - ``make bench-upset`` (``+test=stops +upset``) upsets one Gray copy
+       and one binary copy of every sender, and one bitmap copy, in each
+       stopped domain and requires all copies to agree within 68 cycles of
+       that domain's clock while it stays stopped. It failed with 91
+       unrepaired upsets on commit e010839 and passes since commit 6df04c0
+       (slowest repair 64 cycles).
    * - R27
      - The lrx domain runs while the partner sends no beats. The partner
        acknowledgment's Gray sender in the deframer runs on the frame gate,
@@ -313,10 +317,13 @@ script name.
        so two upsets of one bit give ltx a wrong acknowledgment that frees
        unacknowledged replay entries.
      - serious
-     - Open. Add the lrx refresh tick to the frame gate's enable, or move
-       the sender to the root clock with the tick.
-     - No bench run. Needs the same upset run as R26 with the partner
-       quiet.
+     - Fixed in commit 6df04c0. The sender has its own gate on the root
+       clock with the lrx refresh tick.
+     - ``make bench-upset``: during core stops with lrx running, the
+       partner stops sending, and an upset of ``u_rx_deframer.u_ack_send``
+       is repaired within 68 clk_lrx cycles with no beat arriving. It
+       failed on commit e010839 and passes since commit 6df04c0. The case
+       with every domain running is not run.
    * - R28
      - One gate latch clocks the three copies of a Gray sender. An upset
        of the latch while the clock is high gives every copy an extra or a
@@ -357,6 +364,21 @@ script name.
      - Open.
      - ``make restart-run`` and ``make restart-run-netlist`` both pass; the
        difference was seen in their logs.
+   * - R33
+     - The refresh timers are cleared by their domain reset, and the Gray
+       senders only by the block reset. A domain held in reset, for example
+       while a neighbour is stopped, keeps its senders' values but does not
+       refresh their copies until the reset is released.
+     - minor
+     - Open.
+     - Found by reading the RTL of commit 6df04c0. Not tested.
+   * - R34
+     - ``voted_bitmap`` counts a disagreement only while its domain runs,
+       so an upset that the refresh repairs during a stop is not counted
+       in SENT_DISAGREE or RECEIVED_DISAGREE.
+     - minor
+     - Open. The count is a monitor and the repair is made.
+     - Found by reading the RTL of commit 6df04c0. Not tested.
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.

@@ -602,21 +602,25 @@ computed once from the voted value and written to all three copies.
 * ``voted_register`` holds the three copies of a pointer or counter. Its
   copies are named ``copy_a``, ``copy_b`` and ``copy_c``.
 * ``voted_bitmap`` holds the three copies of a bitmap. An update writes the
-  voted value into all three copies. While its domain runs, the whole bitmap
-  is refreshed, that is its voted value rewritten, every 64 cycles on the
-  tick of the domain's refresh timer, so that an upset never lives long. The
-  bitmap's clock gate opens only for updates and the refresh.
-* Each stoppable domain has one refresh timer, a voted 6-bit counter on a
-  gate enabled by run, which ticks every REFRESH_CYCLES (64) cycles.
+  voted value into all three copies. The whole bitmap is refreshed, that is
+  its voted value rewritten, every 64 cycles on the tick of the domain's
+  refresh timer, so that an upset never lives long. Updates act only while
+  the domain runs, and the refresh also while it is stopped. The bitmap's
+  clock gate opens only for updates and the refresh. A disagreement is
+  counted only while the domain runs.
+* Each stoppable domain has one refresh timer, a voted 6-bit counter on the
+  domain's root clock, which ticks every REFRESH_CYCLES (64) cycles while
+  the domain is out of reset, whether it runs or is stopped.
 * Each Gray pointer crosses as three copies. ``gray_pointer_send`` holds three
   copies of its Gray register, and ``gray_pointer_receive`` synchronizes each
   copy with its own two-stage chain and votes after the chains. The sender's
   copies are clocked only while the value walks toward its target and on
   the refresh tick of its domain, which rewrites them from the vote, so an
-  upset copy lasts at most 64 cycles while the domain runs. A stopped domain
-  does not refresh its senders, and the partner acknowledgment's sender in
-  the deframer is clocked only with the frame path (Design Review, findings
-  R26 and R27, open).
+  upset copy lasts at most 64 cycles of the domain's clock, also in a
+  stopped domain. The partner acknowledgment's sender in the deframer has
+  its own gate on the root clock with the lrx refresh tick, so that it is
+  refreshed while the partner sends no beats. A stopped clock (a lost
+  clk_lrx) refreshes nothing.
 * Each domain reset synchronizer holds three chains and a vote (section 2.3).
 
 Disagreements between copies are counted in SENT_DISAGREE and
@@ -1042,9 +1046,12 @@ once per flit. The refresh timers, the scrub interval counters, the Gray
 receivers, the configuration crossings, the APB domain's writable registers
 and the domain controller also run in every cycle. The bitmaps and the
 Gray senders open their gates for the refresh every 64 cycles, and every
-other register group, the scrubbers included, is gated off by its activity. A stopped domain
-has every gate closed, and only its root tree up to the gates and its
-synchronizer stages toggle. Idle standard-cell power must be at most 15% of
+other register group, the scrubbers included, is gated off by its activity.
+A stopped domain has every gate closed but those of the refresh, and only
+its root tree up to the gates, its synchronizer stages and its refresh
+timer toggle. The refresh timers run on the root clocks so that the
+triplicated state of a stopped domain is still refreshed (Design Review,
+finding R26). Idle standard-cell power must be at most 15% of
 the power at full load. The testbench's idle and workload runs give the
 activity for both figures.
 

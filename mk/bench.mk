@@ -103,3 +103,39 @@ bench-assertions: $(ASSERT_BINARY)
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bench with copy upsets in stopped domains
+# ----------------------------------------------------------------------------
+
+# The upsets reach into the design by hierarchical reference, which the
+# sign-off bench may not, so they are built into a binary of their own and
+# switched on by +upset in the stops run (Design Review, findings R26 and
+# R27). The run fails on a failure line, or on a last line other than
+# BENCH PASS.
+UPSET_WORK   := $(BUILD)/bench_upset
+UPSET_BINARY := $(UPSET_WORK)/obj/V$(BENCH_TOP)
+UPSET_ARGS   := +test=stops +upset
+
+.PHONY: bench-upset
+
+$(UPSET_BINARY): design.json tests/riverton_d2d_upset.sv $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
+	mkdir -p $(UPSET_WORK)
+	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) $(BENCH_INCLUDES) $(BENCH_SOURCES) tests/riverton_d2d_upset.sv \
+	  -Mdir $(UPSET_WORK)/obj > $(UPSET_WORK)/build.log 2>&1 || (tail -40 $(UPSET_WORK)/build.log; exit 1)
+
+bench-upset: $(UPSET_BINARY)
+	@log=$(UPSET_WORK)/stops.log; \
+	$(UPSET_BINARY) $(UPSET_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	refreshed=$$(grep -c ' repaired by the refresh ' $$log); \
+	walked=$$(grep -c ' repaired by its walk ' $$log); \
+	slowest=$$(sed -n 's/.* repaired by the refresh after \([0-9]*\) .*/\1/p' $$log | sort -n | tail -n 1); \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	  printf 'stops +upset pass  %s upsets repaired by the refresh, slowest after %s cycles, %s by a walk\n' \
+	    $$refreshed "$${slowest:-0}" $$walked; \
+	else \
+	  grep 'BENCH FAIL\|%Error\|Assertion failed' $$log | head -n 12; \
+	  printf 'stops +upset FAIL  %s\n' $$log; \
+	  exit 1; \
+	fi
