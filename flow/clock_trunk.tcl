@@ -90,6 +90,52 @@ proc span {loads} {
   return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
+# Whether a straight wire from (x0, y0) to (x1, y1) passes over an SRAM
+proc crosses_macro {x0 y0 x1 y1} {
+  set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 10.0))}]
+  for {set i 1} {$i < $steps} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+    foreach box $::macro_boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Whether either L-shaped wire between two points stays off every SRAM
+proc open_path {x0 y0 x1 y1} {
+  return [expr {!([crosses_macro $x0 $y0 $x1 $y0] || [crosses_macro $x1 $y0 $x1 $y1]) ||
+                !([crosses_macro $x0 $y0 $x0 $y1] || [crosses_macro $x0 $y1 $x1 $y1])}]
+}
+
+# A hop whose wire would have to pass over an SRAM is aimed at a corner of
+# that SRAM instead, in the channel beside it. The router otherwise took
+# such wires around the SRAM on met1 and met2, up to 1.6 mm for a 0.59 mm
+# hop, and the stage after it saw 0.57 ns of slew at tt (run final_1).
+# Returns the corner nearest the path, or the target itself when an L-shaped
+# wire reaches it.
+proc hop_target {x0 y0 x1 y1} {
+  if {[info level] > 40 || [open_path $x0 $y0 $x1 $y1]} { return [list $x1 $y1] }
+  set best {}
+  set best_length inf
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    foreach corner [list [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
+      lassign [free_point {*}$corner] cx cy
+      if {abs($cx - $x0) + abs($cy - $y0) < 1.0} continue
+      if {![open_path $x0 $y0 $cx $cy]} continue
+      set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
+      if {$length < $best_length} {
+        set best_length $length
+        set best [list $cx $cy]
+      }
+    }
+  }
+  return [expr {[llength $best] ? $best : [list $x1 $y1]}]
+}
+
 # ----------------------------------------------------------------------------
 # Netlist edits
 # ----------------------------------------------------------------------------
@@ -174,14 +220,18 @@ proc tree_drive {net x y loads prefix inverter} {
   set entry_y  [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
   set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
   if {$inverter && $distance > $::hop_length} {
-    set reach  [expr {min(2 * $::hop_length, $distance)}]
+    lassign [hop_target $x $y $entry_x $entry_y] aim_x aim_y
+    set aim    [expr {max(1.0, abs($aim_x - $x) + abs($aim_y - $y))}]
+    set reach  [expr {min(2 * $::hop_length, $aim)}]
     set points {}
-    foreach fraction [list [expr {$reach / 2.0 / $distance}] [expr {$reach / $distance}]] {
-      lappend points [free_point [expr {$x + $fraction * ($entry_x - $x)}] \
-                                 [expr {$y + $fraction * ($entry_y - $y)}]]
+    foreach fraction [list [expr {$reach / 2.0 / $aim}] [expr {$reach / $aim}]] {
+      lappend points [free_point [expr {$x + $fraction * ($aim_x - $x)}] \
+                                 [expr {$y + $fraction * ($aim_y - $y)}]]
     }
     lassign [lindex $points end] end_x end_y
-    if {abs($entry_x - $end_x) + abs($entry_y - $end_y) < $distance - $::hop_length / 2.0} {
+    set progress [expr {$aim_x == $entry_x && $aim_y == $entry_y ? $::hop_length / 2.0 : 0.0}]
+    if {abs($entry_x - $end_x) + abs($entry_y - $end_y) < $distance - $progress || \
+        ($progress == 0.0 && [open_path $end_x $end_y $entry_x $entry_y])} {
       set drive_net $net
       foreach point $points {
         set stage [trunk_buffer $prefix {*}$point Y]
@@ -222,11 +272,13 @@ proc tree_drive {net x y loads prefix inverter} {
       [lindex $part 0 2] connect $net
       continue
     }
-    set fraction [expr {$distance > $::hop_length ? $::hop_length / $distance : 1.0}]
+    lassign [hop_target $x $y $entry_x $entry_y] aim_x aim_y
+    set aim      [expr {max(1.0, abs($aim_x - $x) + abs($aim_y - $y))}]
+    set fraction [expr {$aim > $::hop_length ? $::hop_length / $aim : 1.0}]
     set first [trunk_buffer $prefix $x $y Y]
     [$first findITerm A] connect $net
-    lassign [free_point [expr {$x + $fraction * ($entry_x - $x)}] \
-                        [expr {$y + $fraction * ($entry_y - $y)}]] child_x child_y
+    lassign [free_point [expr {$x + $fraction * ($aim_x - $x)}] \
+                        [expr {$y + $fraction * ($aim_y - $y)}]] child_x child_y
     set second [trunk_buffer $prefix $child_x $child_y Y]
     [$second findITerm A] connect [[$first findITerm Y] getNet]
     lassign [instance_center $second] child_x child_y

@@ -17,10 +17,23 @@ read_db $::env(RESULTS_DIR)/$::env(SHIFT_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-report_worst_slack -min
+# After global routing the trees are balanced again and capture clocks move,
+# so shift hold is repaired a second time on the global routes (one path
+# missed by 4 ps at ff in sign-off of run final_1). The new buffers are
+# routed incrementally, and the parasitics inside the incremental routing
+# are placement estimates, as in flow/post_global_route.tcl.
+set routed [expr {$::env(SHIFT_STAGE) eq "5_1_grt"}]
+if {$routed} {
+  estimate_parasitics -global_routing
+  report_worst_slack -min
+  global_route -start_incremental
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -placement
+  report_worst_slack -min
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 source [file dirname [info script]]/legalize.tcl
@@ -30,6 +43,11 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+if {$routed} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/$::env(SHIFT_STAGE).odb

@@ -67,7 +67,14 @@ $(FLOW_RESULTS)/4_shift_hold.done: $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
 route: cts
+	$(FLOW_MAKE) grt
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_shift_hold.done
 	$(FLOW_MAKE) route
+
+$(FLOW_RESULTS)/5_shift_hold.done: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
+	  SHIFT_STAGE=5_1_grt SHIFT_SDC=$(CURDIR)/constraints/$(TOP)_shift.sdc
+	touch $@
 
 final: route
 	$(FLOW_MAKE) finish
@@ -173,18 +180,30 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The base variant's routed results are copied to a variant of their own,
-# where flow/eco.tcl places diodes or buffers at the antenna pins and routes
-# only the nets it changed; the variant is then reported and streamed again.
+# where flow/eco.tcl repairs slew, load and antennas on the wires that
+# flow/eco_parasitics.tcl extracted, and routes only the nets it changed.
+# The variant is then extracted and counted again, reported and streamed.
 # The results stay in that variant and replace the sign-off files only by
-# hand, once judged.
-ECO_VARIANT ?= eco
-ECO_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-               WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS)
+# hand, once judged. An ECO that stops on a pin without an access point has
+# listed that pin, and is run again from the start (at most ECO_ATTEMPTS
+# times).
+ECO_VARIANT  ?= eco
+ECO_ATTEMPTS ?= 4
+ECO_RESULTS   = $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)
+ECO_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS)
 
 eco:
 	$(foreach dir,results logs objects reports,\
 	  rm -rf $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) && \
 	  cp -a $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/base $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) &&) true
-	rm -f $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/6_final.* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(ECO_RESULTS)/6_final.* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_before ECO_STAGE=before
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  listed=$$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l); \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt && break; \
+	  [ $$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l) -gt $$listed ] && \
+	    [ $$attempt -lt $(ECO_ATTEMPTS) ] || exit 1; \
+	done
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_after ECO_STAGE=after
 	$(ECO_MAKE) do-6_report do-gds

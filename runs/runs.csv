@@ -17,3 +17,4 @@ power_1,idle power breakdown of flow_6,not judged,not judged,not judged,not run,
 flow_7,GDS (variant flow7 from flow_6 placement) and sign-off subset,setup +0.151 and hold +0.036 at sign-off (both modes; all corners),0.0,+0.036,0,0 router markers; 0 antenna nets,6840754 (all cells incl. fill),99718 instances incl. fill,c0b00ab
 flow_7_power,idle power of flow_7 (variant flow7),not judged,not judged,not judged,not run,not routed,not recorded,not recorded,c0b00ab
 final_1,GDS of make signoff in a clean clone (flow part; sign-off not recorded),flow report setup +0.337 and hold +0.023,0.0,+0.023,0,0 router markers; 0 antenna nets (router check),not recorded,100829 instances incl. fill,53a12c2
+trunk_1,global route (variant of final_1 placement with the new tree hook),setup +0.39 and hold +0.12 at global route (flow estimates),not judged,+0.12,0,not routed,not recorded,not recorded,6df04c0
