@@ -15,8 +15,9 @@ findings R20 and R21 by the message model of the protocol. Finding R24
 came from global routing of the placed design. Findings R26 to R29 came
 from reading the clock gates of commit 6556b0a (idle power) against the
 requirements, R30 to R32 from the fix and the tests of R25 and the
-reset runs, and R33 and R34 from the fix of R26. A fix is made in the RTL
-or the flow. Findings marked open have no fix yet.
+reset runs, R33 and R34 from the fix of R26, and R35 from the study of a
+surviving mutant. A fix is made in the RTL or the flow. Findings marked
+open have no fix yet.
 
 Severity is serious where the case loses, corrupts or hangs data or misses a
 limit of the specification, and minor where it costs performance or margin
@@ -379,6 +380,17 @@ script name.
      - minor
      - Open. The count is a monitor and the repair is made.
      - Found by reading the RTL of commit 6df04c0. Not tested.
+   * - R35
+     - The reorder scrubber cancels a write-back when the release pointer,
+       as seen in clk_lrx, equals the scrubbed sequence plus one. The
+       pointer walks once per core cycle and is sampled at 50 MHz, so with
+       one-word flits the lrx copy can step over that value, and the
+       write-back of a released entry is then not cancelled. The entry is
+       not reused before a round trip, so no word is lost.
+     - minor
+     - Open. Compare with "at or beyond" in place of "equal".
+     - Found by reading the RTL while the mutant of the same cancel
+       (survivor 102) was studied. Not simulated.
 
 The counterexamples of the protocol models, and the runs that cover them, are
 listed in the Protocol Models document.

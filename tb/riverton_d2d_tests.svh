@@ -970,6 +970,11 @@
     logic [11:0] read_only[4]        = '{ID, DOMAIN_STATE, STATUS, OUTSTANDING};
     logic [11:0] unmapped[6]         = '{12'h01C, 12'h03C, 12'h084, 12'h0FC, 12'h400, 12'hFFC};
     logic [11:0] write_only[4]       = '{DOMAIN_REQ, LINK_RESET, INJECT, COUNTER_CLEAR};
+    logic [11:0] quiet_counters[6]   = '{REPLAY_CORRECTED, REPLAY_UNCORRECTABLE, REORDER_CORRECTED,
+                                         REORDER_UNCORRECTABLE, SENT_DISAGREE, RECEIVED_DISAGREE};
+    string       quiet_names[6]      = '{"REPLAY_CORRECTED", "REPLAY_UNCORRECTABLE", "REORDER_CORRECTED",
+                                         "REORDER_UNCORRECTABLE", "SENT_DISAGREE", "RECEIVED_DISAGREE"};
+    longint      header_flips;
     logic [31:0] value;
     logic [31:0] error_flag;
     logic        error;
@@ -1060,6 +1065,10 @@
     expect_counter(HEADER_CORRECTED,     "HEADER_CORRECTED",     3, 3);
     expect_counter(HEADER_UNCORRECTABLE, "HEADER_UNCORRECTABLE", 1, 1);
     expect_counter(NAKS_SENT,            "NAKS_SENT",            1, 1 << 30);
+
+    // Counters without a cause in this run stay at 0 while the others count
+    for (int i = 0; i < 6; i++)
+      expect_counter(quiet_counters[i], quiet_names[i], 0, 0);
     clear_counters();
     core_wait(10);
     expect_counter(CRC_ERRORS,           "CRC_ERRORS",           0, 0);
@@ -1079,6 +1088,25 @@
     apb_transfer(1'b1, INJECT, 32'h0001_0000, 4'b0100, value, error);
     core_wait(300);
     expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED after a go written alone", 2, 2);
+
+    // Count past bit 12. Every idle flit from the partner carries one
+    // corrected header error, one event per three lrx cycles, which the
+    // event crossing passes without a drop.
+    traffic(OFF, OFF, FULL);
+    core_wait(300);
+    clear_counters();
+    header_flips   = injected[int'(HEADER_SINGLE)];
+    error_kinds    = 1 << HEADER_SINGLE;
+    error_permille = 1000;
+    while (injected[int'(HEADER_SINGLE)] - header_flips < 4200)
+      core_wait(40);
+    error_permille = 0;
+    error_kinds    = 0;
+    header_flips   = injected[int'(HEADER_SINGLE)] - header_flips;
+    repeat (12) @(posedge clk_apb);
+    expect_counter(HEADER_CORRECTED, "HEADER_CORRECTED past 4096", header_flips, header_flips);
+    expect_counter(RECEIVED_DISAGREE, "RECEIVED_DISAGREE after 4096 header events", 0, 0);
+    traffic(RANDOM, RANDOM, RANDOM);
 
     // CONTROL ignores a write without strobe 0
     apb_transfer(1'b1, CONTROL, 32'h0000_0000, 4'b1110, value, error);
