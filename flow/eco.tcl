@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Antenna fixes on the routed database
+# eco.tcl    Slew, load and antenna repair on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,8 +8,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Parasitics of the routed wires, as extracted before the edits
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
+}
+
 # ----------------------------------------------------------------------------
-# Violations as the router's checker reads them
+# Antenna violations as the router's checker reads them
 # ----------------------------------------------------------------------------
 
 # For each violating pin, the net and the largest ratio over its limit
@@ -20,8 +25,7 @@ set channel [open $before]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
     set pin ""
-  } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-    set pin [string map {\\ {}} $name]
+  } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
   } elseif {[regexp {(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio]} {
   } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $pin ne ""} {
     set excess [expr {$ratio / max($required, 1.0)}]
@@ -44,20 +48,27 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-if {[dict size $violations] == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
-}
-
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
 remove_fillers
 global_route -start_incremental
-set touched {}
-set added   {}
+
+# Masters, locations and net pins before the edits
+proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+set master_before   {}
+set location_before {}
+foreach inst [$block getInsts] {
+  dict set master_before   [$inst getName] [[$inst getMaster] getName]
+  dict set location_before [$inst getName] [$inst getLocation]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  set pins [lmap iterm [$net getITerms] { pin_name $iterm }]
+  dict set pins_before [$net getName] [lsort $pins]
+}
 
 # A pin a little over its limit gets diodes beside it. The metal side-area
 # limit of sky130 rises by about 400 for each um2 of diffusion on the net,
@@ -89,9 +100,7 @@ dict for {pin violation} $violations {
       [$diode findITerm DIODE] connect $net
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
-      lappend added $diode
     }
-    dict set touched [$net getName] 1
     puts "ECO $pin: $diodes diodes (ratio [format %.2f $excess] of its limit)"
     continue
   }
@@ -107,21 +116,49 @@ dict for {pin violation} $violations {
   insert_buffer -buffer_cell $chosen -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
-  set buffer [$block findInst $name]
-  if {$buffer eq "NULL"} {
+  if {[$block findInst $name] eq "NULL"} {
     utl::error FLW 954 "buffer $name was not inserted"
   }
-  lappend added $buffer
-  dict set touched [$net getName] 1
-  dict set touched [[[$buffer findITerm X] getNet] getName] 1
   puts "ECO $pin: $chosen (ratio [format %.2f $excess] of its limit)"
 }
 
-# Only the new cells move: every other placed cell is locked around the
-# legalization, since a moved neighbour would keep its old wires.
+# Slew and load are repaired on the extracted wires, with scan_en and
+# test_mode freed from their case analysis as in the flow's own repairs.
+# The load margin is the flow's, not the 40% of the repair after global
+# routing: on the extracted wires 40% made 971 load repairs and 358
+# buffers, against 1 and 7 at 20%.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# The new nets have no parasitics in that repair (EST-0027), so a buffer
+# that it adds can drive a long wire unseen: a clkbuf_1 over 0.9 mm came
+# out at 4.5 ns at ss once routed. The repair is run again on placement
+# estimates of every net, which see the new wires.
+estimate_parasitics -placement
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------------
+
+# New and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $master_before $name] || [dict get $master_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "ECO changed cells: [llength $changed]"
+
+# Only the changed cells move: every other placed cell is locked around
+# the legalization, since a moved neighbour would keep its old wires.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -130,11 +167,50 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The changed nets alone lose their wires and are routed again.
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+
+# Nets on changed or moved cells, and nets whose pins changed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lsearch -exact $changed $inst] < 0 && [dict get $location_before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+
+# The router stops (DRT-1231) where it reroutes a piece of an untouched
+# net beside a changed one and finds no access point on that net's pin
+# (a flop's RESET_B in the first trial), and a second route in the same
+# session starts every net from its guides. The stage is therefore run
+# again from the start, with the nets of the pins met so far routed anew
+# as well; the list is kept in eco_access_pins.txt.
+set access_pins $::env(RESULTS_DIR)/eco_access_pins.txt
+if {[file exists $access_pins]} {
+  set channel [open $access_pins]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 953 "no net at $pin"
+    }
+    dict set touched [[$iterm getNet] getName] 1
+  }
+  close $channel
+}
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr rerouted
 }
@@ -142,11 +218,52 @@ puts "ECO nets routed again: $rerouted"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Detailed route, fill and write
+# Detailed route and antennas
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
+proc route_changed_nets {} {
+  set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
+    set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set text "$message\n[read $channel]"
+    close $channel
+    set known {}
+    if {[file exists $::env(RESULTS_DIR)/eco_access_pins.txt]} {
+      set channel [open $::env(RESULTS_DIR)/eco_access_pins.txt]
+      set known [split [string trim [read $channel]] \n]
+      close $channel
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $text] {
+      if {$pin ni $known && $pin ni $pins} { lappend pins $pin }
+    }
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    set channel [open $::env(RESULTS_DIR)/eco_access_pins.txt a]
+    puts $channel [join $pins \n]
+    close $channel
+    utl::error FLW 952 "pins without access point, to be routed anew: $pins"
+  }
+  set channel [open $drc]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  puts "ECO router markers: $markers"
+}
+
+route_changed_nets
+
+# Rerouted long nets can break the antenna rules again.
+set round 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0 && $round < 3} {
+  repair_antennas
+  route_changed_nets
+  incr round
+}
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -79,12 +79,15 @@ $(FLOW_RESULTS)/5_shift_hold.done: $(FLOW_RESULTS)/5_1_grt.odb
 final: route
 	$(FLOW_MAKE) finish
 
-# The three files that signoff/riverton_d2d.toml names under [files]
+# The three files that signoff/riverton_d2d.toml names under [files]. The
+# final database and GDS are the ECO variant's, made from the base
+# variant's routed results by one round of flow/eco.tcl.
 signoff-inputs: final
+	$(MAKE) --no-print-directory $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/eco.done
 	mkdir -p $(SIGNOFF_FILES)
 	cp $(FLOW_RESULTS)/1_2_yosys.v  $(SIGNOFF_FILES)/synth.v
-	cp $(FLOW_RESULTS)/6_final.odb  $(SIGNOFF_FILES)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds  $(SIGNOFF_FILES)/final.gds
+	cp $(ECO_RESULTS)/6_final.odb   $(SIGNOFF_FILES)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds   $(SIGNOFF_FILES)/final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -179,15 +182,16 @@ ci-flow:
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The base variant's routed results are copied to a variant of their own,
-# where flow/eco.tcl repairs slew, load and antennas on the wires that
-# flow/eco_parasitics.tcl extracted, and routes only the nets it changed.
-# The variant is then extracted and counted again, reported and streamed.
-# The results stay in that variant and replace the sign-off files only by
-# hand, once judged. An ECO that stops on a pin without an access point has
-# listed that pin, and is run again from the start (at most ECO_ATTEMPTS
-# times).
+# The base variant's routed results, or ECO_SOURCE's for a further round,
+# are copied to a variant of their own, where flow/eco.tcl repairs slew,
+# load and antennas on the wires that flow/eco_parasitics.tcl extracted,
+# and routes only the nets it changed. The variant is then extracted and
+# counted again, reported and streamed. The results stay in that variant
+# and replace the sign-off files only by hand, once judged. An ECO that
+# stops on a pin without an access point has listed that pin, and is run
+# again from the start (at most ECO_ATTEMPTS times).
 ECO_VARIANT  ?= eco
+ECO_SOURCE   ?= base
 ECO_ATTEMPTS ?= 4
 ECO_RESULTS   = $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)
 ECO_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -196,8 +200,8 @@ ECO_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
 eco:
 	$(foreach dir,results logs objects reports,\
 	  rm -rf $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) && \
-	  cp -a $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/base $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) &&) true
-	rm -f $(ECO_RESULTS)/6_final.* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
+	  cp -a $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_SOURCE) $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) &&) true
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/eco_* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_before ECO_STAGE=before
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  listed=$$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l); \
@@ -207,3 +211,7 @@ eco:
 	done
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_after ECO_STAGE=after
 	$(ECO_MAKE) do-6_report do-gds
+
+$(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/eco.done: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco
+	touch $@

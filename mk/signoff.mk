@@ -9,12 +9,13 @@ SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?= --record
 
 # The project's checks in two lanes. The first builds the netlist bench and
-# runs what uses it, the second the flow checks, each at 4 threads.
+# runs what uses it, the second the flow checks, each at 4 threads, on the
+# ECO variant that gives the sign-off files.
 SIGNOFF_LANE_1  := idle-power restart-run-netlist four-state
 SIGNOFF_LANE_2  := handoff handoff-check floorplan-check tmr-count scan-check clock-check restart-run \
                    bench-upset
 SIGNOFF_CHECKS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
-CHECK_SETTINGS  := CHECK_STAGE=$(SIGNOFF_STAGE) FLOW_THREADS=4
+CHECK_SETTINGS  := CHECK_STAGE=$(SIGNOFF_STAGE) FLOW_VARIANT=$(ECO_VARIANT) FLOW_THREADS=4
 
 # Each check's result is a line in a file of its own
 define signoff_lane
