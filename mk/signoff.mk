@@ -33,11 +33,10 @@ endef
 # the end if any did.
 signoff: signoff-inputs
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
-	printf '%-20s %-4s  %s\n' signoff $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)" \
-	  > $(SIGNOFF_LOGS)/signoff.result & \
+	@(if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	    > $(SIGNOFF_LOGS)/signoff.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  printf '%-20s %-4s  %s\n' signoff $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)" \
+	    > $(SIGNOFF_LOGS)/signoff.result) & \
 	($(call signoff_lane,$(SIGNOFF_LANE_1))) & \
 	($(call signoff_lane,$(SIGNOFF_LANE_2))) & \
 	wait
