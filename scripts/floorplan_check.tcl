@@ -406,7 +406,7 @@ proc source_net {net} {
     }
     if {$driver eq ""} { return $net }
     set inst [$driver getInst]
-    if {![regexp {__(buf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]} { return $net }
+    if {![regexp {__(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]} { return $net }
     set net [[$inst findITerm A] getNet]
   }
   return $net
