@@ -17,11 +17,14 @@ and its abstract obstructs every one of those layers from x = 0 to
 3381.92 um over the full height, so the chip routes nothing across the
 block.
 
-Every figure in these notes comes from run flow_6 (frozen RTL of commit
-12cbe1d, flow variant ``names``). The figures of sections 3, 6 and 9 were
-taken by ``make handoff`` and ``make handoff-check`` from its final
-database. They will change with the final run, which repeats both targets
-on its own database.
+The figures in these notes come from run final_2 unless they name another
+run. Run final_2 is ``make signoff`` in a clean clone. Its flow was built at
+commit c136753 and finished at commit 00f1249 by one ECO round that
+repaired slew and load on the routed wires, and its sign-off and the
+project's checks ran at commit 583ef5a. The three commits hold the same
+RTL and flow inputs apart from the ECO stage. The final database is the
+ECO's result, and the figures of sections 3, 6 and 9 were taken from it by
+the hand-off and hand-off check targets of that run.
 
 2 Pins
 ======
@@ -29,8 +32,9 @@ on its own database.
 Every signal pin is 2 um deep, 0.28 um wide on met2 along the north and
 south edges and 0.3 um wide on met3 along the west edge. The east edge has
 no pin. The pins are listed by edge and layer in the next table, which is
-generated from the hand-off LEF by ``scripts/handoff_pins.tcl``
-(``make handoff-pins``).
+generated from the hand-off LEF of run final_2 by
+``scripts/handoff_pins.tcl`` (``make handoff-pins``). Every pin has the
+edge, layer and position that it had in run flow_6.
 Spans are measured from the lower left corner of the outline, along x on
 the north and south edges and along y on the west edge.
 
@@ -231,10 +235,10 @@ The measured insertion delays are given in the next table, in ns from the
 rising edge at the clock pin to the clock pins of the registers and SRAMs.
 Earliest and latest carry the 5% early and late derates of the block's
 constraints, so their difference is larger than the skew that the clock
-tree check reports without derates (0.820 ns for clk_core at ss in run
-flow_6). The mean is taken over every register, midway between its early
-and late arrival. The figures come from the hand-off check's flat timing of
-run flow_6 with the hand-off parasitics, and equal those of the Liberty
+tree check gives below from late arrivals alone. The mean is taken over
+every register, midway between its early and late arrival. The figures
+come from the hand-off check's flat timing with the hand-off parasitics,
+count from an ideal edge at the clock pin, and equal those of the Liberty
 views.
 
 .. list-table::
@@ -249,76 +253,98 @@ views.
      - Mean
    * - clk_core
      - ss
-     - 1.915
-     - 2.986
-     - 1.071
-     - 2.262
+     - 2.127
+     - 2.878
+     - 0.751
+     - 2.439
    * - clk_core
      - tt
-     - 1.070
-     - 1.705
-     - 0.635
-     - 1.287
+     - 1.186
+     - 1.629
+     - 0.443
+     - 1.373
    * - clk_core
      - ff
-     - 0.726
-     - 1.149
-     - 0.424
-     - 0.876
+     - 0.796
+     - 1.107
+     - 0.311
+     - 0.928
    * - clk_ltx
      - ss
-     - 1.580
-     - 2.332
-     - 0.752
-     - 1.930
+     - 1.841
+     - 2.497
+     - 0.657
+     - 2.051
    * - clk_ltx
      - tt
-     - 0.866
-     - 1.306
-     - 0.440
-     - 1.090
+     - 1.016
+     - 1.404
+     - 0.388
+     - 1.148
    * - clk_ltx
      - ff
-     - 0.583
-     - 0.880
-     - 0.297
-     - 0.742
+     - 0.677
+     - 0.967
+     - 0.290
+     - 0.777
    * - clk_lrx
      - ss
-     - 1.798
-     - 2.448
-     - 0.649
-     - 2.049
-   * - clk_lrx
-     - tt
-     - 1.009
-     - 1.381
-     - 0.372
-     - 1.151
-   * - clk_lrx
-     - ff
-     - 0.676
-     - 0.940
-     - 0.263
+     - 2.203
+     - 2.987
      - 0.783
+     - 2.456
+   * - clk_lrx
+     - tt
+     - 1.230
+     - 1.672
+     - 0.442
+     - 1.366
+   * - clk_lrx
+     - ff
+     - 0.823
+     - 1.136
+     - 0.314
+     - 0.920
    * - clk_apb
      - ss
-     - 1.583
-     - 2.257
-     - 0.674
-     - 1.858
+     - 1.693
+     - 2.364
+     - 0.672
+     - 1.954
    * - clk_apb
      - tt
-     - 0.932
-     - 1.322
-     - 0.390
-     - 1.086
+     - 0.904
+     - 1.385
+     - 0.481
+     - 1.107
    * - clk_apb
      - ff
-     - 0.652
-     - 0.916
-     - 0.264
-     - 0.754
+     - 0.596
+     - 0.957
+     - 0.361
+     - 0.757
+
+The clock tree check (``make clock-check``) gives the figures at ss in the
+next table, in ns. It times each corner with the clkbuf_8 driver that the
+block's constraints set on each clock pin and with the flow's own
+extraction, and takes the latest and earliest late arrival at the
+register and SRAM clock pins. Its insertion is therefore later than the
+latest arrival of the first table.
+
+==========  ===========  ===========  ===========
+Clock       Insertion    Limit        Skew
+==========  ===========  ===========  ===========
+clk_core    3.051        3.5          0.479
+clk_ltx     2.625        3.0          0.448
+clk_lrx     3.149        3.0          0.506
+clk_apb     2.395        3.5          0.450
+==========  ===========  ===========  ===========
+
+Skew is within the specification's 0.6 ns in every domain at every
+corner. clk_lrx misses its insertion limit at ss at the clock pin of the
+SRAM ``u_reorder.bank[3]``, and meets it at tt (1.815 ns) and ff
+(1.292 ns). From an ideal edge at the pin, as in the first table, the
+same SRAM clock pin is reached at 2.987 ns.
 
 4 Reset
 =======
@@ -388,17 +414,17 @@ and test_mode are held at 0.
 
 The block has eight chains, two per domain. Chains never cross a domain and
 never end on a synchronizer's first stage. The SRAMs are not scanned. The
-chain lengths of run flow_6 are given in the next table. The longest chain
-takes 1,126 shift cycles, 56.3 us at 20 MHz. The scan shift simulation of
-run flow_6 shifted every chain of the final netlist in and out.
+chain lengths are given in the next table. The longest chain takes 1,126
+shift cycles, 56.3 us at 20 MHz. The scan shift simulation of run final_2
+(``make scan-check``) shifted every chain of the final netlist in and out.
 
 =========  ========  ===========================
 Chains     Domain    Registers per chain
 =========  ========  ===========================
-0, 1       core      830, 829
+0, 1       core      840, 839
 2, 3       ltx       1,025, 1,024
 4, 5       lrx       1,126, 1,126
-6, 7       apb       391, 390
+6, 7       apb       392, 391
 =========  ========  ===========================
 
 6 Timing at the pins
@@ -434,8 +460,8 @@ apb_*           clk_apb     20 ns input delay and 20 ns output delay
 
 The PHY ports are driven by a buf_4 and loaded with 20 fF in the block's
 constraints, and the other ports by a buf_2 with 30 fF. The budgets of
-every port were met at ss, tt and ff in both modes at the sign-off of run
-flow_6.
+every port were met at ss, tt and ff in both modes by the sign-off tool's
+slack check of run final_2.
 
 6.2 Measured port timing
 ------------------------
@@ -448,8 +474,7 @@ give the output's arrival after the edge at the block's load of 20 or 30
 fF. The figures carry the 5% derates of the block's constraints and no
 clock uncertainty, which the chip adds. They exclude the delay of the
 chip's driver, which the chip's timing adds at the pin. They are the
-hand-off check's flat figures of run flow_6, and the Liberty views give
-the same.
+hand-off check's flat figures, and the Liberty views give the same.
 
 .. list-table::
    :header-rows: 1
@@ -464,192 +489,193 @@ the same.
    * - ``phy_rx_*``
      - clk_lrx
      - setup
-     - 1.503
-     - 0.699
-     - 0.424
+     - 2.721
+     - 1.420
+     - 0.931
    * - ``phy_rx_*``
      - clk_lrx
      - hold
+     - 0.664
+     - 0.421
+     - 0.292
+   * - ``fab_in_data[31:0]``
+     - clk_core
+     - setup
+     - 0.601
+     - 0.244
+     - 0.073
+   * - ``fab_in_data[31:0]``
+     - clk_core
+     - hold
+     - 1.771
+     - 1.044
+     - 0.719
+   * - ``fab_in_valid``
+     - clk_core
+     - setup
+     - 3.399
+     - 1.836
+     - 1.155
+   * - ``fab_in_valid``
+     - clk_core
+     - hold
+     - 0.359
+     - 0.167
+     - 0.146
+   * - ``fab_out_ready``
+     - clk_core
+     - setup
+     - 2.255
+     - 1.041
+     - 0.606
+   * - ``fab_out_ready``
+     - clk_core
+     - hold
+     - 0.927
+     - 0.567
+     - 0.408
+   * - ``apb_paddr[11:0]``
+     - clk_apb
+     - setup
+     - 9.303
+     - 4.448
+     - 2.570
+   * - ``apb_paddr[11:0]``
+     - clk_apb
+     - hold
      - 0.726
-     - 0.420
-     - 0.306
-   * - ``fab_in_data[31:0]``
-     - clk_core
-     - setup
-     - 1.414
-     - 0.608
-     - 0.284
-   * - ``fab_in_data[31:0]``
-     - clk_core
-     - hold
-     - 1.389
-     - 0.856
-     - 0.611
-   * - ``fab_in_valid``
-     - clk_core
-     - setup
-     - 3.413
-     - 1.794
-     - 1.124
-   * - ``fab_in_valid``
-     - clk_core
-     - hold
-     - 0.286
-     - 0.287
-     - 0.265
-   * - ``fab_out_ready``
-     - clk_core
-     - setup
-     - 3.139
-     - 1.614
-     - 0.959
-   * - ``fab_out_ready``
-     - clk_core
-     - hold
-     - 0.735
-     - 0.450
-     - 0.345
-   * - ``apb_paddr[11:0]``
-     - clk_apb
-     - setup
-     - 10.996
-     - 5.134
-     - 2.929
-   * - ``apb_paddr[11:0]``
-     - clk_apb
-     - hold
-     - 0.396
-     - 0.341
-     - 0.289
+     - 0.424
+     - 0.333
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - clk_apb
      - setup
-     - 8.008
-     - 3.735
-     - 2.132
+     - 6.041
+     - 2.884
+     - 1.684
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - clk_apb
      - hold
-     - 0.745
-     - 0.500
-     - 0.390
+     - 0.808
+     - 0.439
+     - 0.307
    * - ``apb_pwdata[31:0]``
      - clk_apb
      - setup
-     - 6.408
-     - 3.083
-     - 1.816
+     - 5.132
+     - 2.477
+     - 1.448
    * - ``apb_pwdata[31:0]``
      - clk_apb
      - hold
-     - 1.159
-     - 0.741
-     - 0.547
+     - 1.465
+     - 0.891
+     - 0.633
    * - ``apb_pstrb[3:0]``
      - clk_apb
      - setup
-     - 5.246
-     - 2.498
-     - 1.414
+     - 4.947
+     - 2.375
+     - 1.383
    * - ``apb_pstrb[3:0]``
      - clk_apb
      - hold
-     - 0.862
-     - 0.586
-     - 0.460
+     - 1.041
+     - 0.675
+     - 0.511
    * - ``phy_tx_*``
      - clk_ltx
      - latest
-     - 5.796
-     - 3.107
-     - 2.006
+     - 5.166
+     - 2.739
+     - 1.772
    * - ``phy_tx_*``
      - clk_ltx
      - earliest
-     - 3.312
-     - 1.771
-     - 1.170
+     - 3.072
+     - 1.638
+     - 1.077
    * - ``fab_out_data[31:0]``
      - clk_core
      - latest
-     - 4.511
-     - 2.370
-     - 1.580
+     - 5.339
+     - 2.902
+     - 1.899
    * - ``fab_out_data[31:0]``
      - clk_core
      - earliest
-     - 3.029
-     - 1.642
-     - 1.095
+     - 3.240
+     - 1.760
+     - 1.168
    * - ``fab_out_valid``
      - clk_core
      - latest
-     - 6.393
-     - 3.564
-     - 2.334
+     - 6.948
+     - 3.797
+     - 2.460
    * - ``fab_out_valid``
      - clk_core
      - earliest
-     - 4.116
-     - 2.232
-     - 1.486
+     - 4.553
+     - 2.481
+     - 1.629
    * - ``fab_in_ready``
      - clk_core
      - latest
-     - 5.296
-     - 2.908
-     - 1.910
+     - 4.517
+     - 2.555
+     - 1.736
    * - ``fab_in_ready``
      - clk_core
      - earliest
-     - 4.502
-     - 2.433
-     - 1.616
+     - 3.784
+     - 2.099
+     - 1.417
    * - ``apb_prdata[31:0]``
      - clk_apb
      - latest
-     - 4.796
-     - 2.625
-     - 1.771
+     - 4.951
+     - 2.534
+     - 1.661
    * - ``apb_prdata[31:0]``
      - clk_apb
      - earliest
-     - 3.224
-     - 1.756
-     - 1.182
+     - 3.173
+     - 1.660
+     - 1.079
    * - ``apb_pslverr``
      - clk_apb
      - latest
-     - 3.981
-     - 2.231
-     - 1.504
+     - 5.041
+     - 2.653
+     - 1.745
    * - ``apb_pslverr``
      - clk_apb
      - earliest
-     - 3.279
-     - 1.812
-     - 1.224
+     - 4.413
+     - 2.273
+     - 1.487
    * - ``apb_irq``
      - clk_apb
      - latest
-     - 4.083
-     - 2.222
-     - 1.479
+     - 3.790
+     - 2.031
+     - 1.354
    * - ``apb_irq``
      - clk_apb
      - earliest
-     - 3.680
-     - 1.993
-     - 1.330
+     - 3.387
+     - 1.821
+     - 1.198
 
-At ss the PHY receive window leaves 9.49 ns of setup margin before clock
-uncertainty (data valid at 9.0 ns, 1.503 ns required before the edge at
-19.994 ns), and its 1.0 ns of hold covers the 0.726 ns required. The transmit outputs change no earlier than 1.170 ns
-(ff) and settle by 5.796 ns (ss), inside the PHY's 1.0 to 12.0 ns window.
-Against the mean arrival, fab_in_valid leaves 1.66 ns at ss before clock
-uncertainty (6.0 ns of input delay after a mean of 2.262 ns, 3.413 ns of
-setup before 13.333 ns). Its setup is set by the clock gate of the transmit
-packer, which is clocked near the root of the tree.
+At ss the PHY receive window leaves 8.27 ns of setup margin before clock
+uncertainty (data valid at 9.0 ns, 2.721 ns required before the edge at
+19.994 ns), and its 1.0 ns of hold covers the 0.664 ns required. The
+transmit outputs change no earlier than 1.077 ns (ff) and settle by
+5.166 ns (ss), inside the PHY's 1.0 to 12.0 ns window. Against the mean
+arrival, fab_in_valid leaves 1.50 ns at ss before clock uncertainty
+(6.0 ns of input delay after a mean of 2.439 ns, 3.399 ns of setup before
+13.333 ns). Its setup is set by the clock gate of the transmit packer,
+which is clocked near the root of the tree.
 
 7 Power
 =======
@@ -658,7 +684,7 @@ packer, which is clocked near the root of the tree.
 ---------------
 
 The block has one supply pair, VDD and VSS. Its supply pins are its met5
-straps: 78 for VDD and 78 for VSS, 1.6 um wide, horizontal from x = 17.48 to
+straps: 77 for VDD and 77 for VSS, 1.6 um wide, horizontal from x = 17.48 to
 3381.92 um, each net at a pitch of 27.2 um with VDD and VSS 13.6 um apart.
 The chip's grid connects to them from above. The SRAM macros are connected
 to the block's grid inside the block. There are no power switches and no
@@ -670,32 +696,30 @@ retention. Idle power is reduced by clock gating only.
 The specification allows 3% of each rail for static drop, with each SRAM
 counted at 5 mW. The block and the chip share it, since their drops add.
 Sign-off feeds the block's grid over every met5 strap, so its figure is the
-block's own share. Sign-off of run flow_6 passed this check, and its figure
-was not recorded. The last recorded figure is that of sign-off of run
-flow_4 (run signoff_1), 0.53 mV or 0.03% of 1.8 V at 102.7 mW, where the
-SRAMs counted 59.2 mW. The chip's grid may therefore take nearly all of the
-3% down to the straps, and this split will be restated with the final
-run's recorded figure.
+block's own share. The static drop of run final_2 at 107 mW, from the
+sign-off tool's IR check, is 0.531 mV on VDD (0.03% of 1.8 V) and 0.360 mV
+on VSS (0.02%). The chip's grid may therefore take nearly all of the 3%
+down to the straps.
 
 7.3 Power figures
 -----------------
 
-Power at tt is given in the next table, from the idle power check of run
-flow_6 on the final netlist with extracted parasitics and the activity of
-the bench's sustained workload (full load) and of link-up idle flits
-without traffic (idle). The SRAM figures rest on the macro's typical-only
-model and are estimates.
+Power at tt is given in the next table, from the idle power check
+(``make idle-power``) on the final netlist with extracted parasitics and
+the activity of the bench's sustained workload (full load) and of link-up
+idle flits without traffic (idle). The SRAM figures rest on the macro's
+typical-only model and are estimates.
 
 ================================  ===========  ===========
 Part                              Full load    Idle
 ================================  ===========  ===========
-Standard cells                    47.21 mW     22.08 mW
-Clock tree and clock gates        28.98 mW     15.44 mW
+Standard cells                    49.19 mW     18.32 mW
+Clock tree and clock gates        24.84 mW     12.26 mW
 SRAMs (estimate)                  9.58 mW      0.18 mW
 ================================  ===========  ===========
 
 The clock row is part of the standard-cell row. Idle standard-cell power is
-46.8% of full load, against the specification's 15%, and is open.
+37.24% of full load, against the specification's 15%, and is open.
 
 8 Stop and restart
 ==================
@@ -706,6 +730,12 @@ signal is involved. The chip must keep clk_apb running, and may stop
 clk_lrx at any time. clk_core and clk_ltx must run whenever their domain is
 asked to stop or reset, since a stop completes on the domain's clock and a
 reset is released through synchronizers on it.
+
+A stopped domain keeps its refresh timer running on its clock, and its
+voted bitmaps and Gray pointer copies are rewritten from their vote every
+64 cycles (Stop and Restart Specification, section 1). A domain whose clock
+the chip stops as well is not refreshed, so an upset in one of its copies
+stays until the clock runs again.
 
 The per-domain state machine, the reset lengths, what each reset clears and
 the software sequences for stop, restart, reset, partner sleep and partner
@@ -723,7 +753,10 @@ between the software of the two dies is needed.
 
 ``make handoff`` builds the views below from the final database of the flow
 into ``build/handoff/`` (``HANDOFF_DIR``). It runs the flow first only where
-the final database is missing.
+the final database is missing. ``make signoff`` builds them from the ECO
+variant (``FLOW_VARIANT=eco``), whose database is the one signed off. Run
+alone, ``make handoff`` takes the base variant, the routed database before
+the ECO, unless ``FLOW_VARIANT=eco`` is given.
 
 =================================  ==================================================================
 File                               Contents
@@ -758,8 +791,8 @@ view, hold and the earliest outputs into the min view. The chip reads them
 as a pair (``read_liberty -max`` and ``read_liberty -min``) and sets a derate
 of 1.0 on the block's instance, since the views already hold the block's 5%
 derates. Read alone, the max view would give hold at the chip the latest
-clock-to-output, which is up to 2.199 ns later than the earliest at ss and
-0.806 ns at ff (fab_out_valid).
+clock-to-output, which is up to 2.395 ns later than the earliest at ss and
+0.832 ns at ff (fab_out_valid).
 
 The functional and shift SDC source the sign-off tool's ``sdc.tcl`` for the
 mean clock arrival. They serve the block's flat timing and are not meant to
@@ -783,8 +816,8 @@ than 10 ps fails, and so does one that only one side has. The tolerance
 covers the interpolation of the load table and the rounding of the views. A view that cannot be read, a SPEF that leaves a loaded net without
 parasitics or a line that cannot be parsed fails the check too.
 
-The check was run on the views of run flow_6 with the results in the next
-table.
+The check was run on the views of run final_2 with the results in the
+next table.
 
 ==============  =========  ======  ==============
 Corner          Figures    Failed  Worst difference
@@ -794,9 +827,9 @@ tt_025C_1v80    1,044      0       below 0.1 ps
 ff_n40C_1v95    1,044      0       below 0.1 ps
 ==============  =========  ======  ==============
 
-The check was seen to fail on bad views in a scratch copy. With the ff views
-offered as the ss views, 1,033 of 1,044 ss figures failed (clk_core latest
-insertion 1.149 against 2.986 ns). With one hold value of fab_in_valid
+The check was seen to fail on bad views of run flow_6 in a scratch copy.
+With the ff views offered as the ss views, 1,033 of 1,044 ss figures
+failed (clk_core latest insertion 1.149 against 2.986 ns). With one hold value of fab_in_valid
 raised by 20 ps in the min view, exactly that figure failed. The model as
 ``write_timing_model`` writes it, read as both views, failed all 1,044
 figures: setup up to 0.648 ns and hold up to 0.303 ns short of the flat
@@ -805,17 +838,41 @@ figures, and the earliest outputs up to 1.985 ns late.
 10 Open items
 =============
 
+The block is not signed off. The project's checks of run final_2 that
+fail are listed in the next table. Its other checks pass: the hand-off
+views and their read-back, the scan shift simulation, the triplication
+count, the restart run on the RTL and on the final netlist, the four-state
+check and the copy upset run.
+
+================  ==============================================================
+Check             Result
+================  ==============================================================
+clock-check       clk_lrx insertion 3.149 ns at ss against 3.0 ns (section 3).
+                  Tree input slew at tt over 150 ps on 12 clk_core inputs
+                  (worst 0.240 ns) and 7 clk_lrx inputs (worst 0.258 ns).
+idle-power        Idle standard-cell power 37.24% of full load against 15%
+                  (section 7.3).
+floorplan-check   Five scan chains are reported broken once each. At each
+                  break the flow's repair has put a clkbuf_8 on the scan wire,
+                  which the check does not trace through. The scan shift
+                  simulation passes every chain of the same netlist.
+================  ==============================================================
+
+The sign-off command of run final_2 had passed 26 classes when these notes
+were written, among them setup and hold in both modes at every corner,
+slew and load, port register spread, antennas, DRC, LVS, IR drop,
+crossings, equivalence and gate-level simulation, and had failed none.
+Its mutants, rtl, levels, goals, faults and record classes and its
+verdict had not ended, so these notes give none of them.
+
+The other open items are these.
+
 * The SRAM macro has a typical-only timing view (tt, 1.8 V, 25 C). Its delays
   and checks are derated by 10% at every corner. Every timing figure that
   involves an SRAM pin, the buffer read half cycle in particular, is
   therefore an estimate, and the Liberty views inherit the estimate.
-* The IR drop counts each SRAM at 5 mW, which is an estimate as well. The
-  drop of run flow_6 was not recorded (section 7.2).
-* The block is not signed off. Run flow_6 misses the antenna rule on three
-  nets, slew at ss on scan_en into the SRAM clock gates, clk_core port
-  register spread (0.581 ns against 0.5 ns at ss) and routed clk_core skew
-  (0.820 ns against 0.6 ns). Idle power is 46.8% of full load against 15%.
-  The final run will change the views and every figure in these notes.
+* The IR drop counts each SRAM at 5 mW, which is an estimate as well
+  (section 7.2).
 * OpenSTA reports no internal latency for clk_lrx from the views, because
   the model's clk_lrx pin launches no output. The insertion delay of
   clk_lrx is held in the views' clock tree arcs and in section 3.
