@@ -137,6 +137,68 @@ given in the next table.
 5 Sign-off Run
 ==============
 
-The sign-off run had not ended when this record was first written. Its
-classes that had ended by then passed: lock, design, size, structure,
-crossings, equiv, antenna, lvs, placement and drc.
+The sign-off run (``signoff run --record -j 6``) took 1 hour and 45
+minutes beside the two lanes and ended with this line.
+
+.. code-block:: text
+
+   SIGNOFF PASS riverton_d2d: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its main figures are given in the next table, against run final_1, whose
+classes were run on its final files after its ``make signoff`` had
+stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - final_1
+     - final_2
+   * - Slew pins over at ss
+     - 139
+     - 0
+   * - Load pins over at ss
+     - 14
+     - 0
+   * - Setup slack, func at ss (ns)
+     - +0.169
+     - +0.231
+   * - Hold slack, worst of both modes (ns)
+     - -0.004 (shift at ff)
+     - +0.048 (shift at ff)
+   * - clk_core port register spread at ss (ns)
+     - within 0.5
+     - 0.302
+   * - Static IR drop on VDD
+     - not run
+     - 0.030% (0.531 mV)
+   * - Power at full load, tt (mW)
+     - not run
+     - 106.9
+   * - Coverage, lines and branches
+     - not run
+     - 98.9%, 97.9%
+   * - Mutants caught, all and control
+     - not run
+     - 27 of 30, 15 of 20
+   * - Die area (um2)
+     - 7,230,660
+     - 7,230,660
+
+The record class wrote the run's 20 figures to ``runs/signoff.csv``. The
+``rtl`` class passed with 417 of 21,180 compare points resting on 20,000
+random cycles, and the mutants that survive are those listed in the
+README.
+
+6 Verdict and Not Checked
+=========================
+
+``make signoff`` ended with exit 2, since three of the project's checks
+failed: clock-check (clk_lrx insertion and tree-input slew), idle-power
+and floorplan-check. The first two are open targets, listed in
+``signoff/pending``. The third was a fault of the check, which did not
+follow clkbuf repeaters along scan chains. ``signoff run --release`` was
+not run. ``make handoff`` on its own, outside ``make signoff``, reads the
+base variant and was not run. The hand-off views of this run were read
+back by ``make handoff-check`` only.

@@ -18,4 +18,4 @@ flow_7,GDS (variant flow7 from flow_6 placement) and sign-off subset,setup +0.15
 flow_7_power,idle power of flow_7 (variant flow7),not judged,not judged,not judged,not run,not routed,not recorded,not recorded,c0b00ab
 final_1,GDS of make signoff in a clean clone (flow part; sign-off not recorded),flow report setup +0.337 and hold +0.023,0.0,+0.023,0,0 router markers; 0 antenna nets (router check),not recorded,100829 instances incl. fill,53a12c2
 trunk_1,global route (variant of final_1 placement with the new tree hook),setup +0.39 and hold +0.12 at global route (flow estimates),not judged,+0.12,0,not routed,not recorded,not recorded,6df04c0
-final_2,GDS after one ECO round (make signoff in a clean clone of 583ef5a; flow of c136753),flow report setup +0.45; ECO extraction setup +0.236,0.0,+0.088 (ECO extraction),0,0 router markers; sign-off routing and antenna pass,not recorded,not recorded,583ef5a
+final_2,make signoff in a clean clone of 583ef5a (flow of c136753 and one ECO round); SIGNOFF PASS,setup +0.231 at ss and hold +0.048 at sign-off (both modes; all corners),0.0,+0.048,0,0 DRC markers; 0 antenna nets,517279,46623,583ef5a
