@@ -90,26 +90,6 @@ signoff-inputs: final
 	cp $(ECO_RESULTS)/6_final.gds   $(SIGNOFF_FILES)/final.gds
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_ODB      = $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS      = $(FLOW_RESULTS)/6_final.gds
-HANDOFF_THREADS := $(FLOW_THREADS)
-HANDOFF_VIEWS    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
-                   openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl
-
-# The flow runs only where its final database is missing, so that the views
-# of a finished variant never start it again.
-handoff: $(if $(wildcard $(HANDOFF_ODB)),,final)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
-	HANDOFF_VIEW=layout $(HANDOFF_VIEWS)
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_VIEW=$(corner) $(HANDOFF_VIEWS) &&) true
-
-# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -215,3 +195,24 @@ eco:
 $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)/eco.done: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_ODB      = $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS      = $(ECO_RESULTS)/6_final.gds
+HANDOFF_THREADS := $(FLOW_THREADS)
+HANDOFF_VIEWS    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+                   openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl
+
+# The views are those of the sign-off files, the ECO variant. The flow and
+# the ECO run only where its final database is missing, so that the views
+# of a finished run never start them again.
+handoff: $(if $(wildcard $(HANDOFF_ODB)),,signoff-inputs)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_VIEW=layout $(HANDOFF_VIEWS)
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_VIEW=$(corner) $(HANDOFF_VIEWS) &&) true
