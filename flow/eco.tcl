@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Clock, slew, load and antenna repair on the routed database
+# eco.tcl    Slew, load and antenna repair on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -69,172 +69,6 @@ foreach net [$block getNets] {
   set pins [lmap iterm [$net getITerms] { pin_name $iterm }]
   dict set pins_before [$net getName] [lsort $pins]
 }
-
-# ----------------------------------------------------------------------------
-# Clock trees on the extracted wires
-# ----------------------------------------------------------------------------
-
-# The repairs are those that flow/eco_clock_plan.tcl chose at tt and ss.
-source [file dirname [info script]]/clock_geometry.tcl
-set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-
-# Point halfway along a routed wire from one pin to another. The wire's
-# segments form a graph on their end points, T-junctions included, and the
-# shortest way through it is walked from the driver.
-proc wire_midpoint {net from to} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set segments {}
-  set previous {}
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set previous {}
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $previous] && $previous ne $point} { lappend segments [list {*}$previous {*}$point] }
-      set previous $point
-    }
-  }
-  set nodes {}
-  foreach segment $segments {
-    dict set nodes [lrange $segment 0 1] 1
-    dict set nodes [lrange $segment 2 3] 1
-  }
-  set edges {}
-  foreach segment $segments {
-    lassign $segment x0 y0 x1 y1
-    set on {}
-    foreach node [dict keys $nodes] {
-      lassign $node x y
-      if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
-        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $node]
-      }
-    }
-    set on [lsort -real -index 0 $on]
-    for {set i 1} {$i < [llength $on]} {incr i} {
-      set a [lindex $on [expr {$i - 1}] 1]
-      set b [lindex $on $i 1]
-      set length [expr {[lindex $on $i 0] - [lindex $on [expr {$i - 1}] 0]}]
-      dict lappend edges $a [list $b $length]
-      dict lappend edges $b [list $a $length]
-    }
-  }
-  set nearest {}
-  foreach end [list $from $to] {
-    lassign [instance_center [$end getInst]] ex ey
-    set best {}
-    set best_distance inf
-    foreach node [dict keys $nodes] {
-      lassign $node x y
-      set distance [expr {abs($x / $::geometry_dbu - $ex) + abs($y / $::geometry_dbu - $ey)}]
-      if {$distance < $best_distance} { set best_distance $distance; set best $node }
-    }
-    lappend nearest $best
-  }
-  lassign $nearest source target
-  set distance [dict create $source 0.0]
-  set parent   {}
-  set open     [list $source]
-  while {[llength $open]} {
-    set open [lsort -command [list apply {{distance a b} {
-      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}
-    }} $distance] $open]
-    set node [lindex $open 0]
-    set open [lrange $open 1 end]
-    if {![dict exists $edges $node]} continue
-    foreach edge [dict get $edges $node] {
-      lassign $edge next length
-      set through [expr {[dict get $distance $node] + $length}]
-      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
-        dict set distance $next $through
-        dict set parent $next $node
-        lappend open $next
-      }
-    }
-  }
-  if {![dict exists $distance $target]} { return {} }
-  if {$target eq $source} { return [list {*}[instance_center [$to getInst]] 0.0] }
-  set half [expr {[dict get $distance $target] / 2.0}]
-  set node $target
-  while {[dict get $distance [dict get $parent $node]] > $half} { set node [dict get $parent $node] }
-  set upper $node
-  set lower [dict get $parent $node]
-  set fraction [expr {($half - [dict get $distance $lower]) / max(1.0, [dict get $distance $upper] - [dict get $distance $lower])}]
-  lassign $lower x0 y0
-  lassign $upper x1 y1
-  return [list [expr {($x0 + $fraction * ($x1 - $x0)) / $::geometry_dbu}] \
-               [expr {($y0 + $fraction * ($y1 - $y0)) / $::geometry_dbu}] \
-               [expr {[dict get $distance $target] / $::geometry_dbu}]]
-}
-
-# A long hop gets a clkbuf_16 halfway along its routed wire, which the
-# router had taken round an SRAM. The loads of a weak clock gate are moved
-# beside it. A delay stage is taken off by joining its loads to its input.
-set channel [open $::env(RESULTS_DIR)/eco_clock_plan.txt]
-set plan [split [string trim [read $channel]] \n]
-close $channel
-set counts {repeat 0 move 0 remove 0 left 0}
-foreach line $plan {
-  set action [lindex $line 0]
-  set clock  [lindex $line 1]
-  dict incr counts $action
-  switch -- $action {
-    repeat {
-      lassign $line action clock driver_pin load_pin slew
-      set driver [$block findITerm $driver_pin]
-      set load   [$block findITerm $load_pin]
-      set net    [$driver getNet]
-      set point  [wire_midpoint $net $driver $load]
-      if {![llength $point]} {
-        utl::error FLW 955 "no routed way from $driver_pin to $load_pin"
-      }
-      lassign $point x y length
-      lassign [free_point $x $y] x y
-      set name [format "clock_repeater_%s_%d" $clock [dict get $counts repeat]]
-      set repeater [odb::dbInst_create $block $repeater_master $name]
-      set output   [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      $load disconnect
-      $load connect $output
-      [$repeater findITerm X] connect $output
-      [$repeater findITerm A] connect $net
-      $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $repeater setPlacementStatus PLACED
-      puts [format "ECO clock %s: %s at (%.0f, %.0f), halfway on %.0f um from %s (%s ns at tt)" \
-        $clock $name $x $y $length $driver_pin $slew]
-    }
-    move {
-      lassign $line action clock gate slew loads
-      lassign [[$block findInst $gate] getLocation] x y
-      foreach name $loads { [$block findInst $name] setLocation $x $y }
-      puts "ECO clock $clock: [llength $loads] loads of $gate moved beside it ($slew ns at tt)"
-    }
-    remove {
-      lassign $line action clock name stage
-      set cell   [$block findInst $name]
-      set input  [[$cell findITerm A] getNet]
-      set output [[$cell findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $cell} continue
-        $iterm disconnect
-        $iterm connect $input
-      }
-      odb::dbInst_destroy $cell
-      if {[$output getWire] ne "NULL"} { odb::dbWire_destroy [$output getWire] }
-      odb::dbNet_destroy $output
-      puts "ECO clock $clock: $name taken off ($stage ns at ss)"
-    }
-    left {
-      puts "ECO clock $clock: [lindex $line 2] left at [lindex $line 3] ns at tt"
-    }
-    default { utl::error FLW 956 "unknown clock plan line: $line" }
-  }
-}
-puts "ECO clock repeaters: [dict get $counts repeat], gates with loads moved: [dict get $counts move], delay stages taken off: [dict get $counts remove], nets left: [dict get $counts left]"
-
-# ----------------------------------------------------------------------------
-# Antenna repairs
-# ----------------------------------------------------------------------------
 
 # A pin a little over its limit gets diodes beside it. The metal side-area
 # limit of sky130 rises by about 400 for each um2 of diffusion on the net,
@@ -310,12 +144,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Legalization of the changed cells
 # ----------------------------------------------------------------------------
 
-# New, resized and moved cells
+# New and resized cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $master_before $name] || [dict get $master_before $name] ne [[$inst getMaster] getName] ||
-      [dict get $location_before $name] ne [$inst getLocation]} {
+  if {![dict exists $master_before $name] || [dict get $master_before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }

@@ -163,9 +163,8 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The base variant's routed results, or ECO_SOURCE's for a further round,
-# are copied to a variant of their own. flow/eco_clock_plan.tcl chooses the
-# clock tree repairs at tt and ss, and flow/eco.tcl makes them and repairs
-# slew, load and antennas on the wires that flow/eco_parasitics.tcl extracted,
+# are copied to a variant of their own, where flow/eco.tcl repairs slew,
+# load and antennas on the wires that flow/eco_parasitics.tcl extracted,
 # and routes only the nets it changed. The variant is then extracted and
 # counted again, reported and streamed. The results stay in that variant
 # and replace the sign-off files only by hand, once judged. An ECO that
@@ -184,9 +183,6 @@ eco:
 	  cp -a $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_SOURCE) $(FLOW_WORK)/$(dir)/sky130hd/$(TOP)/$(ECO_VARIANT) &&) true
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/eco_* $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)/6_report.log
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_before ECO_STAGE=before
-	$(foreach corner,tt_025C_1v80 ss_100C_1v60,\
-	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_$(corner) \
-	    ECO_CLOCK_CORNER=$(corner) &&) true
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  listed=$$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l); \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt && break; \
