@@ -21,14 +21,14 @@ L-shaped wires over an SRAM and 49 were longer than 600 um.
 2 Fix
 =====
 
-``flow/clock_trunk.tcl`` now places each stage a hop's length along an
-L-shaped wire that stays off the SRAMs (``path_point``), and uses the
-straight line only where neither L-shape is free. The first version
-stacked stages without progress at an SRAM corner, 79 deep on the clock
-branch of u_reorder.bank[0], since a stage placed at a corner stands a
-little off it and the next hop aimed at the same corner again. The first
-tree step of this run thereby reached 10.06 ns on clk_core. Corners
-within 20 um of a stage are now passed over, and the deepest branch has
+Commit e955304 made ``flow/clock_trunk.tcl`` place each stage a hop's
+length along an L-shaped wire that stays off the SRAMs (``path_point``),
+and use the straight line only where neither L-shape is free. The first
+version stacked stages without progress at an SRAM corner, 79 deep on the
+clock branch of u_reorder.bank[0], since a stage placed at a corner
+stands a little off it and the next hop aimed at the same corner again.
+The first tree step of this run thereby reached 10.06 ns on clk_core.
+With corners within 20 um of a stage passed over, the deepest branch has
 11 hook stages, against 13 before.
 
 The tree and global route steps of run final_2 were run again on its
@@ -94,9 +94,62 @@ unchanged: its latest branch is long because the clk_lrx pin is on the
 north edge and u_reorder.bank[3] lies in the south row, and not because
 of a detour.
 
-4 Open and Not Checked
+4 Routed Results
+================
+
+The variant was then routed in detail on 4 threads, with 0 violations
+at the end, and the clock tree check was run on its routed database
+(5_route, before fill and without an ECO round). The check's figures are
+compared with those of run final_2, which were taken after its ECO round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - final_2
+     - trunk_2
+   * - tree inputs over 150 ps at tt
+     - 19
+     - 8
+   * - worst tree-input slew at tt (ns)
+     - 0.258
+     - 0.178
+   * - clk_lrx insertion at ss (ns)
+     - 3.149
+     - 3.220
+   * - clk_lrx skew at ss (ns)
+     - 0.506
+     - 0.614
+   * - clk_core insertion and skew at ss (ns)
+     - 3.051, 0.479
+     - 3.024, 0.535
+   * - clk_ltx insertion and skew at ss (ns)
+     - 2.625, 0.448
+     - 2.450, 0.460
+   * - clk_apb insertion and skew at ss (ns)
+     - 2.395, 0.450
+     - 2.291, 0.468
+
+.. code-block:: text
+
+   FAIL clk_lrx ss_100C_1v60 insertion 3.220 ns (limit 3.0) at u_reorder.bank\[0\].u_sram.read_data0\[27\]$_DFF_P_/CLK, 2257 sinks of which 5 SRAM
+   FAIL clk_lrx ss_100C_1v60 skew 0.614 ns (limit 0.6), earliest 2.606 ns at u_nak_received_fifo.storage\[1\]\[9\]$_DFFE_PP_/CLK
+   FAIL clk_core tt_025C_1v80 clock pin slew 0.157 ns (limit 0.150 at tt) at clock_leaf_clk_core_499/A, 2 of 3003 pins over
+   FAIL clk_lrx tt_025C_1v80 clock pin slew 0.178 ns (limit 0.150 at tt) at clock_leaf_clk_lrx_581/A, 6 of 3498 pins over
+
+The slews improve on the routed design as they did at global route, and
+every domain but clk_lrx meets its insertion and skew limits. clk_lrx
+gets worse on both. Its latest branch is now the capture registers of
+u_reorder.bank[0], 3.220 ns at ss, and the balance on the global routes
+padded its early branches to within 0.447 ns of 3.265 ns, which routing
+spread to 0.614 ns. The change was therefore taken out of the flow again
+(commit 6d7f8de). A next run needs it together with a shorter clk_lrx
+trunk to the south row and a balance target below the insertion limit.
+
+5 Open and Not Checked
 ======================
 
 The change is not part of release 1.0, whose flow is that of run final_2.
-The variant was not signed off, and its routed figures are given in
-section 5 only where the routing step finished.
+The shift hold repair after the tree was left out of this variant, and
+no ECO round, sign-off or timing at sign-off was run on it.
