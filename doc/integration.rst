@@ -17,14 +17,14 @@ and its abstract obstructs every one of those layers from x = 0 to
 3381.92 um over the full height, so the chip routes nothing across the
 block.
 
-The figures in these notes come from run final_2 unless they name another
-run. Run final_2 is ``make signoff`` in a clean clone. Its flow was built at
-commit c136753 and finished at commit 00f1249 by one ECO round that
-repaired slew and load on the routed wires, and its sign-off and the
-project's checks ran at commit 583ef5a. The three commits hold the same
-RTL and flow inputs apart from the ECO stage. The final database is the
-ECO's result, and the figures of sections 3, 6 and 9 were taken from it by
-the hand-off and hand-off check targets of that run.
+The figures in these notes come from run final_3 unless they name another
+run. Run final_3 is ``make signoff`` of commit a2efaf0 in a clean clone:
+the flow, one ECO round that repaired slew, load and antennas on the
+routed wires, the sign-off command and the project's checks. The final
+database is the ECO's result, and the figures of sections 3, 6 and 9 were
+taken from it by the hand-off and hand-off check targets of that run. It
+is the same layout as that of run final_2 (commit 583ef5a), whose final
+DEF differs only in its comment lines.
 
 2 Pins
 ======
@@ -32,7 +32,7 @@ the hand-off and hand-off check targets of that run.
 Every signal pin is 2 um deep, 0.28 um wide on met2 along the north and
 south edges and 0.3 um wide on met3 along the west edge. The east edge has
 no pin. The pins are listed by edge and layer in the next table, which is
-generated from the hand-off LEF of run final_2 by
+generated from the hand-off LEF of run final_3 by
 ``scripts/handoff_pins.tcl`` (``make handoff-pins``). Every pin has the
 edge, layer and position that it had in run flow_6.
 Spans are measured from the lower left corner of the outline, along x on
@@ -415,7 +415,7 @@ and test_mode are held at 0.
 The block has eight chains, two per domain. Chains never cross a domain and
 never end on a synchronizer's first stage. The SRAMs are not scanned. The
 chain lengths are given in the next table. The longest chain takes 1,126
-shift cycles, 56.3 us at 20 MHz. The scan shift simulation of run final_2
+shift cycles, 56.3 us at 20 MHz. The scan shift simulation of run final_3
 (``make scan-check``) shifted every chain of the final netlist in and out.
 
 =========  ========  ===========================
@@ -461,7 +461,7 @@ apb_*           clk_apb     20 ns input delay and 20 ns output delay
 The PHY ports are driven by a buf_4 and loaded with 20 fF in the block's
 constraints, and the other ports by a buf_2 with 30 fF. The budgets of
 every port were met at ss, tt and ff in both modes by the sign-off tool's
-slack check of run final_2.
+slack check of run final_3.
 
 6.2 Measured port timing
 ------------------------
@@ -696,7 +696,7 @@ retention. Idle power is reduced by clock gating only.
 The specification allows 3% of each rail for static drop, with each SRAM
 counted at 5 mW. The block and the chip share it, since their drops add.
 Sign-off feeds the block's grid over every met5 strap, so its figure is the
-block's own share. The static drop of run final_2 at 107 mW, from the
+block's own share. The static drop of run final_3 at 107 mW, from the
 sign-off tool's IR check, is 0.531 mV on VDD (0.03% of 1.8 V) and 0.360 mV
 on VSS (0.02%). The chip's grid may therefore take nearly all of the 3%
 down to the straps.
@@ -816,7 +816,7 @@ than 10 ps fails, and so does one that only one side has. The tolerance
 covers the interpolation of the load table and the rounding of the views. A view that cannot be read, a SPEF that leaves a loaded net without
 parasitics or a line that cannot be parsed fails the check too.
 
-The check was run on the views of run final_2 with the results in the
+The check was run on the views of run final_3 with the results in the
 next table.
 
 ==============  =========  ======  ==============
@@ -838,11 +838,12 @@ figures, and the earliest outputs up to 1.985 ns late.
 10 Open items
 =============
 
-The block is not signed off. The project's checks of run final_2 that
-fail are listed in the next table. Its other checks pass: the hand-off
-views and their read-back, the scan shift simulation, the triplication
-count, the restart run on the RTL and on the final netlist, the four-state
-check and the copy upset run.
+The block is signed off by the sign-off command in run final_2 only. The
+project's checks of run final_3 that fail are listed in the next table.
+Its other checks pass: the hand-off views and their read-back, the
+floorplan check, the scan shift simulation, the triplication count, the
+restart run on the RTL and on the final netlist, the four-state check and
+the copy upset run.
 
 ================  ==============================================================
 Check             Result
@@ -852,18 +853,13 @@ clock-check       clk_lrx insertion 3.149 ns at ss against 3.0 ns (section 3).
                   (worst 0.240 ns) and 7 clk_lrx inputs (worst 0.258 ns).
 idle-power        Idle standard-cell power 37.24% of full load against 15%
                   (section 7.3).
-floorplan-check   Five scan chains are reported broken once each. At each
-                  break the flow's repair has put a clkbuf_8 on the scan wire,
-                  which the check does not trace through. The scan shift
-                  simulation passes every chain of the same netlist.
 ================  ==============================================================
 
-The sign-off command of run final_2 had passed 26 classes when these notes
-were written, among them setup and hold in both modes at every corner,
-slew and load, port register spread, antennas, DRC, LVS, IR drop,
-crossings, equivalence and gate-level simulation, and had failed none.
-Its mutants, rtl, levels, goals, faults and record classes and its
-verdict had not ended, so these notes give none of them.
+The sign-off command ended with SIGNOFF PASS in run final_2, with 29
+classes passed. In run final_3, on the same layout, it passed 28 classes
+with the same figures and failed the rtl class, which compares the final
+netlist with the RTL, on registers that it left without a partner. The
+README gives what is known of that failure.
 
 The other open items are these.
 

@@ -21,3 +21,4 @@ trunk_1,global route (variant of final_1 placement with the new tree hook),setup
 final_2,make signoff in a clean clone of 583ef5a (flow of c136753 and one ECO round); SIGNOFF PASS,setup +0.231 at ss and hold +0.048 at sign-off (both modes; all corners),0.0,+0.048,0,0 DRC markers; 0 antenna nets,517279,46623,583ef5a
 eco_2,ECO round with clock tree repairs on the routed database of final_2 (not kept),setup +0.233 and hold +0.003 (ECO extraction),not judged,+0.003,0,0 router markers,not recorded,not recorded,939a272
 trunk_2,detailed route (variant of final_2 placement with hop stages along open paths; not kept),setup +0.34 and hold +0.12 at global route (flow estimates),not judged,+0.12,0,0 router violations,not recorded,not recorded,e955304
+final_3,make signoff in a clean clone of a2efaf0 (same layout as final_2); SIGNOFF FAIL on the rtl class only,setup +0.231 at ss and hold +0.048 at sign-off (both modes; all corners),0.0,+0.048,0,0 DRC markers; 0 antenna nets,517279,46623,a2efaf0
