@@ -858,8 +858,9 @@ idle-power        Idle standard-cell power 37.24% of full load against 15%
 The sign-off command ended with SIGNOFF PASS in run final_2, with 29
 classes passed. In run final_3, on the same layout, it passed 28 classes
 with the same figures and failed the rtl class, which compares the final
-netlist with the RTL, on registers that it left without a partner. The
-README gives what is known of that failure.
+netlist with the RTL, on registers that it left without a partner. Run
+alone on the same files, the class passed. The README gives what is known
+of that failure.
 
 The other open items are these.
 

@@ -198,8 +198,24 @@ time with Yosys's coarse synthesis and memory mapping
 (``signoff/rtl/read_slang-optimised``), which run final_2 did not do, and
 the registers that it then left without a partner are those that it
 reports. Its first reading of the RTL ended 49 minutes after the start
-of the sign-off run here, against 24 minutes in run final_2. Why the
-class read the RTL a second time was not found out.
+of the sign-off run here, against 24 minutes in run final_2.
+
+The class was then run alone on the files of this run, once in the
+clone of this run and once in a clone of the same commit at the folder
+of run final_2 (``signoff run --only rtl -j 4``, side by side on a
+machine with no other run). Both passed with the figures of run final_2.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 693 s
+           note: not a full proof: 417 of 21180 compare points rest on 20000 random cycles (...)
+   SIGNOFF PARTIAL riverton_d2d (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The failure therefore follows the second reading of the RTL, which the
+class made only in the full run beside the project's checks, and not the
+design or the folder. Why the class read the RTL a second time there was
+not found out. The partial runs do not sign off, so release 1.0 rests on
+run final_2.
 
 ``signoff run --release`` was not run. The restart run passed on the RTL
 and on the final netlist. Density was not checked by the drc class, and
