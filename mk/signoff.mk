@@ -7,6 +7,7 @@ SIGNOFF_LOGS    := $(BUILD)/signoff_checks
 SIGNOFF_STAGE   := 6_final
 SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?= --record
+LANE_NICENESS   := 10
 
 # The project's checks in two lanes. The first builds the netlist bench and
 # runs what uses it, the second the flow checks, each at 4 threads, on the
@@ -20,7 +21,7 @@ CHECK_SETTINGS  := CHECK_STAGE=$(SIGNOFF_STAGE) FLOW_VARIANT=$(ECO_VARIANT) FLOW
 # Each check's result is a line in a file of its own
 define signoff_lane
 	for check in $(1); do \
-	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS) > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	  if nice -n $(LANE_NICENESS) $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS) > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 	    printf '%-20s pass  %s\n' $$check $(SIGNOFF_LOGS)/$$check.log > $(SIGNOFF_LOGS)/$$check.result; \
 	  else \
 	    printf '%-20s FAIL  %s\n' $$check $(SIGNOFF_LOGS)/$$check.log > $(SIGNOFF_LOGS)/$$check.result; \
@@ -30,7 +31,8 @@ endef
 
 # The sign-off run and both lanes read the same final files and run side by
 # side. Every check runs even when another fails, and the target fails at
-# the end if any did.
+# the end if any did. The lanes run at a lower priority, since the sign-off
+# run's tool time-outs count wall time (see patience in the configuration).
 signoff: signoff-inputs
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@(if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \

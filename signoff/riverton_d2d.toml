@@ -4,7 +4,11 @@
 
 include  = "signoff/riverton_d2d.limits.toml"
 design   = "design.json"
-patience = 4
+
+# Tool time-outs count wall time. Beside the project's checks in run
+# final_3 the rtl class took 97 min, against 11 min alone, read the RTL a
+# second time by another reader and failed; alone on the same files it passed.
+patience = 8
 
 [files]
 synth = "build/riverton_d2d/synth.v"
