@@ -390,6 +390,79 @@ proc pad_branch {head deficit clock} {
   return $stages
 }
 
+# Delay stages in series below a branch head, top first, and the input
+# that they pad
+proc pad_chain {head} {
+  set stages {}
+  set load $head
+  while {[string match clock_pad_* [[$load getInst] getName]]} {
+    set next {}
+    foreach iterm [[[tree_output [$load getInst]] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend next $iterm }
+    }
+    if {[llength $next] != 1} break
+    lappend stages [$load getInst]
+    set load [lindex $next 0]
+  }
+  return [list $stages $load]
+}
+
+# The stage's loads go back on the net that drives it
+proc remove_stage {stage} {
+  set input    [$stage findITerm A]
+  set upstream [$input getNet]
+  set net      [[tree_output $stage] getNet]
+  set loads    {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  $input disconnect
+  foreach load $loads {
+    $load disconnect
+    $load connect $upstream
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+}
+
+# Branches padded on placement estimates can come out later than their
+# domain's latest unpadded branch once global routes show a wire taken
+# round an SRAM row. u_reorder.bank[3]'s SRAM clock got 0.80 ns of stages
+# on placement and reached 3.27 ns at ss on the global routes, against
+# 3.24 ns for the latest unpadded branch (run final_3). Stages are taken
+# off the top of such a chain while the branch stays within the tolerance
+# of its aim.
+proc trim_branches {clock margin tolerance} {
+  set chains {}
+  set unpadded 0.0
+  foreach head [branch_heads $clock 0] {
+    set latest [branch_latest $head]
+    lassign [pad_chain $head] stages padded
+    set padding [expr {[get_property [sta_pin $padded] arrival_max_rise] - [get_property [sta_pin $head] arrival_max_rise]}]
+    set unpadded [expr {max($unpadded, $latest - $padding)}]
+    if {[llength $stages]} { lappend chains [list $latest $stages $padded] }
+  }
+  set aim [expr {$unpadded - $margin}]
+  set plans {}
+  foreach chain $chains {
+    lassign $chain latest stages padded
+    set loads [concat [lmap stage [lrange $stages 1 end] { $stage findITerm A }] [list $padded]]
+    foreach stage $stages load $loads {
+      if {$latest <= $aim + $tolerance} break
+      set delay [expr {[get_property [sta_pin $load] arrival_max_rise] - [get_property [sta_pin [$stage findITerm A]] arrival_max_rise]}]
+      if {$latest - $delay < $aim - $tolerance} break
+      lappend plans $stage
+      set latest [expr {$latest - $delay}]
+    }
+  }
+  if {[llength $plans]} {
+    begin_edits
+    foreach stage $plans { remove_stage $stage }
+    end_edits
+  }
+  utl::info FLW 946 [format "%s: %d delay stages removed, latest unpadded branch %.3f ns" $clock [llength $plans] $unpadded]
+}
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
@@ -403,6 +476,8 @@ size_trees $clocks $tree_slew $global_routing
 if {!$global_routing} {
   detailed_placement
   estimate_parasitics -placement
+} else {
+  foreach clock $clocks { trim_branches $clock $balance_margin $balance_tolerance }
 }
 
 # Branches first, then the clusters within them, against the latest branch;
