@@ -115,7 +115,9 @@ proc open_path {x0 y0 x1 y1} {
 # such wires around the SRAM on met1 and met2, up to 1.6 mm for a 0.59 mm
 # hop, and the stage after it saw 0.57 ns of slew at tt (run final_1).
 # Returns the corner nearest the path, or the target itself when an L-shaped
-# wire reaches it.
+# wire reaches it. Corners within 20 um are passed over: a stage placed at
+# a corner stands a little off it, and aiming at the same corner again
+# stacked 79 stages on one branch (run trunk_2).
 proc hop_target {x0 y0 x1 y1} {
   if {[info level] > 40 || [open_path $x0 $y0 $x1 $y1]} { return [list $x1 $y1] }
   set best {}
@@ -124,7 +126,7 @@ proc hop_target {x0 y0 x1 y1} {
     lassign $box left bottom right top
     foreach corner [list [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
       lassign [free_point {*}$corner] cx cy
-      if {abs($cx - $x0) + abs($cy - $y0) < 1.0} continue
+      if {abs($cx - $x0) + abs($cy - $y0) < 20.0} continue
       if {![open_path $x0 $y0 $cx $cy]} continue
       set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
       if {$length < $best_length} {
@@ -134,6 +136,31 @@ proc hop_target {x0 y0 x1 y1} {
     }
   }
   return [expr {[llength $best] ? $best : [list $x1 $y1]}]
+}
+
+# Point a distance along an L-shaped wire from (x0, y0) to (x1, y1) that
+# stays off the SRAMs, the horizontal leg first where both do, or on the
+# straight line where neither does. A point on the straight line toward a
+# corner could fall inside an SRAM, and free_point then moved it to the
+# nearest edge, at times the far side: the next hop then ran round the SRAM
+# row, up to 1.8 mm routed for 0.7 mm (run eco_2).
+proc path_point {x0 y0 x1 y1 distance} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= 0.0} { return [free_point $x1 $y1] }
+  set distance [expr {min($distance, $length)}]
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    if {[crosses_macro $x0 $y0 $cx $cy] || [crosses_macro $cx $cy $x1 $y1]} continue
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    if {$distance <= $first} {
+      set part [expr {$distance / $first}]
+      return [free_point [expr {$x0 + $part * ($cx - $x0)}] [expr {$y0 + $part * ($cy - $y0)}]]
+    }
+    set part [expr {($distance - $first) / ($length - $first)}]
+    return [free_point [expr {$cx + $part * ($x1 - $cx)}] [expr {$cy + $part * ($y1 - $cy)}]]
+  }
+  set part [expr {$distance / $length}]
+  return [free_point [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -224,9 +251,8 @@ proc tree_drive {net x y loads prefix inverter} {
     set aim    [expr {max(1.0, abs($aim_x - $x) + abs($aim_y - $y))}]
     set reach  [expr {min(2 * $::hop_length, $aim)}]
     set points {}
-    foreach fraction [list [expr {$reach / 2.0 / $aim}] [expr {$reach / $aim}]] {
-      lappend points [free_point [expr {$x + $fraction * ($aim_x - $x)}] \
-                                 [expr {$y + $fraction * ($aim_y - $y)}]]
+    foreach along [list [expr {$reach / 2.0}] $reach] {
+      lappend points [path_point $x $y $aim_x $aim_y $along]
     }
     lassign [lindex $points end] end_x end_y
     set progress [expr {$aim_x == $entry_x && $aim_y == $entry_y ? $::hop_length / 2.0 : 0.0}]
@@ -273,12 +299,9 @@ proc tree_drive {net x y loads prefix inverter} {
       continue
     }
     lassign [hop_target $x $y $entry_x $entry_y] aim_x aim_y
-    set aim      [expr {max(1.0, abs($aim_x - $x) + abs($aim_y - $y))}]
-    set fraction [expr {$aim > $::hop_length ? $::hop_length / $aim : 1.0}]
     set first [trunk_buffer $prefix $x $y Y]
     [$first findITerm A] connect $net
-    lassign [free_point [expr {$x + $fraction * ($aim_x - $x)}] \
-                        [expr {$y + $fraction * ($aim_y - $y)}]] child_x child_y
+    lassign [path_point $x $y $aim_x $aim_y $::hop_length] child_x child_y
     set second [trunk_buffer $prefix $child_x $child_y Y]
     [$second findITerm A] connect [[$first findITerm Y] getNet]
     lassign [instance_center $second] child_x child_y
