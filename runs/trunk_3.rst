@@ -119,8 +119,13 @@ of the aim on the global routes and was kept. That branch ends in a
 5 Vertical Hops on met2
 =======================
 
-The tree inputs over 150 ps at tt are, apart from the two buffers after
-u_gate_beat1, the far ends of vertical hops of 517 to 554 um. In the
+Of the 11 tree inputs over 150 ps at tt, four are the buffers after two
+clock gates (u_rx_deframer.u_gate_beat1 and the copy gate of
+u_reorder.u_ack_sender, 0.154 to 0.171 ns), each gate driving two
+clkbuf_16 about 120 um away. One is the far end of a horizontal hop of
+591 um (0.151 ns), and six are the far ends of vertical hops of 514 to
+574 um (0.151 to 0.181 ns), listed here from the routed database with
+the platform's extraction rules. In the
 routed DEF of run trunk_2 these wires run on met2, for example 516 um of
 met2 and 52 um of met3 on the net into clock_leaf_clk_lrx_581, and their
 extracted resistance was 630 to 715 ohm, against about 220 ohm for a
