@@ -139,9 +139,13 @@ the balance and repairs that follow, gave 65.
 A second variant set the clock layers again in the global route hook
 (``set_routing_layers -clock met3-met5``) before global routing. Its
 balance lines and slacks were the same as in this run to the last
-digit, and its guides the same, so the setting was not kept. Forcing
-these hops onto met4, shorter vertical hops, or a wider rule on them is
-left for a later run.
+digit, and its guides the same, so the setting was not kept. A third
+variant shortened every hop from 550 to 450 um. Its balance on the
+global routes gave the latest clk_lrx register at 3.323 ns, against
+3.218 ns here, so shorter hops everywhere trade the slews against the
+insertion limit. It was stopped before detailed routing. Forcing the
+vertical hops onto met4, shorter vertical hops alone, or a wider rule on
+them is left for a later run.
 
 6 Open and Not Checked
 ======================
