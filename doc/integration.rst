@@ -23,8 +23,8 @@ the flow, one ECO round that repaired slew, load and antennas on the
 routed wires, the sign-off command and the project's checks. The final
 database is the ECO's result, and the figures of sections 3, 6 and 9 were
 taken from it by the hand-off and hand-off check targets of that run. It
-is the same layout as that of run final_2 (commit 583ef5a), whose final
-DEF differs only in its comment lines.
+is the same layout as that of runs final_2 (commit 583ef5a) and final_4
+(commit d549543), whose final DEF differs only in its comment lines.
 
 2 Pins
 ======
@@ -838,8 +838,9 @@ figures, and the earliest outputs up to 1.985 ns late.
 10 Open items
 =============
 
-The block is signed off by the sign-off command in run final_2 only. The
-project's checks of run final_3 that fail are listed in the next table.
+The block is signed off by the sign-off command in runs final_2 and
+final_4. The project's checks of run final_3 that fail are listed in the
+next table, and run final_4 gave the same results.
 Its other checks pass: the hand-off views and their read-back, the
 floorplan check, the scan shift simulation, the triplication count, the
 restart run on the RTL and on the final netlist, the four-state check and
@@ -859,8 +860,10 @@ The sign-off command ended with SIGNOFF PASS in run final_2, with 29
 classes passed. In run final_3, on the same layout, it passed 28 classes
 with the same figures and failed the rtl class, which compares the final
 netlist with the RTL, on registers that it left without a partner. Run
-alone on the same files, the class passed. The README gives what is known
-of that failure.
+alone on the same files, the class passed, and in run final_4, with the
+project's checks at a lower priority and longer time-outs, it passed in
+the full run with SIGNOFF PASS. The README gives what is known of that
+failure.
 
 The other open items are these.
 

@@ -23,3 +23,4 @@ eco_2,ECO round with clock tree repairs on the routed database of final_2 (not k
 trunk_2,detailed route (variant of final_2 placement with hop stages along open paths; not kept),setup +0.34 and hold +0.12 at global route (flow estimates),not judged,+0.12,0,0 router violations,not recorded,not recorded,e955304
 final_3,make signoff in a clean clone of a2efaf0 (same layout as final_2); SIGNOFF FAIL on the rtl class only,setup +0.231 at ss and hold +0.048 at sign-off (both modes; all corners),0.0,+0.048,0,0 DRC markers; 0 antenna nets,517279,46623,a2efaf0
 trunk_3,detailed route (variant of final_2 placement with late branches trimmed and hop stages along open paths),setup +0.34 and hold +0.12 at global route (flow estimates),not judged,+0.12,0,0 router violations,not recorded,not recorded,120f587
+final_4,make signoff in a clean clone of d549543 (same layout as final_2); SIGNOFF PASS,setup +0.231 at ss and hold +0.048 at sign-off (both modes; all corners),0.0,+0.048,0,0 DRC markers; 0 antenna nets,517279,46623,d549543
