@@ -70,6 +70,183 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort $pins]
 }
 
+# ----------------------------------------------------------------------------
+# Clock trees on the extracted wires
+# ----------------------------------------------------------------------------
+
+# Nets of a domain's tree from its pin, through buffers, inverters, delay
+# cells and gates, with the register and SRAM clock pins below them
+proc clock_tree {clock} {
+  set nets  {}
+  set sinks {}
+  set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    lappend nets $net
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match *__sdlclkp_* $name]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$} $name]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} { lappend queue [$iterm getNet] }
+        }
+      } elseif {![string match *__diode_* $name]} {
+        lappend sinks $load
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc sta_pin {iterm} { return [get_pins [pin_name $iterm]] }
+
+# Earliest and latest arrival at ss of the sinks below a tree cell
+proc arrivals_below {inst} {
+  set earliest inf
+  set latest   -inf
+  set queue [list [[$inst findITerm X] getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      set name [[$cell getMaster] getName]
+      if {[string match *__sdlclkp_* $name]} {
+        lappend queue [[$cell findITerm GCLK] getNet]
+      } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf)_\d+$} $name]} {
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isOutputSignal]} { lappend queue [$iterm getNet] }
+        }
+      } elseif {![string match *__diode_* $name]} {
+        set arrival [get_property [sta_pin $load] arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest   [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# The trees are balanced on the global routes, which put the long trunks
+# to the west band about 0.27 ns later at ss than routing did, while the
+# padded branches near the pin came out as estimated: a padded branch set
+# clk_lrx insertion at 3.096 ns against 3.0 (run trunk_3). Delay stages
+# are taken off the top of each chain whose sinks reach within the margin
+# of their domain's insertion limit (the specification's), while the
+# earliest sink below the chain stays within the skew room of that limit.
+set insertion_limits {clk_core 3.5 clk_ltx 3.0 clk_lrx 3.0 clk_apb 3.5}
+set insertion_margin 0.05
+set skew_room        0.50
+
+set trimmed {}
+dict for {clock limit} $insertion_limits {
+  set cap [expr {$limit - $insertion_margin}]
+  lassign [clock_tree $clock] nets sinks
+  set tops     {}
+  set unpadded {}
+  foreach sink $sinks {
+    set arrival [get_property [sta_pin $sink] arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= $cap} continue
+    set top  {}
+    set net  [$sink getNet]
+    while {$net ne "NULL"} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      if {[string match clock_pad_* [$driver getName]]} { set top $driver }
+      set input [expr {[string match *__sdlclkp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$driver findITerm $input] getNet]
+    }
+    if {$top eq ""} {
+      lappend unpadded [list $arrival [pin_name $sink]]
+      continue
+    }
+    dict set tops [$top getName] 1
+  }
+  if {[llength $unpadded]} {
+    lassign [lindex [lsort -real -decreasing -index 0 $unpadded] 0] arrival pin
+    utl::warn FLW 955 [format "%s: %d sinks over %.3f ns have no delay stage above them, latest %.3f ns at %s" \
+      $clock [llength $unpadded] $cap $arrival $pin]
+  }
+  foreach name [dict keys $tops] {
+    set stage [$block findInst $name]
+    lassign [arrivals_below $stage] earliest latest
+    while {$latest > $cap} {
+      set input  [$stage findITerm A]
+      set output [$stage findITerm X]
+      set delay  [expr {[get_property [sta_pin $output] arrival_max_rise] - [get_property [sta_pin $input] arrival_max_rise]}]
+      if {$earliest - $delay < $cap - $skew_room} break
+      set upstream [$input getNet]
+      set net      [$output getNet]
+      set loads    {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      $input disconnect
+      foreach load $loads {
+        $load disconnect
+        $load connect $upstream
+      }
+      lappend trimmed $name
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      set earliest [expr {$earliest - $delay}]
+      set latest   [expr {$latest - $delay}]
+      puts [format "ECO %s: delay stage %s taken off, sinks below it now %.3f to %.3f ns" $clock $name $earliest $latest]
+      if {[llength $loads] != 1} break
+      set stage [[lindex $loads 0] getInst]
+      set name  [$stage getName]
+      if {![string match clock_pad_* $name]} break
+    }
+  }
+}
+puts "ECO delay stages taken off: [llength $trimmed]"
+
+# Clock nets whose loads see over 0.21 ns at ss are routed again on a rule
+# of twice the spacing on met1 to met4. Where the wire itself adds over
+# 0.045 ns to the driver's slew, the rule also doubles the width on met2 to
+# met4. Every tree input over the specification's 0.150 ns at tt in run
+# trunk_3 lay on such a net: upright hops of about 550 um that the router
+# left on met2, extracted at 630 to 715 ohm, and clock gates whose wires to
+# their two buffers carry as much coupling as ground capacitance. Twice
+# the width on an APB trunk hop, whose wire added 0.038 ns to its driver's
+# slew, took the next clkinv_16 input from 0.149 to 0.158 ns at tt (run
+# eco_3).
+set wide_slew 0.21
+set wire_slew 0.045
+create_ndr -name clock_wide   -width {met2 *2 met3 *2 met4 *2} -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
+create_ndr -name clock_spaced -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
+set wide_nets {}
+foreach clock [dict keys $insertion_limits] {
+  lassign [clock_tree $clock] nets sinks
+  foreach net $nets {
+    if {[$net getNonDefaultRule] ne "NULL" || [$net getBTermCount] > 0} continue
+    set worst  0.0
+    set source 0.0
+    foreach iterm [$net getITerms] {
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {![string is double -strict $slew]} continue
+      if {[$iterm isOutputSignal]} { set source $slew }
+      if {[$iterm isInputSignal] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $wide_slew} continue
+    set rule [expr {$worst - $source > $wire_slew ? "clock_wide" : "clock_spaced"}]
+    $net setNonDefaultRule [$block findNonDefaultRule $rule]
+    lappend wide_nets [$net getName]
+    puts [format "ECO %s: %s on %s, %.3f ns at ss from %.3f at its driver" $clock [$net getName] $rule $worst $source]
+  }
+}
+puts "ECO clock nets on the wider rules: [llength $wide_nets]"
+
 # A pin a little over its limit gets diodes beside it. The metal side-area
 # limit of sky130 rises by about 400 for each um2 of diffusion on the net,
 # so a diode_2 (0.4347 um2) buys 174; the count carries a margin of 30%
@@ -207,6 +384,8 @@ if {[file exists $access_pins]} {
   close $channel
 }
 
+foreach name $wide_nets { dict set touched $name 1 }
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -253,9 +432,11 @@ proc route_changed_nets {} {
 
 route_changed_nets
 
-# Rerouted long nets can break the antenna rules again.
+# Rerouted long nets can break the antenna rules again, and so can the
+# neighbours that the wider clock rules push aside: three rounds left two
+# nets over (12, 3, 5 and 2 nets in run eco_3).
 set round 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0 && $round < 3} {
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0 && $round < 6} {
   repair_antennas
   route_changed_nets
   incr round
