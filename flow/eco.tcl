@@ -213,16 +213,17 @@ puts "ECO delay stages taken off: [llength $trimmed]"
 
 # Clock nets whose loads see over 0.21 ns at ss are routed again on a rule
 # of twice the spacing on met1 to met4. Where the wire itself adds over
-# 0.045 ns to the driver's slew, the rule also doubles the width on met2 to
+# 0.08 ns to the driver's slew, the rule also doubles the width on met2 to
 # met4. Every tree input over the specification's 0.150 ns at tt in run
 # trunk_3 lay on such a net: upright hops of about 550 um that the router
 # left on met2, extracted at 630 to 715 ohm, and clock gates whose wires to
-# their two buffers carry as much coupling as ground capacitance. Twice
-# the width on an APB trunk hop, whose wire added 0.038 ns to its driver's
-# slew, took the next clkinv_16 input from 0.149 to 0.158 ns at tt (run
-# eco_3).
+# their two buffers carry as much coupling as ground capacitance. The hops
+# over the limit had wires adding 0.089 to 0.116 ns at ss and came within
+# it on twice the width, but on an APB trunk hop whose wire added 0.072 ns
+# twice the width took the next clkinv_16 input from 0.149 to 0.158 ns at
+# tt (runs eco_3 and eco_4).
 set wide_slew 0.21
-set wire_slew 0.045
+set wire_slew 0.08
 create_ndr -name clock_wide   -width {met2 *2 met3 *2 met4 *2} -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
 create_ndr -name clock_spaced -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
 set wide_nets {}
