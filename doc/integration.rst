@@ -867,6 +867,13 @@ failure.
 
 The other open items are these.
 
+* Commit 508a0e5, later than release 1.0, adds a clock step to the ECO
+  round. On the flow databases of run final_5 it met the clock tree check
+  in every domain at every corner (run eco_5), with clk_lrx insertion
+  2.933 ns at ss. That flow leaves three pins over the slew limit at ss
+  on two scan-path nets, on which the sign-off command failed its
+  electrical class (run eco_4). It is not part of the hand-off, and every
+  figure of this document is that of release 1.0.
 * The SRAM macro has a typical-only timing view (tt, 1.8 V, 25 C). Its delays
   and checks are derated by 10% at every corner. Every timing figure that
   involves an SRAM pin, the buffer read half cycle in particular, is

@@ -25,5 +25,6 @@ final_3,make signoff in a clean clone of a2efaf0 (same layout as final_2); SIGNO
 trunk_3,detailed route (variant of final_2 placement with late branches trimmed and hop stages along open paths),setup +0.34 and hold +0.12 at global route (flow estimates),not judged,+0.12,0,0 router violations,not recorded,not recorded,120f587
 final_4,make signoff in a clean clone of d549543 (same layout as final_2); SIGNOFF PASS,setup +0.231 at ss and hold +0.048 at sign-off (both modes; all corners),0.0,+0.048,0,0 DRC markers; 0 antenna nets,517279,46623,d549543
 final_5,make signoff in a clean clone of 92d8a7e; stopped after the ECO round before sign-off,setup +0.085 and hold +0.062 (ECO extraction; func),not judged,+0.062,0,0 DRC markers; 2 antenna nets and 3 slew pins left by the ECO round,not recorded,not recorded,92d8a7e
-eco_3,ECO round with the clock step (wide rule on every slow clock net) on the routed database of trunk_3,setup +0.134 and hold +0.035 (ECO extraction; func),not judged,+0.035,0,0 router markers; 2 antenna nets left,not recorded,not recorded,85d081e (first form)
+eco_3,ECO round with the clock step (wide rule on every slow clock net) on the routed database of trunk_3,setup +0.134 and hold +0.035 (ECO extraction; func),not judged,+0.035,0,0 router markers; 2 antenna nets left,not recorded,not recorded,92d8a7e with the first form of the step of 85d081e
 eco_5,ECO round of 508a0e5 on the flow databases of final_5; clock tree check passes,setup +0.135 and hold +0.035 (ECO extraction; func),not judged,+0.035,0,0 router markers; 0 antenna nets,not recorded,not recorded,508a0e5
+eco_4,make signoff of 85d081e on the flow databases of final_5 (ECO round and sign-off only); SIGNOFF FAIL on electrical (3 slew pins),setup +0.134 at ss and hold +0.035 at sign-off (both modes; all corners),0.0,+0.035,0,0 DRC markers; 0 antenna nets,515991,46598,85d081e
