@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run eco_3: Clock Trees Trimmed and Widened in the ECO Round
-==========================================================
+===========================================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 Run eco_4: make signoff of Commit 85d081e on the Flow of final_5
-==============================================================
+================================================================
 
 1 Purpose
 =========

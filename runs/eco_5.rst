@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run eco_5: ECO Round of Commit 508a0e5, Clock Trees Met
-=====================================================
+=======================================================
 
 1 Cause
 =======
