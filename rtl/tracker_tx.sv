@@ -127,7 +127,7 @@ module tracker_tx
 
   logic [15:0]              replay_timer;
   logic [15:0]              replay_timer_next;
-  logic [15:0]              timer_reload;
+  logic [15:0]              timer_limit;
   logic                     timer_active;
   logic                     timer_expired;
 
@@ -162,6 +162,7 @@ module tracker_tx
   logic                     sent_disagree;
 
   logic [WINDOW-1:0]        nak_clear;
+  logic [WINDOW-1:0]        base_leaving;
   logic [WINDOW-1:0]        open_bits;
   logic [WINDOW-1:0]        at_or_above_base;
   logic [WINDOW-1:0]        below_new;
@@ -180,7 +181,6 @@ module tracker_tx
   logic [SEQ_WIDTH-1:0]     high_seq;
   logic [SEQ_WIDTH-1:0]     low_seq;
   logic [SEQ_WIDTH-1:0]     resend_seq;
-  logic                     resend_live;
 
   logic [OFFER_WIDTH-1:0]   offer_next;
   logic [OFFER_WIDTH-1:0]   offer;
@@ -255,7 +255,7 @@ module tracker_tx
   assign control_activity = change
                           | (settle != 2'd0)
                           | timer_active
-                          | (replay_timer != timer_reload)
+                          | (replay_timer != 16'd0)
                           | (|register_disagree);
 
   clock_gate u_gate_control (
@@ -511,16 +511,18 @@ module tracker_tx
   // Replay timer
   // ---------------------------------------------------------------------------
 
-  // The timer counts down from the timeout, so that expiry is a test for
-  // zero. A new timeout applies from the next restart.
-  assign timer_reload  = replay_timeout - 16'd1;
+  // The timer counts up from 0 and is compared with the present timeout, so
+  // a new REPLAY_TIMEOUT applies at once. A count already past a lowered
+  // timeout expires in the next cycle. The count cannot pass 65534 while
+  // the timer runs, so it never wraps.
+  assign timer_limit   = replay_timeout - 16'd1;
   assign timer_active  = started & !window_empty & (replay_timeout != 16'd0);
-  assign timer_expired = timer_active & !ack_step & (replay_timer == 16'd0);
+  assign timer_expired = timer_active & !ack_step & (replay_timer >= timer_limit);
 
   always_comb begin
-    replay_timer_next = replay_timer - 16'd1;
+    replay_timer_next = replay_timer + 16'd1;
     if (!timer_active || ack_step || timer_expired) begin
-      replay_timer_next = timer_reload;
+      replay_timer_next = 16'd0;
     end
   end
 
@@ -638,7 +640,10 @@ module tracker_tx
     assign nak_clear[position] = clear2_valid & (nak_index == INDEX_WIDTH'(position));
   end
 
-  assign open_bits = ~sent_bits | nak_clear;
+  // The base position leaves the window at this edge when the base steps, so
+  // it is taken out of the search and the next clear bit is offered instead.
+  assign base_leaving = {WINDOW{ack_step}} & (WINDOW'(1) << base_index);
+  assign open_bits    = (~sent_bits | nak_clear) & ~base_leaving;
   assign open_high = open_bits & at_or_above_base & (below_new | {WINDOW{window_wrapped}});
   assign open_low  = open_bits & below_new & {WINDOW{window_wrapped}};
 
@@ -658,15 +663,13 @@ module tracker_tx
   assign low_seq          = aligned_sum(wrapped_zero_seq, low_index);
   assign resend_seq       = high_found ? high_seq : low_seq;
 
-  // Only the base position can leave the window at this edge, when the base
-  // steps. A new pointer that follows the base at this edge is stale too.
-  assign resend_live = !(ack_step & (resend_index == base_index));
+  // A new pointer that follows the base at this edge is stale.
   assign new_allowed = started & !window_full & (new_seq != write_pointer);
   assign new_offered = new_allowed & !new_follows;
 
   always_comb begin
     offer_next = {new_allowed, 1'b0, KIND_NONE, new_seq, resend_index};
-    if (resend_found & resend_live) begin
+    if (resend_found) begin
       offer_next = {new_allowed, 1'b1, KIND_RESEND, resend_seq, resend_index};
     end else if (new_offered) begin
       offer_next = {new_allowed, 1'b1, KIND_NEW, new_seq, resend_index};

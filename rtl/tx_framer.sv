@@ -90,6 +90,11 @@ module tx_framer
   logic [SEQ_WIDTH-1:0]     fetch_seq;
 
   logic                     launch;
+  logic                     launch_data;
+  logic [SEQ_WIDTH-1:0]     launch_seq;
+  logic [SEQ_WIDTH-1:0]     nak_distance;
+  logic                     nak_passed;
+  logic                     nak_slot;
   logic                     carry_nak;
   logic                     last_was_nak;
   logic                     poison;
@@ -147,7 +152,7 @@ module tx_framer
   // flit after one, which leaves it still while idle flits are sent.
   clock_gate u_gate_payload (
     .clock       (clock),
-    .enable      (launch & (fetch_data | !payload_zero)),
+    .enable      (launch & (launch_data | !payload_zero)),
     .test_enable (test_enable),
     .gated_clock (gated_payload_clock)
   );
@@ -189,19 +194,32 @@ module tx_framer
   assign header_link_up = link_up_sync & !restarted_sync;
   assign header_ack     = carry_nak ? nak_seq : ack_value;
 
-  assign launch    = fetch_valid & run;
-  assign nak_ready = launch & !last_was_nak & header_link_up;
-  assign carry_nak = nak_ready & nak_valid;
+  assign launch = fetch_valid & run;
+
+  // A partner restart detected between the slot decision and the launch
+  // turns the chosen data flit into an idle flit with next_new, since a
+  // header with link_up = 0 carries no data. A loss of lock or of partner_up
+  // in those two cycles leaves the flit as it was chosen.
+  assign launch_data = fetch_data & header_link_up;
+  assign launch_seq  = (fetch_data & !header_link_up) ? next_new : fetch_seq;
+
+  // A NAK whose flit lies before the acknowledgment is dropped from the FIFO
+  // unsent, since the acknowledgment already says that the flit arrived.
+  assign nak_distance = ack_value - nak_seq;
+  assign nak_passed   = (nak_distance != '0) & !nak_distance[SEQ_WIDTH-1];
+  assign nak_slot     = launch & !last_was_nak & header_link_up;
+  assign nak_ready    = nak_slot | (nak_valid & nak_passed);
+  assign carry_nak    = nak_slot & nak_valid & !nak_passed;
 
   // A replay read that is missing or uncorrectable is sent with an inverted
   // CRC, so the partner drops it and asks for it again.
-  assign flit_poison  = fetch_data & (!read_data_valid | read_uncorrectable | read_tag_mismatch);
-  assign flit_words   = fetch_data ? read_words : 3'd0;
-  assign flit_payload = fetch_data ? read_payload : '0;
+  assign flit_poison  = launch_data & (!read_data_valid | read_uncorrectable | read_tag_mismatch);
+  assign flit_words   = launch_data ? read_words : 3'd0;
+  assign flit_payload = launch_data ? read_payload : '0;
 
-  assign header_data[HEADER_SEQ_LSB +: SEQ_WIDTH]   = fetch_seq;
+  assign header_data[HEADER_SEQ_LSB +: SEQ_WIDTH]   = launch_seq;
   assign header_data[HEADER_ACK_LSB +: SEQ_WIDTH]   = header_link_up ? header_ack : {{(SEQ_WIDTH-1){1'b0}}, heard_sync & !restarted_sync};
-  assign header_data[HEADER_KIND]                   = fetch_data;
+  assign header_data[HEADER_KIND]                   = launch_data;
   assign header_data[HEADER_NAK]                    = carry_nak;
   assign header_data[HEADER_WORDS_LSB +: 3]         = flit_words;
   assign header_data[HEADER_LINK_UP]                = header_link_up;
@@ -297,10 +315,10 @@ module tx_framer
       end
 
       // Events
-      flit_sent            <= launch & fetch_data;
-      resend_sent          <= launch & fetch_resend;
+      flit_sent            <= launch & launch_data;
+      resend_sent          <= launch & launch_data & fetch_resend;
       nak_sent             <= carry_nak;
-      replay_corrected     <= launch & fetch_data & read_data_valid & read_corrected;
+      replay_corrected     <= launch & launch_data & read_data_valid & read_corrected;
       replay_uncorrectable <= launch & flit_poison;
     end
   end
@@ -315,7 +333,7 @@ module tx_framer
     else begin
       header_register <= header_code;
       poison          <= flit_poison;
-      payload_zero    <= !fetch_data;
+      payload_zero    <= !launch_data;
       last_was_nak    <= carry_nak;
     end
   end
