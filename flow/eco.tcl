@@ -300,6 +300,56 @@ dict for {pin violation} $violations {
   puts "ECO $pin: $chosen (ratio [format %.2f $excess] of its limit)"
 }
 
+# ----------------------------------------------------------------------------
+# Long wires over the slew limit
+# ----------------------------------------------------------------------------
+
+# Signal pins over 1.2 ns at ss on the extracted wires and over 300 um from
+# their driver are listed before the repairs. repair_design judges a wire
+# by its length model and left two scan-path hops of about 1 mm at 1.67 and
+# 1.53 ns against 1.5 (run eco_4), so such pins get repeaters along the
+# straight line after it.
+set long_slew   1.2
+set long_reach  300.0
+set clock_nets  {}
+foreach clock [dict keys $insertion_limits] {
+  lassign [clock_tree $clock] nets sinks
+  foreach net $nets { dict set clock_nets [$net getName] 1 }
+}
+
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set long_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_nets [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set source [pin_xy $driver]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [distance $source [pin_xy $iterm]] <= $long_reach} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {[string is double -strict $slew] && $slew > $long_slew} {
+      lappend long_pins [pin_name $iterm]
+    }
+  }
+}
+puts "ECO long-wire pins over $long_slew ns at ss: [llength $long_pins]"
+
 # Slew and load are repaired on the extracted wires, with scan_en and
 # test_mode freed from their case analysis as in the flow's own repairs.
 # The load margin is the flow's, not the 40% of the repair after global
@@ -317,6 +367,45 @@ estimate_parasitics -placement
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# A listed pin still far from its driver gets a buf_8 every 450 um along
+# the line, with the loads of its net that lie within 150 um of it (an
+# antenna diode beside it among them).
+set repeater_reach 450.0
+set group_reach    150.0
+set repeaters      0
+foreach name $long_pins {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net    [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set target [pin_xy $iterm]
+  set source [pin_xy $driver]
+  set reach  [distance $source $target]
+  if {$reach <= $long_reach} continue
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [distance $target [pin_xy $load]] <= $group_reach} {
+      lappend loads [pin_name $load]
+    }
+  }
+  set segments [expr {int(ceil($reach / $repeater_reach))}]
+  for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / $segments}]
+    set x [expr {[lindex $source 0] + ([lindex $target 0] - [lindex $source 0]) * $fraction}]
+    set y [expr {[lindex $source 1] + ([lindex $target 1] - [lindex $source 1]) * $fraction}]
+    set buffer eco_long_buffer_[incr repeaters]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
+      -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+    if {[$block findInst $buffer] eq "NULL"} {
+      utl::error FLW 956 "buffer $buffer was not inserted"
+    }
+    set loads [list $buffer/A]
+  }
+  puts [format "ECO long wire %s: %d repeaters over %.0f um" $name [expr {$segments - 1}] $reach]
+}
+puts "ECO long-wire repeaters: $repeaters"
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells
