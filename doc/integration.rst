@@ -7,10 +7,11 @@ Riverton-D2D Integration Notes
 
 ``riverton_d2d`` is a flat hard block in sky130hd with ten SRAM macros. It
 connects one 64-bit parallel chiplet PHY to the on-die fabric and is placed
-once for each neighbouring die. The PHY ports are on the north edge, the
-fabric ports on the south edge and the APB, reset and test ports on the west
-edge. The Specification describes the design, and the Interface Specification
-lists every port and register.
+once for each neighbouring die. Both ends of a link are built with the same
+``WINDOW`` (Specification, section 5.4). The PHY ports are on the north
+edge, the fabric ports on the south edge and the APB, reset and test ports
+on the west edge. The Specification describes the design, and the Interface
+Specification lists every port and register.
 
 The outline is 3399.4 um by 2127.04 um. The block routes on met1 to met5,
 and its abstract obstructs every one of those layers from x = 0 to
@@ -729,7 +730,10 @@ requests, and the lrx domain also on the loss of clk_lrx. No chip-level
 signal is involved. The chip must keep clk_apb running, and may stop
 clk_lrx at any time. clk_core and clk_ltx must run whenever their domain is
 asked to stop or reset, since a stop completes on the domain's clock and a
-reset is released through synchronizers on it.
+reset is released through synchronizers on it. clk_ltx must also run while
+the core domain is not STOPPED, and clk_core while the lrx domain is not
+STOPPED and clk_lrx is not lost, because a stopped domain still grants its
+neighbour's scrub lock.
 
 A stopped domain keeps its refresh timer running on its clock, and its
 voted bitmaps and Gray pointer copies are rewritten from their vote every

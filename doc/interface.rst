@@ -321,10 +321,10 @@ Specification, section 5.6.
 
 The receiver loses lock after 4 consecutive bad flits or at an lrx domain
 reset, and relocks after 4 consecutive good flits. Beats that do not arrive
-(phy_rx_valid = 0) count neither way. link_up stays set until a block reset.
-partner_up is not cleared by a loss of lock or an lrx domain reset, only by
-a block reset and by a partner restart, after which it stays 0 until the
-next block reset.
+(phy_rx_valid = 0) and flits that are cut (section 3.2) count neither way.
+link_up stays set until a block reset. partner_up is not cleared by a loss
+of lock or an lrx domain reset, only by a block reset and by a partner
+restart, after which it stays 0 until the next block reset.
 
 A partner restart is detected on a good header with link_up = 0 while the
 local link_up is 1, if partner_up is 1 or the header's heard bit is 0. From
@@ -612,7 +612,8 @@ targets act as follows.
 Target  Effect
 ======  ===========================================================================================
 1, 2    flips entry bit ``index`` (0 to 159) of the next entry written to the buffer, a single-bit
-        error that the next read or scrub corrects
+        error that the next read or scrub corrects. A second injection for the same buffer before
+        that entry is written replaces the first.
 3, 4    flips position ``index`` (0 to W-1, at most 255) of bitmap copy b, which the vote masks and
         the next write repairs
 5       flips bit index[3:0] (0 to 9) of copy b of ack_base (index[4] = 0) or next_new
@@ -660,10 +661,14 @@ NAKS_SENT                a NAK sent in a header
 NAKS_RECEIVED            a NAK received in a trusted header, also one that NAKS_DROPPED
                          counts
 RESENDS                  a flit resent
-TIMEOUTS                 a resend started by the replay timer
+TIMEOUTS                 an expiry of the replay timer, also one that finds the bit of
+                         ack_base already clear or comes while no data flit may be sent
 NAKS_STALE               a received NAK for a flit outside [ack_base, next_new), ignored
 NAKS_DROPPED             a received NAK dropped because the NAK FIFO was full
 =======================  ==================================================================
+
+HEADER_CORRECTED and HEADER_UNCORRECTABLE count the header of every received
+flit, also one whose CRC is wrong.
 
 OUTSTANDING holds the flits lost at partner restarts in bits 15:0, saturating
 at 0xFFFF. At each detection the ltx domain captures the flits written to the
@@ -768,15 +773,14 @@ access that completes at the fifth rising edge of clk_apb after ``rst_n``
 rises, or earlier, is therefore refused, and an access that completes at the
 sixth edge or later is served.
 
-A forced core reset drops the words that the packer holds (up to 3, and one
-formed flit that the replay buffer has not yet taken) and the words of the
-flit in delivery that the fabric has not taken. A flit is released when its
-first word is taken, so the unpacker resumes with the next flit, and no word
-is duplicated. An APB write to a configuration register while the target
-domain is in reset is taken by the APB domain and reaches the domain when
-its configuration handshake next completes. An INJECT write while the target
-domain is in reset or stopped is held and reaches the domain once its run
-enable is 1 again.
+A forced core reset keeps the words that the packer holds and drops only the
+words of the flit in delivery that the fabric has not taken. A flit is
+released when its first word is taken, so the unpacker resumes with the next
+flit, and no word is duplicated. An APB write to a configuration register
+while the target domain is in reset is taken by the APB domain and reaches
+the domain when its configuration handshake next completes. An INJECT write
+while the target domain is in reset or stopped is held and reaches the
+domain once its run enable is 1 again.
 
 6.5 APB write against the register's own update
 -----------------------------------------------

@@ -314,8 +314,9 @@ received bitmap over [head, head + W).
    against the head of the cycle of acceptance.
 2. The head advances over set bits, one per lrx cycle, and clears each bit
    that it passes.
-3. Every other data flit is a duplicate or out of the window. It is dropped
-   and counted.
+3. Every other data flit received while the receiver is locked and
+   partner_up is 1 is a duplicate or out of the window. It is dropped and
+   counted. Data flits received at other times are dropped and not counted.
 4. Idle flits are never written. Their ack, nak and link_up fields are used
    like those of any good flit.
 
@@ -332,8 +333,9 @@ cumulatively.
    FIFO is full, and gives way to the head NAK.
 2. The head is NAKed when it stops on a clear bit with a set bit above it,
    once for each stop.
-3. The head is NAKed again every NAK_RETRY lrx cycles while it does not move.
-   A NAK_RETRY of 0 turns the retry off.
+3. While the head stays stopped on a clear bit with a set bit above it, it
+   is NAKed again every NAK_RETRY lrx cycles. A NAK_RETRY of 0 turns the
+   retry off.
 4. A NAK is carried in a header as nak = 1 with the missed sequence number in
    ack. At least every second flit carries the cumulative acknowledgment with
    nak = 0.
@@ -350,7 +352,8 @@ cumulatively.
 The relay through the core domain means that nothing is acknowledged which a
 receive-domain reset could forget. The cap means that every flit which the
 partner may send after an acknowledgment maps to a reorder entry that has
-been released.
+been released. This holds only while the partner's window is at most this
+end's W. Both ends of a link are built with the same ``WINDOW``.
 
 5.5 Pointers between domains
 ----------------------------
@@ -376,8 +379,10 @@ below are those that the message model checked (section 5.7, D1 to D7).
    1 when the sender has received a good header with link_up = 0 since its
    own block reset.
 2. The receiver is locked after 4 consecutive good flits and loses lock after
-   4 consecutive bad flits or at a receive-domain reset. Lock alone does not
-   set link_up.
+   4 consecutive bad flits or at a receive-domain reset. The fourth good flit
+   is accepted like any flit received while locked. Lock alone does not set
+   link_up. Every good header counts for the heard bit, link_up, partner_up
+   and a restart detection, whether or not the receiver is locked.
 3. Until link_up is set, an end believes only headers with link_up = 0. It
    takes no acknowledgment, NAK or data before then, because any flit from
    the partner may be older than its own reset.
@@ -685,12 +690,15 @@ Both buffers register the inputs of port 0 (select, write enable, address
 and the data to be encoded) before the macros, because a scrub write-back
 decodes and re-encodes an entry, which does not fit with the macro's setup in
 one cycle. A write or scrub access taken in cycle n therefore reaches the
-macros at edge n+2, and a scrub read is captured at edge n+3. This stage is
-cleared by the block reset alone, so a write once taken is stored even
-across a domain reset or a stop. The replay buffer's full flag and the free
-pointer that its scrubber uses are registered once more, so they lag the
-true free pointer by a cycle and the buffer may look full one cycle longer,
-never shorter.
+macros at edge n+2, and a scrub read is captured at edge n+3. A write once
+taken is stored even across a stop. The replay buffer's stage is cleared by
+the block reset alone, so its write is also stored across a core reset. The
+reorder buffer's stage is cleared by the lrx domain reset, which drops a
+pending received write or write-back. The received flit was not yet
+acknowledged, and the partner resends it. The replay buffer's full flag and
+the free pointer that its scrubber uses are registered once more, so they
+lag the true free pointer by a cycle and the buffer may look full one cycle
+longer, never shorter.
 
 7.4 Entry ownership
 -------------------
@@ -767,8 +775,10 @@ domain_control    all              stop and restart sequencing, voted reset sync
 
 The packer accepts one word per core cycle sustained. It flushes a partial
 flit when the fabric has offered no word for FLUSH_CYCLES core cycles, and on
-a stop. The unpacker delivers one word per core cycle while the fabric is
-ready.
+a stop. The unpacker delivers one word per core cycle from flits of 3 or 4
+words while the fabric is ready. It reads at most two flits ahead, so from a
+backlog of flits of 1 word it delivers about 0.52 words per core cycle, and
+from flits of 2 words about 0.80.
 
 The framer decides the content of the next flit at a slot boundary, the
 cycle in which beat 0 of the current flit is on the pins. Beat 0 of the
