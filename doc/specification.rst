@@ -280,8 +280,9 @@ sequence numbers from a up to but not including b, modulo 1024. After
 The transmit tracker (``tracker_tx``, ltx) keeps ack_base, next_new and the
 sent bitmap over [ack_base, next_new).
 
-1. The bit of a flit is set when the flit is sent, and cleared when a NAK or
-   the replay timer asks for it again, or when ack_base passes it.
+1. The bit of a flit is set when the framer takes the flit for a slot, and
+   cleared when a NAK or the replay timer asks for it again, or when
+   ack_base passes it.
 2. The next resend is the lowest clear bit in [ack_base, next_new).
 3. In each flit slot the framer sends a resend if there is one, else a new
    flit if one is allowed, else an idle flit.
@@ -338,7 +339,8 @@ cumulatively.
    retry off.
 4. A NAK is carried in a header as nak = 1 with the missed sequence number in
    ack. At least every second flit carries the cumulative acknowledgment with
-   nak = 0.
+   nak = 0. A NAK whose flit lies before the acknowledgment when it leaves
+   the NAK-to-send FIFO is dropped unsent.
 5. The acknowledgment sent is the head as seen in the core domain, capped at
    release + 512 - W, where release is the reorder release pointer. It is
    walked one step per core cycle and sent to ltx as a Gray pointer.
@@ -395,8 +397,12 @@ below are those that the message model checked (section 5.7, D1 to D7).
 6. Data flits are sent only while CONTROL.enable is 1, the local link_up is
    1, the receiver is locked and partner_up is 1. At other times the framer
    sends idle flits (or nothing, when CONTROL.enable is 0) and takes no
-   resend or new flit. Data flits are accepted only while the receiver is
-   locked and partner_up is 1.
+   resend or new flit. The slot is decided two ltx cycles before the flit
+   is launched. A flit chosen in that time before a partner restart
+   detection leaves as an idle flit with seq = next_new, and its bit stays
+   set. A flit chosen before a loss of lock or of partner_up is sent as it
+   was chosen. Data flits are accepted only while the receiver is locked
+   and partner_up is 1.
 7. An end with link_up = 1 detects a partner restart on a good header with
    link_up = 0 if partner_up is 1 or the header's heard bit is 0. A header
    with link_up = 0 and heard = 1 before partner_up is set is the partner's
