@@ -294,7 +294,8 @@ dict for {pin violation} $violations {
   insert_buffer -buffer_cell $chosen -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
-  if {[$block findInst $name] eq "NULL"} {
+  set inserted [[[$block findITerm $pin] getNet] getName]
+  if {$inserted eq [$net getName]} {
     utl::error FLW 954 "buffer $name was not inserted"
   }
   puts "ECO $pin: $chosen (ratio [format %.2f $excess] of its limit)"
@@ -304,12 +305,12 @@ dict for {pin violation} $violations {
 # Long wires over the slew limit
 # ----------------------------------------------------------------------------
 
-# Signal pins over 1.2 ns at ss on the extracted wires and over 300 um from
-# their driver are listed before the repairs. repair_design judges a wire
-# by its length model and left two scan-path hops of about 1 mm at 1.67 and
-# 1.53 ns against 1.5 (run eco_4), so such pins get repeaters along the
-# straight line after it.
-set long_slew   1.2
+# Signal pins over the 1.5 ns limit at ss on the extracted wires and over
+# 300 um from their driver are listed before the repairs. repair_design
+# judges a wire by its length model and left two scan-path hops of about
+# 1 mm at 1.67 and 1.53 ns (run eco_4), so such pins get repeaters along
+# the straight line after it. At 1.2 ns the list held 742 pins.
+set long_slew   1.5
 set long_reach  300.0
 set clock_nets  {}
 foreach clock [dict keys $insertion_limits] {
@@ -398,10 +399,11 @@ foreach name $long_pins {
     set buffer eco_long_buffer_[incr repeaters]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
       -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
-    if {[$block findInst $buffer] eq "NULL"} {
+    set inserted [[net_driver [[$block findITerm [lindex $loads 0]] getNet]] getInst]
+    if {[$inserted getName] eq [[$driver getInst] getName]} {
       utl::error FLW 956 "buffer $buffer was not inserted"
     }
-    set loads [list $buffer/A]
+    set loads [list [$inserted getName]/A]
   }
   puts [format "ECO long wire %s: %d repeaters over %.0f um" $name [expr {$segments - 1}] $reach]
 }
