@@ -370,8 +370,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # A listed pin still far from its driver gets a buf_8 every 450 um along
-# the line, with the loads of its net that lie within 150 um of it (an
-# antenna diode beside it among them).
+# the line, and at least one halfway, with the loads of its net that lie
+# within 150 um of it (an antenna diode beside it among them). Each pin is
+# looked up on its own, since a list of escaped names reaches get_pins as
+# one string.
 set repeater_reach 450.0
 set group_reach    150.0
 set repeaters      0
@@ -391,14 +393,14 @@ foreach name $long_pins {
       lappend loads [pin_name $load]
     }
   }
-  set segments [expr {int(ceil($reach / $repeater_reach))}]
+  set segments [expr {max(2, int(ceil($reach / $repeater_reach)))}]
   for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
     set fraction [expr {double($step) / $segments}]
     set x [expr {[lindex $source 0] + ([lindex $target 0] - [lindex $source 0]) * $fraction}]
     set y [expr {[lindex $source 1] + ([lindex $target 1] - [lindex $source 1]) * $fraction}]
     set buffer eco_long_buffer_[incr repeaters]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
-      -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+      -load_pins [lmap load $loads { get_pins $load }] -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
     set inserted [[net_driver [[$block findITerm [lindex $loads 0]] getNet]] getInst]
     if {[$inserted getName] eq [[$driver getInst] getName]} {
       utl::error FLW 956 "buffer $buffer was not inserted"
