@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Slew, load and antenna repair on the routed database
+# eco.tcl    Setup, slew, load and antenna repair on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -350,6 +350,20 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO long-wire pins over $long_slew ns at ss: [llength $long_pins]"
+
+# ----------------------------------------------------------------------------
+# Setup on the extracted wires
+# ----------------------------------------------------------------------------
+
+# Setup is repaired before the slew repairs, which leave every net on its
+# placement estimate. The flow's report read +0.08 ns where the extracted
+# wires gave -0.218 ns at ss, at the scrub clock gate of the replay buffer
+# behind a long wire (run final_6).
+repair_timing -setup -setup_margin 0.05 -verbose
+
+# ----------------------------------------------------------------------------
+# Slew and load
+# ----------------------------------------------------------------------------
 
 # Slew and load are repaired on the extracted wires, with scan_en and
 # test_mode freed from their case analysis as in the flow's own repairs.
