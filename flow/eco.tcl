@@ -224,8 +224,10 @@ puts "ECO delay stages taken off: [llength $trimmed]"
 # tt (runs eco_3 and eco_4).
 set wide_slew 0.21
 set wire_slew 0.08
-create_ndr -name clock_wide   -width {met2 *2 met3 *2 met4 *2} -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
-create_ndr -name clock_spaced -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
+if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
+  create_ndr -name clock_wide   -width {met2 *2 met3 *2 met4 *2} -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
+  create_ndr -name clock_spaced -spacing {met1 *2 met2 *2 met3 *2 met4 *2}
+}
 set wide_nets {}
 foreach clock [dict keys $insertion_limits] {
   lassign [clock_tree $clock] nets sinks
@@ -358,8 +360,17 @@ puts "ECO long-wire pins over $long_slew ns at ss: [llength $long_pins]"
 # Setup is repaired before the slew repairs, which leave every net on its
 # placement estimate. The flow's report read +0.08 ns where the extracted
 # wires gave -0.218 ns at ss, at the scrub clock gate of the replay buffer
-# behind a long wire (run final_6).
-repair_timing -setup -setup_margin 0.05 -verbose
+# behind a long wire (run final_6). Nets that the repair changes have no
+# parasitics of their own (EST-0027) unless an estimate is set up, and with
+# none a margin of 0.05 ns read +0.081 ns and came out at -0.179 ns once
+# routed. The placement estimate is therefore set first and the extracted
+# wires read over it, so that only the changed nets are estimated, and the
+# margin covers the 0.3 ns by which the estimate missed that path.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
+}
+repair_timing -setup -setup_margin 0.3 -verbose
 
 # ----------------------------------------------------------------------------
 # Slew and load
