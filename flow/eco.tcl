@@ -353,27 +353,6 @@ foreach net [$block getNets] {
 }
 puts "ECO long-wire pins over $long_slew ns at ss: [llength $long_pins]"
 
-# Loads on failing setup paths that see over 0.5 ns of slew at the end of a
-# long wire get the same repeaters. The scrub clock gate of the replay
-# buffer kept -0.067 ns behind 0.276 pF of wire over 630 um, which
-# repair_timing left as it was (run final_6).
-set path_slew 0.5
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
-  foreach pin [[$path_end path] pins] {
-    set name [string map {[ \\[ ] \\]} [get_full_name $pin]]
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name in $long_pins} continue
-    if {[dict exists $clock_nets [[$iterm getNet] getName]]} continue
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq "" || [distance [pin_xy $driver] [pin_xy $iterm]] <= $long_reach} continue
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $path_slew} {
-      lappend long_pins $name
-      puts "ECO long wire on a failing path: $name at $slew ns"
-    }
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Setup on the extracted wires
 # ----------------------------------------------------------------------------

@@ -175,7 +175,8 @@ ci-flow:
 # the pins over their limit on the new wires: the rerouted enable of the
 # replay interval clock gate stayed at 5.6 times its met1 limit through six
 # rounds of repair_antennas, which adds no diode to a net that has one, and
-# the setup repair estimates the nets that it changes (run final_6).
+# the setup repair estimates the nets that it changes, so its first round
+# misses where the estimate does (run final_6).
 ECO_VARIANT  ?= eco
 ECO_SOURCE   ?= base
 ECO_ATTEMPTS ?= 4
