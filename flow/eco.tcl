@@ -370,7 +370,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
 }
-repair_timing -setup -setup_margin 0.3 -verbose
+# In a second round the nets that the first one changed have incomplete
+# global routes, on which rebuffering stops (RSZ-0074 on a net of the scrub
+# enable), so that round sizes cells and swaps pins only.
+if {$::env(ECO_ROUND) == 1} {
+  repair_timing -setup -setup_margin 0.3 -verbose
+} else {
+  repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Slew and load

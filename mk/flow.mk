@@ -201,7 +201,8 @@ eco:
 	      $(ECO_LOGS)/6_0_eco_before_$$round.log; then break; fi; \
 	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	    listed=$$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l); \
-	    $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_$$attempt && break; \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_$$attempt \
+	      ECO_ROUND=$$round && break; \
 	    [ $$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l) -gt $$listed ] && \
 	      [ $$attempt -lt $(ECO_ATTEMPTS) ] || exit 1; \
 	  done; \
