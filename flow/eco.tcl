@@ -53,7 +53,6 @@ close $channel
 # ----------------------------------------------------------------------------
 
 remove_fillers
-global_route -start_incremental
 
 # Masters, locations and net pins before the edits
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
@@ -69,6 +68,22 @@ foreach net [$block getNets] {
   set pins [lmap iterm [$net getITerms] { pin_name $iterm }]
   dict set pins_before [$net getName] [lsort $pins]
 }
+
+# A second round repairs setup before the incremental global route starts.
+# Within it the resizer estimates changed nets on their global routes, which
+# the first round left incomplete on the nets that it changed: rebuffering
+# and sizing both stopped on the scrub enable's net6962 (RSZ-0074, found
+# route to 1 pins, expected 2). The placement estimate is set first and
+# the extracted wires read over it, as in the first round.
+if {$::env(ECO_ROUND) > 1} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
+  }
+  repair_timing -setup -setup_margin 0.3 -verbose
+}
+
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Clock trees on the extracted wires
@@ -370,13 +385,8 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
 }
-# In a second round the nets that the first one changed have incomplete
-# global routes, on which rebuffering stops (RSZ-0074 on a net of the scrub
-# enable), so that round sizes cells and swaps pins only.
 if {$::env(ECO_ROUND) == 1} {
   repair_timing -setup -setup_margin 0.3 -verbose
-} else {
-  repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
 }
 
 # ----------------------------------------------------------------------------
