@@ -74,15 +74,16 @@ foreach net [$block getNets] {
 # the first round left incomplete on the nets that it changed: rebuffering
 # and sizing both stopped on the scrub enable's net6962 (RSZ-0074, found
 # route to 1 pins, expected 2). The placement estimate is set first and
-# the extracted wires read over it, as in the first round. Buffer removal
-# is left out, since it crashed the resizer there (signal 11 in
-# UnbufferMove).
+# the extracted wires read over it, as in the first round. Buffering and
+# buffer removal are left out, since both crashed the resizer there
+# (signal 11 in UnbufferMove, and in makeBufferedNetGroute, which reads the
+# global routes outside incremental routing too).
 if {$::env(ECO_ROUND) > 1} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
   }
-  repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_buffer_removal -verbose
 }
 
 global_route -start_incremental
