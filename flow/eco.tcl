@@ -53,6 +53,7 @@ close $channel
 # ----------------------------------------------------------------------------
 
 remove_fillers
+global_route -start_incremental
 
 # Masters, locations and net pins before the edits
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
@@ -68,25 +69,6 @@ foreach net [$block getNets] {
   set pins [lmap iterm [$net getITerms] { pin_name $iterm }]
   dict set pins_before [$net getName] [lsort $pins]
 }
-
-# A second round repairs setup before the incremental global route starts.
-# Within it the resizer estimates changed nets on their global routes, which
-# the first round left incomplete on the nets that it changed: rebuffering
-# and sizing both stopped on the scrub enable's net6962 (RSZ-0074, found
-# route to 1 pins, expected 2). The placement estimate is set first and
-# the extracted wires read over it, as in the first round. Buffering and
-# buffer removal are left out, since both crashed the resizer there
-# (signal 11 in UnbufferMove, and in makeBufferedNetGroute, which reads the
-# global routes outside incremental routing too).
-if {$::env(ECO_ROUND) > 1} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
-  }
-  repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_buffer_removal -verbose
-}
-
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Clock trees on the extracted wires
@@ -388,9 +370,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
 }
-if {$::env(ECO_ROUND) == 1} {
-  repair_timing -setup -setup_margin 0.3 -verbose
-}
+repair_timing -setup -setup_margin 0.3 -verbose
 
 # ----------------------------------------------------------------------------
 # Slew and load

@@ -169,22 +169,18 @@ ci-flow:
 # counted again, reported and streamed. The results stay in that variant
 # and replace the sign-off files only by hand, once judged. An ECO that
 # stops on a pin without an access point has listed that pin, and is run
-# again from the start (at most ECO_ATTEMPTS times). A second round follows
-# on a new extraction when a net is still over the antenna rules or setup
-# slack at ss is under ECO_SETUP_FLOOR. Its first step buffers or diodes
-# the pins over their limit on the new wires: the rerouted enable of the
-# replay interval clock gate stayed at 5.6 times its met1 limit through six
-# rounds of repair_antennas, which adds no diode to a net that has one, and
-# the setup repair estimates the nets that it changes, so its first round
-# misses where the estimate does (run final_6).
+# again from the start (at most ECO_ATTEMPTS times). A net that is still over
+# the antenna rules after the round's own repairs is taken by a second round,
+# whose first step buffers or diodes the pins over their limit on the new
+# wires: the rerouted enable of the replay interval clock gate stayed at
+# 5.6 times its met1 limit through six rounds of repair_antennas, which
+# adds no diode to a net that has one (run final_6).
 ECO_VARIANT  ?= eco
 ECO_SOURCE   ?= base
 ECO_ATTEMPTS ?= 4
 ECO_ROUNDS   ?= 2
-ECO_SETUP_FLOOR := 0.05
 ECO_RESULTS   = $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_VARIANT)
 ECO_REPORTS   = $(FLOW_WORK)/reports/sky130hd/$(TOP)/$(ECO_VARIANT)
-ECO_LOGS      = $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_VARIANT)
 ECO_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                 WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS)
 
@@ -196,16 +192,13 @@ eco:
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_before_$$round \
 	    ECO_STAGE=before || exit 1; \
-	  if [ $$round -gt 1 ] && ! grep -q VIOLATED $(ECO_REPORTS)/eco_antennas_after.log 2>/dev/null && \
-	    awk '/^worst slack max/ { found = 1; met = ($$4 >= $(ECO_SETUP_FLOOR)) } END { exit !(found && met) }' \
-	      $(ECO_LOGS)/6_0_eco_before_$$round.log; then break; fi; \
 	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	    listed=$$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l); \
-	    $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_$$attempt \
-	      ECO_ROUND=$$round && break; \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_$$attempt && break; \
 	    [ $$(cat $(ECO_RESULTS)/eco_access_pins.txt 2>/dev/null | wc -l) -gt $$listed ] && \
 	      [ $$attempt -lt $(ECO_ATTEMPTS) ] || exit 1; \
 	  done; \
+	  grep -q VIOLATED $(ECO_REPORTS)/eco_antennas_after.log || break; \
 	done
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_after ECO_STAGE=after
 	$(ECO_MAKE) do-6_report do-gds
