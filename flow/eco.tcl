@@ -8,6 +8,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The session does not take the platform's list of cells barred from
+# repair, and the setup repair put a probec_p_8, whose shapes reach met5,
+# where the supply check found its VPWR unconnected (PSM-0069, run final_6).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Parasitics of the routed wires, as extracted before the edits
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
