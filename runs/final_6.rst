@@ -1,0 +1,113 @@
+==============================================================
+Run final_6: Layout of the Mended Transmit RTL, Not Signed Off
+==============================================================
+
+1 Purpose
+=========
+
+Commit 52803e4 mends four faults of the transmit side of release 1.0: the
+replay timer took a new REPLAY_TIMEOUT only at its next reload, a data
+flit chosen before a partner restart detection left with link_up = 0, new
+flits overtook the resends of [ack_base, next_new) while ack_base walked
+after an ltx reset, and NAKs were sent behind an acknowledgment that had
+passed them. This run lays out that RTL with the flow of commit 508a0e5,
+whose ECO round carries the clock step of runs eco_3 to eco_5.
+
+2 What Ran
+==========
+
+Commit 52803e4 was cloned with an empty build folder, and ``make final``
+ran the flow from synthesis to the finish stage with 8 threads in 1 h 38
+min. Detailed routing ended with 0 violations, and the finish report gave
++0.08 ns of setup slack. The ECO round then ran on the base variant
+several times, each time at a later commit whose files differ from those
+of 52803e4 in ``flow/eco.tcl`` and ``mk/flow.mk`` alone, so the flow
+stages up to the ECO round are those of each of those commits. The
+sign-off command and the project's checks were not run.
+
+3 ECO Round
+===========
+
+The ECO round's extraction before its edits found the design slower than
+the finish report had.
+
+.. code-block:: text
+
+   ECO before at ss: slew 134, capacitance 7, fanout 0
+   worst slack max -0.218
+   worst slack min 0.078
+
+The failing endpoint is the enable of the replay buffer's scrub clock
+gate. Its path runs about 2.5 mm, from a configuration register through
+the scrub interval compare at (446, 1341) to the gate at (1700, 82) on
+the south edge, where the gate's clock arrives 2.1 ns before that of the
+launching register. The last hop before the gate, net12430 from wire12435
+to wire12434, carries 0.276 pF over 630 um and reaches wire12434 at 0.64
+to 0.78 ns of slew.
+
+.. code-block:: text
+
+   Startpoint: u_apb_registers.u_core_config_sync.dest_data[0]$_DFFE_PN0P_
+   Endpoint: u_replay.u_gate_scrub.u_cell
+        1    0.278    0.104    0.280   12.611 v wire12435/X (sky130_fd_sc_hd__buf_16)
+                      0.641    0.328   12.940 v wire12434/A (sky130_fd_sc_hd__buf_16)
+        1    0.057    0.082    0.544   13.484 v wire12434/X (sky130_fd_sc_hd__buf_16)
+                                       -0.182   slack (VIOLATED)
+
+The rounds that ran, and their results on the ECO's own extraction after
+the round, are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Commit
+     - Round
+     - Setup, func ss (ns)
+     - Left over
+   * - 96a2196
+     - long-wire repeaters (run eco_6), no setup repair
+     - -0.182
+     - none
+   * - 5a500bc
+     - repair_timing with a margin of 0.05 ns and no estimate of the nets
+       that it changed; it read +0.081 ns
+     - -0.179
+     - 1 antenna net
+   * - 4f60ffc
+     - repair_timing with a margin of 0.3 ns on the placement estimate
+       under the extracted wires; it read +0.211 ns
+     - -0.067
+     - none
+   * - bb02aa4
+     - repeaters on the failing path as well, placed beside their
+       drivers by legalization
+     - -0.556
+     - stopped
+   * - 8e256e7 to c830062
+     - a second round on a new extraction after that of 4f60ffc
+     - not reached
+     - resizer stopped
+
+The antenna net of commit 5a500bc was net12438, the enable of the replay
+interval clock gate. After rerouting it stood at 2232.58 against 400 on
+met1 side area, and six rounds of repair_antennas left it, since that
+command adds no diode to a net that already has diodes.
+
+The second round's setup repair stopped each time on the scrub enable's
+path. Inside incremental routing it stopped with RSZ-0074 (found route to
+1 pins, expected 2) on net6962, with rebuffering and with sizing alone.
+Outside it the resizer crashed with signal 11, in UnbufferMove, in
+makeBufferedNetGroute, and with sizing and pin swaps alone in the global
+router's addDirtyNet. Commit 8ee6ba6 returns the ECO round to its form of
+commit 4f60ffc, whose result is the best of the run.
+
+4 Open and Not Checked
+======================
+
+No database of this run meets setup at ss. The best, after one round of
+commit 4f60ffc, misses by 0.067 ns at the scrub clock gate of the replay
+buffer, with no pin over its slew, load or fanout limit and no antenna
+net. The shift mode, the clock tree check and the sign-off command were
+not run on any of them. Release 1.0 stays the signed-off layout, and the
+mended RTL is not laid out to sign-off.
