@@ -918,6 +918,15 @@ module riverton_d2d_tb;
   longint       expected_restarts   = 0;
   bit           software_on         = 1'b0;
   bit           data_flit_allowed   = 1'b1;
+  bit           restart_undetected  = 1'b0;
+  seq_t         last_resend_seq     = '0;
+  realtime      last_resend_launch  = -1.0;
+  longint       down_data_flits     = 0;
+  longint       detected_bad_flits  = 0;
+  longint       stale_nak_flits     = 0;
+  bit           record_flits        = 1'b0;
+  seq_t         recorded_data[$];
+  seq_t         recorded_naks[$];
 
   // design link state as its headers show it, since its last reset
   bit           dut_epoch_pending   = 1'b0;
@@ -957,6 +966,7 @@ module riverton_d2d_tb;
     partner_said_up       = 1'b0;
     frontier_valid        = 1'b0;
     previous_flit_nak     = 1'b0;
+    restart_undetected    = 1'b0;
     for (int i = 0; i < SEQUENCES; i++) begin
       sent_known[i]   = 1'b0;
       ack_deadline[i] = -1;
@@ -970,8 +980,10 @@ module riverton_d2d_tb;
     realtime heard_due;
     if (dut_epoch_first < 0.0)
       dut_epoch_first = launch;
-    if (header.kind && !header.link_up)
+    if (header.kind && !header.link_up) begin
+      down_data_flits++;
       fail($sformatf("data flit %0d sent with link_up = 0", header.seq));
+    end
     if (header.link_up) begin
       if (dut_detected)
         fail("link_up = 1 sent after a partner restart was detected, before a link reset");
@@ -986,9 +998,11 @@ module riverton_d2d_tb;
       note("design headers show a partner restart detected (link_up = 0 after link_up = 1)");
     end
     if (dut_detected) begin
-      if (header.kind || header.nak || header.ack != '0)
+      if (header.kind || header.nak || header.ack != '0) begin
+        detected_bad_flits++;
         fail($sformatf("after a detection: %s flit with nak %0d and ack %0d, expected idle with heard = 0",
                        header.kind ? "data" : "idle", header.nak, header.ack));
+      end
       return;
     end
     if (header.nak || header.ack[9:1] != '0)
@@ -1023,6 +1037,18 @@ module riverton_d2d_tb;
       dut_last_ack      = header.ack;
       dut_last_ack_time = launch;
       dut_ack_valid     = 1'b1;
+    end
+  endfunction
+
+  // A NAK never names a flit that an acknowledgment already sent has
+  // passed (section 4.2).
+  function automatic void check_nak_order(header_t header);
+    if (!header.link_up || !header.nak || !dut_ack_valid)
+      return;
+    if (seq_before(header.ack, dut_last_ack)) begin
+      stale_nak_flits++;
+      fail($sformatf("NAK of flit %0d sent after the acknowledgment %0d, which passed it",
+                     header.ack, dut_last_ack));
     end
   endfunction
 
@@ -1065,7 +1091,10 @@ module riverton_d2d_tb;
     if (header.nak)
       dut_nak_flits++;
     check_link_state(header, launch);
+    check_nak_order(header);
     check_ack_walk(header, launch);
+    if (record_flits && header.link_up && header.nak)
+      recorded_naks.push_back(header.ack);
     if (!header.kind) begin
       if (header.words != 0 || flit.payload != '0)
         fail($sformatf("idle flit with words %0d and a nonzero payload", header.words));
@@ -1081,6 +1110,11 @@ module riverton_d2d_tb;
           forget_payloads(dut_frontier, header.seq);
           dut_frontier   = header.seq;
           ltx_reset_seen = 1'b0;
+        end else if (dut_detected && header.seq == dut_frontier + 1'b1) begin
+          // A new flit chosen as a partner restart is detected leaves as
+          // an idle flit, with next_new already past it.
+          forget_payloads(dut_frontier, header.seq);
+          dut_frontier = header.seq;
         end else if (ltx_reset_seen && header.seq == '0 && !idle_zero_reported) begin
           fail($sformatf("idle flit after an ltx reset carries seq 0, not next_new (%0d before the reset)",
                          dut_frontier));
@@ -1097,8 +1131,11 @@ module riverton_d2d_tb;
       for (int w = 0; w < 4; w++)
         if (w >= int'(header.words) && flit.payload[32 * w +: 32] != 32'd0)
           fail($sformatf("data flit %0d: unused word %0d is not zero", header.seq, w));
-      if (!partner_said_up || !data_flit_allowed)
+      // A partner reset lets data through until the design detects it.
+      if ((!partner_said_up && !(restart_undetected && !dut_detected)) || !data_flit_allowed)
         fail($sformatf("data flit %0d sent before the partner reported link_up", header.seq));
+      if (record_flits)
+        recorded_data.push_back(header.seq);
 
       // new or resend; a resend carries the payload first sent
       if (!frontier_valid || header.seq == dut_frontier) begin
@@ -1111,6 +1148,8 @@ module riverton_d2d_tb;
         ack_deadline[header.seq] = -1;
       end else if (seq_before(header.seq, dut_frontier)) begin
         dut_resends++;
+        last_resend_seq    = header.seq;
+        last_resend_launch = launch;
         if (sent_known[header.seq] && sent_payload[header.seq] != flit.payload)
           fail($sformatf("resend of flit %0d carries another payload than its first send", header.seq));
         sent_known[header.seq]   = 1'b1;

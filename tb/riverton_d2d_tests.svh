@@ -2408,14 +2408,396 @@
   endtask
 
   // ==========================================================================
+  // transmit: flit choice and header rules of the transmit side
+  // ==========================================================================
+
+  // ltx cycles allowed beyond REPLAY_TIMEOUT for the configuration
+  // handshake, the resend candidate and one flit slot
+  localparam int TIMER_MARGIN = 40;
+
+  // Ten flits of four words, held by an acknowledgment that stays still.
+  // The first of them is ack_base.
+  task automatic hold_flits(output seq_t held, output realtime first_launch);
+    longint  new_before;
+    realtime start;
+    settle(40000.0);
+    core_wait(150);
+    if (partner.frozen_ack != partner.head)
+      fail($sformatf("replay timeout scenario: partner acknowledgment %0d behind its head %0d after settling",
+                     partner.frozen_ack, partner.head));
+    partner.freeze_ack = 1'b1;
+    held         = partner.head;
+    new_before   = dut_new_flits;
+    source_limit = to_partner.produced + 40;
+    source_mode  = FULL;
+
+    start = $realtime;
+    while (dut_new_flits == new_before && $realtime - start < 5000.0)
+      @(posedge clk_ltx);
+    first_launch = $realtime;
+    while (to_partner.consumed < source_limit && $realtime - start < 20000.0)
+      core_wait(5);
+    source_mode  = OFF;
+    source_limit = -1;
+    if (distance(held, dut_frontier) != 10)
+      fail($sformatf("replay timeout scenario: %0d flits held from %0d, 10 expected",
+                     distance(held, dut_frontier), held));
+  endtask
+
+  // Write REPLAY_TIMEOUT and expect one timer resend of the held flit at
+  // most limit ltx cycles after the write.
+  task automatic timer_resend(input int timeout, input seq_t held, input int limit);
+    longint  resends_before;
+    realtime written;
+    int      cycles;
+    clear_counters();
+    repeat (4) @(posedge clk_apb);
+    resends_before = dut_resends;
+    apb_write(REPLAY_TIMEOUT, 32'(timeout));
+    written = $realtime - apb_half;
+
+    while (dut_resends == resends_before && $realtime - written < (limit + 4) * 20.0)
+      @(posedge clk_ltx);
+    if (dut_resends == resends_before) begin
+      fail($sformatf("replay timeout: no resend within %0d ltx cycles of writing REPLAY_TIMEOUT = %0d, flit %0d held",
+                     limit, timeout, held));
+      return;
+    end
+    cycles = int'((last_resend_launch - written) / 20.0);
+    if (last_resend_seq != held)
+      fail($sformatf("replay timeout: flit %0d resent after writing REPLAY_TIMEOUT = %0d, not ack_base %0d",
+                     last_resend_seq, timeout, held));
+    else if (cycles > limit)
+      fail($sformatf("replay timeout: flit %0d resent %0d ltx cycles after writing REPLAY_TIMEOUT = %0d, limit %0d",
+                     held, cycles, timeout, limit));
+    else
+      note($sformatf("replay timeout: flit %0d resent %0d ltx cycles after writing REPLAY_TIMEOUT = %0d",
+                     held, cycles, timeout));
+
+    repeat (10) @(posedge clk_apb);
+    expect_counter(TIMEOUTS, "TIMEOUTS after the timer resend", 1, 1);
+    expect_counter(RESENDS,  "RESENDS after the timer resend",  1, 1);
+  endtask
+
+  // A new REPLAY_TIMEOUT is used within one handshake (Specification,
+  // section 5.2, Interface Specification, section 5.10).
+  task automatic test_transmit_timeout();
+    seq_t    held;
+    realtime first_launch;
+    longint  resends_before;
+    start_up(plusarg_ppm(300));
+    traffic(OFF, OFF, FULL);
+    poll_enable = 1'b1;
+
+    // timer off, then 200
+    note("replay timeout: REPLAY_TIMEOUT from 0 to 200 with a flit held");
+    apb_write(REPLAY_TIMEOUT, 32'd0);
+    hold_flits(held, first_launch);
+    resends_before = dut_resends;
+    #(10000.0);
+    if (dut_resends != resends_before)
+      fail($sformatf("replay timeout: %0d flits resent with REPLAY_TIMEOUT = 0",
+                     dut_resends - resends_before));
+    timer_resend(200, held, 200 + TIMER_MARGIN);
+    partner.freeze_ack = 1'b0;
+
+    // 2048, then 300 once ack_base has been still for 1000 cycles
+    note("replay timeout: REPLAY_TIMEOUT from 2048 to 300 after 1000 cycles held");
+    apb_write(REPLAY_TIMEOUT, 32'd2048);
+    hold_flits(held, first_launch);
+    resends_before = dut_resends;
+    #(first_launch + 1000 * 20.0 - $realtime);
+    if (dut_resends != resends_before)
+      fail("replay timeout: flit resent within 1000 ltx cycles with REPLAY_TIMEOUT = 2048");
+    timer_resend(300, held, TIMER_MARGIN);
+    partner.freeze_ack = 1'b0;
+
+    // ack_base stepping at full rate restarts the timer
+    note("replay timeout: REPLAY_TIMEOUT = 200 with ack_base stepping at full rate");
+    apb_write(REPLAY_TIMEOUT, 32'd200);
+    settle(40000.0);
+    clear_counters();
+    repeat (4) @(posedge clk_apb);
+    resends_before = dut_resends;
+    traffic(FULL, OFF, FULL);
+    core_wait(1500);
+    traffic(OFF, OFF, FULL);
+    repeat (10) @(posedge clk_apb);
+    if (dut_resends != resends_before)
+      fail($sformatf("replay timeout: %0d flits resent with REPLAY_TIMEOUT = 200 while ack_base stepped",
+                     dut_resends - resends_before));
+    expect_counter(TIMEOUTS, "TIMEOUTS while ack_base stepped", 0, 0);
+
+    apb_write(REPLAY_TIMEOUT, 32'(replay_timeout));
+    poll_enable = 1'b0;
+    drain(60000.0);
+  endtask
+
+  // From a partner restart detection on, only idle flits with link_up = 0
+  // and heard = 0 (Specification, section 5.6). The partner is reset with
+  // data at full rate both ways, so the detection meets a data flit that
+  // is chosen and not yet launched.
+  task automatic test_transmit_detection();
+    logic [31:0] outstanding_flits;
+    longint      data_before;
+    longint      down_before;
+    longint      bad_before;
+    realtime     start;
+    start_up(plusarg_ppm(300));
+    traffic(FULL, FULL, FULL);
+    core_wait(1500);
+
+    for (int round = 0; round < 6; round++) begin
+      irq_allowed = 1'b1;
+      core_wait(300 + $urandom % 200);
+      #(2.9 * round);
+      data_before = dut_data_flits;
+      core_wait(150);
+      if (dut_data_flits - data_before < 20)
+        fail($sformatf("restart detection scenario: round %0d: %0d data flits in the 150 core cycles before the partner reset",
+                       round, dut_data_flits - data_before));
+
+      // partner reset at full rate
+      down_before        = down_data_flits;
+      bad_before         = detected_bad_flits;
+      restart_undetected = 1'b1;
+      partner_link_reset();
+      start = $realtime;
+      while (!dut_detected && $realtime - start < 5000.0)
+        @(posedge clk_ltx);
+      if (!dut_detected)
+        fail($sformatf("restart detection: round %0d: no header with link_up = 0 within 5 us of the partner reset",
+                       round));
+      core_wait(200);
+      if (down_data_flits != down_before || detected_bad_flits != bad_before)
+        fail($sformatf("restart detection: round %0d: %0d data flits with link_up = 0 and %0d flits other than idle with heard = 0 from the detection on",
+                       round, down_data_flits - down_before, detected_bad_flits - bad_before));
+      else
+        note($sformatf("restart detection: round %0d: only idle flits with heard = 0 from the detection on",
+                       round));
+
+      data_flit_allowed = 1'b0;
+      link_reset(LINK_RESET_RUNNING, 1'b0, outstanding_flits);
+      irq_allowed = 1'b0;
+      core_wait(600);
+    end
+    drain(60000.0);
+  endtask
+
+  // The data flits recorded since the restart must be the flits from the
+  // acknowledgment upward, in order. Resends below it are allowed only
+  // while ack_base walks, before the first of them.
+  task automatic check_resend_order(input int round, input seq_t acknowledged);
+    int    first;
+    seq_t  expected;
+    string sent;
+    sent = "";
+    for (int i = 0; i < recorded_data.size() && i < 8; i++)
+      sent = $sformatf("%s %0d", sent, recorded_data[i]);
+    first = 0;
+    while (first < recorded_data.size() && seq_before(recorded_data[first], acknowledged))
+      first++;
+    if (recorded_data.size() - first < 60) begin
+      fail($sformatf("ltx reset order: round %0d: %0d data flits from the acknowledgment %0d on after the restart, at least 60 expected",
+                     round, recorded_data.size() - first, acknowledged));
+      return;
+    end
+
+    expected = acknowledged;
+    for (int i = first; i < recorded_data.size(); i++) begin
+      if (recorded_data[i] != expected) begin
+        fail($sformatf("ltx reset order: round %0d: data flit %0d sent where %0d was due, acknowledgment %0d, first data flits%s",
+                       round, recorded_data[i], expected, acknowledged, sent));
+        return;
+      end
+      expected++;
+    end
+    note($sformatf("ltx reset order: round %0d: %0d resends below the acknowledgment %0d, then %0d flits in order, first data flits%s",
+                   round, first, acknowledged, recorded_data.size() - first, sent));
+  endtask
+
+  // After a forced ltx stop and its reset every flit in [ack_base,
+  // next_new) is resent, lowest first, before any new flit (Specification,
+  // section 5.2, Stop and Restart Specification, section 5.6). The
+  // published free pointer lags the partner's acknowledgment, so ack_base
+  // walks after the restart while the first slots are chosen.
+  task automatic test_transmit_reset_order();
+    logic [31:0] value;
+    seq_t        acknowledged;
+    start_up(plusarg_ppm(300));
+    traffic(FULL, OFF, FULL);
+    poll_enable = 1'b1;
+    core_wait(600);
+    irq_allowed = 1'b1;
+    apb_write(STOP_TIMEOUT, 32'd0);
+
+    for (int round = 0; round < 8; round++) begin
+      core_wait(200 + $urandom % 200);
+      #(1.37 * round);
+
+      // forced stop with its reset
+      domain_request(1 << LTX, REQUEST_STOP);
+      wait_states(1 << LTX, STOPPED, 20000.0, "ltx reset order: forced stop");
+      apb_read(IRQ_STATUS, value);
+      if (!value[3])
+        fail($sformatf("ltx reset order scenario: round %0d: the ltx stop was not forced (IRQ_STATUS 0x%08h)",
+                       round, value));
+      apb_write(IRQ_STATUS, 32'h8);
+      ltx_reset_seen = 1'b1;
+
+      // the core writes on, the partner acknowledges its head
+      core_wait(300);
+      acknowledged = partner.head;
+      if (partner.frozen_ack != acknowledged)
+        fail($sformatf("ltx reset order scenario: round %0d: partner acknowledgment %0d behind its head %0d",
+                       round, partner.frozen_ack, acknowledged));
+
+      // restart and the first data flits
+      recorded_data.delete();
+      record_flits = 1'b1;
+      domain_request(1 << LTX, REQUEST_RESTART);
+      wait_states(1 << LTX, RUNNING, 20000.0, "ltx reset order: restart");
+      core_wait(600);
+      record_flits = 1'b0;
+      check_resend_order(round, acknowledged);
+    end
+
+    apb_write(STOP_TIMEOUT, 32'(stop_timeout));
+    apb_write(IRQ_STATUS, 32'hF);
+    core_wait(4);
+    irq_allowed = 1'b0;
+    poll_enable = 1'b0;
+    drain(80000.0);
+  endtask
+
+  // Whether both flits were NAKed in the headers recorded
+  function automatic bit both_naked(seq_t first, seq_t second);
+    bit first_seen;
+    bit second_seen;
+    first_seen  = 1'b0;
+    second_seen = 1'b0;
+    foreach (recorded_naks[i]) begin
+      if (recorded_naks[i] == first)
+        first_seen = 1'b1;
+      if (recorded_naks[i] == second)
+        second_seen = 1'b1;
+    end
+    return first_seen && second_seen;
+  endfunction
+
+  // No NAK names a flit before an acknowledgment already sent
+  // (Specification, section 4.2). NAKs wait in the FIFO while ltx is
+  // stopped, and the head passes their flits before the restart. In odd
+  // rounds only the first lost flit is resent, so the head stops on the
+  // third with the fifth missing above it. Their NAKs must still be sent,
+  // and the partner's reaction is delayed by ten flits of flight, so only
+  // the NAKs that waited in the FIFO can go out before its first resend.
+  task automatic test_transmit_stale_nak();
+    seq_t    first;
+    realtime start;
+    longint  stale_before;
+    longint  resends_before;
+    bit      head_stops;
+    start_up(plusarg_ppm(300));
+    traffic(OFF, OFF, FULL);
+    poll_enable = 1'b1;
+    core_wait(300);
+
+    for (int round = 0; round < 4; round++) begin
+      head_stops = round % 2 == 1;
+      settle(40000.0);
+
+      // acknowledgment at the partner's next_new, then ltx stopped
+      start = $realtime;
+      while (!(dut_ack_valid && dut_last_ack == partner.next_new) && $realtime - start < 5000.0)
+        @(posedge clk_ltx);
+      if (!(dut_ack_valid && dut_last_ack == partner.next_new))
+        fail($sformatf("NAK order scenario: round %0d: design acknowledgment %0d, partner next_new %0d",
+                       round, dut_last_ack, partner.next_new));
+      first = partner.next_new;
+      domain_request(1 << LTX, REQUEST_STOP);
+      wait_states(1 << LTX, STOPPED, 40000.0, "NAK order: ltx stop");
+
+      // eight partner flits, the first, third and fifth lost
+      wait (partner_beat == 1);
+      for (int i = 0; i < 32; i++) begin
+        partner.source.push_back(stream_word(1'b1, partner_generated));
+        partner_generated++;
+      end
+      for (int i = 0; i < 5; i++)
+        corruption_queue.push_back(i % 2 == 0 ? DROP : CLEAN);
+      start = $realtime;
+      while (partner.next_new != first + 10'd8 && $realtime - start < 5000.0)
+        @(posedge clk_lrx);
+      if (partner.next_new != first + 10'd8)
+        fail($sformatf("NAK order scenario: round %0d: partner sent up to %0d, not %0d",
+                       round, partner.next_new - 1'b1, first + 10'd7));
+      core_wait(20);
+
+      // the partner resends lost flits
+      partner.sent[first] = 1'b0;
+      if (!head_stops) begin
+        partner.sent[first + 10'd2] = 1'b0;
+        partner.sent[first + 10'd4] = 1'b0;
+      end
+      core_wait(40);
+
+      // restart and the headers after it
+      if (head_stops) begin
+        partner.replay_timeout = 0;
+        flight_flits           = 10;
+      end
+      stale_before   = stale_nak_flits;
+      resends_before = partner.resends;
+      recorded_naks.delete();
+      record_flits = 1'b1;
+      domain_request(1 << LTX, REQUEST_RESTART);
+      wait_states(1 << LTX, RUNNING, 40000.0, "NAK order: ltx restart");
+      if (head_stops) begin
+        start = $realtime;
+        while (partner.resends == resends_before && $realtime - start < 5000.0)
+          @(posedge clk_ltx);
+        if (!both_naked(first + 10'd2, first + 10'd4))
+          fail($sformatf("NAK order: round %0d: flits %0d and %0d missing, not both NAKed before the partner's first resend",
+                         round, first + 10'd2, first + 10'd4));
+        flight_flits = 0;
+        partner_configure();
+      end
+      core_wait(300);
+      record_flits = 1'b0;
+      if (stale_nak_flits != stale_before)
+        fail($sformatf("NAK order: round %0d: %0d NAKs sent behind an acknowledgment after the ltx restart, flits %0d to %0d received in the stop",
+                       round, stale_nak_flits - stale_before, first, first + 10'd7));
+      if (dut_last_ack != first + 10'd8)
+        fail($sformatf("NAK order: round %0d: acknowledgment %0d after the restart, %0d expected",
+                       round, dut_last_ack, first + 10'd8));
+      note($sformatf("NAK order: round %0d: %0d NAKs after the restart, acknowledgment %0d",
+                     round, recorded_naks.size(), dut_last_ack));
+    end
+
+    poll_enable = 1'b0;
+    drain(60000.0);
+  endtask
+
+  task automatic test_transmit();
+    test_transmit_timeout();
+    quiet_poller();
+    test_transmit_detection();
+    quiet_poller();
+    test_transmit_reset_order();
+    quiet_poller();
+    test_transmit_stale_nak();
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
 
   // ==========================================================================
-  // findings: the review findings' directed tests in one run
+  // findings: the directed tests of review findings and transmit rules
   // ==========================================================================
 
-  // The run limit of the bench list keeps these four in one run. Each
+  // The run limit of the bench list keeps these parts in one run. Each
   // starts the link again from a block reset, so the state poller is
   // stopped first: a read in flight at the reset ends in pslverr.
   task automatic quiet_poller();
@@ -2431,6 +2813,8 @@
     test_inject_in_reset();
     quiet_poller();
     test_writeback_cancel();
+    quiet_poller();
+    test_transmit();
   endtask
 
   `include "riverton_d2d_reset_tests.svh"
@@ -2453,6 +2837,11 @@
       "inject_in_reset":        test_inject_in_reset();
       "writeback_cancel":       test_writeback_cancel();
       "findings":               test_findings();
+      "transmit":               test_transmit();
+      "transmit_timeout":       test_transmit_timeout();
+      "transmit_detection":     test_transmit_detection();
+      "transmit_reset_order":   test_transmit_reset_order();
+      "transmit_stale_nak":     test_transmit_stale_nak();
       default: begin
         bit known;
         run_reset_test(name, known);
