@@ -88,6 +88,10 @@ the round, are given in the next table.
      - a second round on a new extraction after that of 4f60ffc
      - not reached
      - resizer stopped
+   * - 6809f15
+     - the round of 4f60ffc with the platform's don't-use cells barred
+     - -0.069
+     - none
 
 The antenna net of commit 5a500bc was net12438, the enable of the replay
 interval clock gate. After rerouting it stood at 2232.58 against 400 on
@@ -100,14 +104,30 @@ path. Inside incremental routing it stopped with RSZ-0074 (found route to
 Outside it the resizer crashed with signal 11, in UnbufferMove, in
 makeBufferedNetGroute, and with sizing and pin swaps alone in the global
 router's addDirtyNet. Commit 8ee6ba6 returns the ECO round to its form of
-commit 4f60ffc, whose result is the best of the run.
+commit 4f60ffc.
+
+The final report of the round of commit 4f60ffc stopped on the supply
+check, since the setup repair had put a probe cell on the routed
+database. The ECO session had not applied the platform's DONT_USE_CELLS.
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance wire13431/VPWR at location (1300.877um, 1934.225um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Commit 6809f15 bars those cells. Its round is the one that ``make`` now
+builds, and it ran through the report and GDS steps. Its extraction
+after the round counted no pin over a limit, with setup -0.069 ns at ss
+and hold +0.073 ns at ff in the functional mode, the failing endpoint
+still the scrub clock gate.
 
 4 Open and Not Checked
 ======================
 
 No database of this run meets setup at ss. The best, after one round of
 commit 4f60ffc, misses by 0.067 ns at the scrub clock gate of the replay
-buffer, with no pin over its slew, load or fanout limit and no antenna
-net. The shift mode, the clock tree check and the sign-off command were
-not run on any of them. Release 1.0 stays the signed-off layout, and the
+buffer, and that of commit 6809f15 by 0.069 ns, each with no pin over its
+slew, load or fanout limit and no antenna net. The shift mode and the
+clock tree check were not run on them, and the sign-off command is not
+recorded here. Release 1.0 stays the signed-off layout, and the
 mended RTL is not laid out to sign-off.
