@@ -129,5 +129,14 @@ commit 4f60ffc, misses by 0.067 ns at the scrub clock gate of the replay
 buffer, and that of commit 6809f15 by 0.069 ns, each with no pin over its
 slew, load or fanout limit and no antenna net. The shift mode and the
 clock tree check were not run on them, and the sign-off command is not
-recorded here. Release 1.0 stays the signed-off layout, and the
+recorded here.
+
+About 3.4 ns of the failing path is the decrement of SCRUB_INTERVAL in
+``scrub_due`` of ``replay_buffer`` (scrub_count >= scrub_interval - 1), a
+chain of half adders from the configuration register, and 2.1 ns is the
+early clock of the gate. Registering the decremented interval in the
+core domain would take the chain off the path, at the cost of one more
+cycle before a new SCRUB_INTERVAL applies, which the Interface
+Specification allows for a configuration write. That is an RTL change
+and needs a new layout. It was not made in this run. Release 1.0 stays the signed-off layout, and the
 mended RTL is not laid out to sign-off.
