@@ -131,7 +131,7 @@ slew, load or fanout limit and no antenna net. The shift mode and the
 clock tree check were not run on them, and the sign-off command is not
 recorded here.
 
-About 3.4 ns of the failing path is the decrement of SCRUB_INTERVAL in
+About 3.5 ns of the failing path is the decrement of SCRUB_INTERVAL in
 ``scrub_due`` of ``replay_buffer`` (scrub_count >= scrub_interval - 1), a
 chain of half adders from the configuration register, and 2.1 ns is the
 early clock of the gate. Registering the decremented interval in the
