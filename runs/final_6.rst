@@ -121,7 +121,24 @@ after the round counted no pin over a limit, with setup -0.069 ns at ss
 and hold +0.073 ns at ff in the functional mode, the failing endpoint
 still the scrub clock gate.
 
-4 Open and Not Checked
+4 Project Checks
+================
+
+``make signoff`` was started on the database of commit 6809f15 after
+the ECO round, in the same clone with the flow stages up to date. Its
+clock tree check met insertion and skew in every domain at every corner,
+and missed on two clk_lrx tree inputs at tt.
+
+.. code-block:: text
+
+   PASS clk_lrx ss_100C_1v60 insertion 2.926 ns (limit 3.0) at u_reorder.scrub_count\[9\]$_DFF_PN0_/CLK, 2257 sinks of which 5 SRAM
+   PASS clk_core ss_100C_1v60 skew 0.579 ns (limit 0.6), earliest 2.544 ns at u_replay.stage_payload\[119\]$_DFF_P_/CLK
+   FAIL clk_lrx tt_025C_1v80 clock pin slew 0.160 ns (limit 0.150 at tt) at clock_leaf_clk_lrx_460/A, 2 of 3346 pins over
+
+The floorplan, triplication, scan, hand-off and hand-off read-back
+checks passed.
+
+5 Open and Not Checked
 ======================
 
 No database of this run meets setup at ss. The best, after one round of
