@@ -135,8 +135,15 @@ and missed on two clk_lrx tree inputs at tt.
    PASS clk_core ss_100C_1v60 skew 0.579 ns (limit 0.6), earliest 2.544 ns at u_replay.stage_payload\[119\]$_DFF_P_/CLK
    FAIL clk_lrx tt_025C_1v80 clock pin slew 0.160 ns (limit 0.150 at tt) at clock_leaf_clk_lrx_460/A, 2 of 3346 pins over
 
-The floorplan, triplication, scan, hand-off and hand-off read-back
-checks passed.
+The floorplan, triplication, scan, hand-off, hand-off read-back,
+four-state and restart checks passed, the restart run on the RTL in
+11.28 s and on the final netlist as well. The idle power check failed as
+in release 1.0, at 37.82% (18.357 against 48.538 mW).
+
+The sign-off command's own timing of the functional mode put the scrub
+clock gate at -0.078 ns at ss, the only failing endpoint, with the next
+at +0.267 ns. Its hold slack was +0.074 ns (func) and +0.091 ns (shift)
+at ff. These figures are read from its timing reports.
 
 5 Open and Not Checked
 ======================
