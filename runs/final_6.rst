@@ -137,7 +137,7 @@ and missed on two clk_lrx tree inputs at tt.
 
 The floorplan, triplication, scan, hand-off, hand-off read-back,
 four-state and restart checks passed, the restart run on the RTL in
-11.28 s and on the final netlist as well. The idle power check failed as
+11.28 s and on the final netlist in 909.62 s. The idle power check failed as
 in release 1.0, at 37.82% (18.357 against 48.538 mW).
 
 The sign-off command's own timing of the functional mode put the scrub
