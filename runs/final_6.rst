@@ -143,7 +143,11 @@ in release 1.0, at 37.82% (18.357 against 48.538 mW).
 The sign-off command's own timing of the functional mode put the scrub
 clock gate at -0.078 ns at ss, the only failing endpoint, with the next
 at +0.267 ns. Its hold slack was +0.074 ns (func) and +0.091 ns (shift)
-at ff. These figures are read from its timing reports.
+at ff. These figures are read from its timing reports. The copy upset check
+passed. By 19:30 UTC the sign-off command had passed the placement,
+crossings, DRC, antenna, parasitics, electrical, corners, grid and LVS
+classes, with no pin over its slew, load or fanout limit, and had failed
+the slack class on this endpoint alone (41 of 42 items).
 
 5 Open and Not Checked
 ======================
