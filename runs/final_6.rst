@@ -144,10 +144,21 @@ The sign-off command's own timing of the functional mode put the scrub
 clock gate at -0.078 ns at ss, the only failing endpoint, with the next
 at +0.267 ns. Its hold slack was +0.074 ns (func) and +0.091 ns (shift)
 at ff. These figures are read from its timing reports. The copy upset check
-passed. By 19:30 UTC the sign-off command had passed the placement,
-crossings, DRC, antenna, parasitics, electrical, corners, grid and LVS
-classes, with no pin over its slew, load or fanout limit, and had failed
-the slack class on this endpoint alone (41 of 42 items).
+passed. By 19:48 UTC the sign-off command had passed 25 classes (lock,
+design, size, structure, equiv, crossings, placement, drc, antenna,
+parasitics, electrical, corners, grid, lvs, coverage, clocks,
+constrained, exceptions, sdc, power, routing, bench with 18 of 18 items,
+macros, gatesim with 24 of 24 and ir), with no pin over its slew, load or
+fanout limit, and had failed the slack class on this endpoint alone.
+Its mutants and rtl classes and its verdict had not ended when this
+record was written, and are not recorded.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 5159 s
+           fail setup/func/ss_100C_1v60: -0.077874 ns (at least 0), u_apb_registers.u_core_config_sync.dest_data[2]$_DFFE_PN0P_/Q to u_replay.u_gate_scrub.u_cell/GATE; 1 of 14788 endpoints miss, by 0.07787 ns in all
+   PASS  electrical   19 of 19 items passed, 5159 s
+   PASS  lvs          10 of 10 items passed, 5517 s
 
 5 Open and Not Checked
 ======================
@@ -156,8 +167,9 @@ No database of this run meets setup at ss. The best, after one round of
 commit 4f60ffc, misses by 0.067 ns at the scrub clock gate of the replay
 buffer, and that of commit 6809f15 by 0.069 ns, each with no pin over its
 slew, load or fanout limit and no antenna net. The shift mode and the
-clock tree check were not run on them, and the sign-off command is not
-recorded here.
+clock tree check were not run on them. ``make signoff`` on the database
+of commit 6809f15 fails on the slack class, the clock tree check (two
+clk_lrx tree inputs at tt) and idle power, as section 4 gives.
 
 About 3.5 ns of the failing path is the decrement of SCRUB_INTERVAL in
 ``scrub_due`` of ``replay_buffer`` (scrub_count >= scrub_interval - 1), a

@@ -29,4 +29,4 @@ eco_3,ECO round with the clock step (wide rule on every slow clock net) on the r
 eco_5,ECO round of 508a0e5 on the flow databases of final_5; clock tree check passes,setup +0.135 and hold +0.035 (ECO extraction; func),not judged,+0.035,0,0 router markers; 0 antenna nets,not recorded,not recorded,508a0e5
 eco_4,make signoff of 85d081e on the flow databases of final_5 (ECO round and sign-off only); SIGNOFF FAIL on electrical (3 slew pins),setup +0.134 at ss and hold +0.035 at sign-off (both modes; all corners),0.0,+0.035,0,0 DRC markers; 0 antenna nets,515991,46598,85d081e
 eco_6,ECO round of 96a2196 (long-wire repeaters) on a rebuild of the flow of aa37a25,setup +0.179 and hold +0.035 (ECO extraction; func),not judged,+0.035,0,0 router markers; 0 antenna nets; 0 slew pins,not recorded,not recorded,96a2196
-final_6,flow of the mended RTL (52803e4) through the finish stage and ECO rounds of 96a2196 to 6809f15; not signed off,setup -0.067 at best (-0.069 at 6809f15) and hold +0.073 (ECO extraction; func),not judged,+0.073,0,0 router markers; 0 antenna nets; 0 slew pins (best round),not recorded,not recorded,52803e4 flow; 6809f15 ECO (-0.069)
+final_6,flow of the mended RTL (52803e4) through the finish stage and ECO rounds of 96a2196 to 6809f15; make signoff on the 6809f15 round fails the slack class (-0.078 at the scrub clock gate),setup -0.067 at best (-0.069 at 6809f15) and hold +0.073 (ECO extraction; func),not judged,+0.073,0,0 router markers; 0 antenna nets; 0 slew pins (best round),not recorded,not recorded,52803e4 flow; 6809f15 ECO (-0.069)
