@@ -144,14 +144,14 @@ The sign-off command's own timing of the functional mode put the scrub
 clock gate at -0.078 ns at ss, the only failing endpoint, with the next
 at +0.267 ns. Its hold slack was +0.074 ns (func) and +0.091 ns (shift)
 at ff. These figures are read from its timing reports. The copy upset check
-passed. By 19:48 UTC the sign-off command had passed 25 classes (lock,
+passed. By 19:55 UTC the sign-off command had passed 26 classes (lock,
 design, size, structure, equiv, crossings, placement, drc, antenna,
 parasitics, electrical, corners, grid, lvs, coverage, clocks,
 constrained, exceptions, sdc, power, routing, bench with 18 of 18 items,
-macros, gatesim with 24 of 24 and ir), with no pin over its slew, load or
-fanout limit, and had failed the slack class on this endpoint alone.
-Its mutants and rtl classes and its verdict had not ended when this
-record was written, and are not recorded.
+macros, gatesim with 24 of 24, ir and rtl), with no pin over its slew,
+load or fanout limit, and had failed the slack class on this endpoint
+alone. Its mutants class and its verdict had not ended when this record
+was written, and are not recorded.
 
 .. code-block:: text
 
