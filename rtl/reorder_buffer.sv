@@ -91,7 +91,7 @@ module reorder_buffer
   logic [7:0]               inject_index;
 
   scrub_state_t             scrub_state;
-  logic [15:0]              scrub_count;
+  logic [15:0]              scrub_elapsed;
   logic                     scrub_due;
   logic [SEQ_WIDTH-1:0]     scrub_seq;
   logic [SEQ_WIDTH-1:0]     scrub_above_release;
@@ -365,7 +365,7 @@ module reorder_buffer
   assign scrub_live          = (head_pointer_lrx != release_pointer_lrx);
   assign scrub_above_release = scrub_seq - release_pointer_lrx;
   assign scrub_below_head    = head_pointer_lrx - scrub_seq;
-  assign scrub_due           = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1) & scrub_settled;
+  assign scrub_due           = (scrub_interval != 16'd0) & (scrub_elapsed >= scrub_interval) & scrub_settled;
 
   // The range test is registered, so a sequence is chosen only from the
   // second idle cycle on, when the test has seen the current sequence. Both
@@ -401,15 +401,18 @@ module reorder_buffer
   );
 
   // Interval counter
+  // The counter holds the idle cycles counted plus one and is compared with
+  // the interval itself, which keeps a decrement out of the path to the scrub
+  // clock gate.
   always_ff @(posedge interval_clock or negedge reset_lrx_n) begin
     if (!reset_lrx_n) begin
-      scrub_count <= 16'd0;
+      scrub_elapsed <= 16'd1;
     end
     else if (scrub_due) begin
-      scrub_count <= 16'd0;
+      scrub_elapsed <= 16'd1;
     end
     else begin
-      scrub_count <= scrub_count + 16'd1;
+      scrub_elapsed <= scrub_elapsed + 16'd1;
     end
   end
 

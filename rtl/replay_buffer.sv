@@ -85,7 +85,7 @@ module replay_buffer
   logic [7:0]               inject_index;
 
   scrub_state_t             scrub_state;
-  logic [15:0]              scrub_count;
+  logic [15:0]              scrub_elapsed;
   logic                     scrub_due;
   logic [SEQ_WIDTH-1:0]     scrub_seq;
   logic [SEQ_WIDTH-1:0]     scrub_above_free;
@@ -374,7 +374,7 @@ module replay_buffer
   assign scrub_live        = (write_pointer != free_pointer_core);
   assign scrub_above_free  = scrub_seq - free_pointer_core;
   assign scrub_below_write = write_pointer - scrub_seq;
-  assign scrub_due         = (scrub_interval != 16'd0) & (scrub_count >= scrub_interval - 16'd1) & scrub_settled;
+  assign scrub_due         = (scrub_interval != 16'd0) & (scrub_elapsed >= scrub_interval) & scrub_settled;
 
   // The range test is registered, so a sequence is chosen only from the
   // second idle cycle on, when the test has seen the current sequence. Both
@@ -410,15 +410,18 @@ module replay_buffer
   );
 
   // Interval counter
+  // The counter holds the idle cycles counted plus one and is compared with
+  // the interval itself, which keeps a decrement out of the path to the scrub
+  // clock gate.
   always_ff @(posedge interval_clock or negedge reset_core_n) begin
     if (!reset_core_n) begin
-      scrub_count <= 16'd0;
+      scrub_elapsed <= 16'd1;
     end
     else if (scrub_due) begin
-      scrub_count <= 16'd0;
+      scrub_elapsed <= 16'd1;
     end
     else begin
-      scrub_count <= scrub_count + 16'd1;
+      scrub_elapsed <= scrub_elapsed + 16'd1;
     end
   end
 
