@@ -359,6 +359,67 @@ foreach net [$block getNets] {
 puts "ECO long-wire pins over $long_slew ns at ss: [llength $long_pins]"
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their buffers
+# ----------------------------------------------------------------------------
+
+# Each gate stands at its domain's clock pin with a buffer for each half of
+# its registers, and legalization left those buffers up to 110 um from the
+# gate. The sdlclkp_4 is the strongest gate, and the interval clock gate of
+# the reorder buffer drove 0.05 pF to 0.160 ns at tt against the
+# specification's 0.150 (run final_6). A gate whose buffers see over
+# 0.21 ns at ss is moved to the median of its buffers. A gate behind a
+# delay stage weaker than a clkbuf_4 counts that stage as well, since the
+# longer input wire took four such clock inputs to 0.162 to 0.179 ns at tt
+# when the gates went to the middle of their buffers alone (run eco_7).
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count  [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} { return [lindex $sorted $middle] }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+set gate_slew     0.21
+set weak_strength 4
+set moved_gates   {}
+foreach clock [dict keys $insertion_limits] {
+  lassign [clock_tree $clock] nets sinks
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $gate_slew || [llength $xs] == 0} continue
+    set gate   [$driver getInst]
+    set before [pin_xy $driver]
+    set stage  [net_driver [[$gate findITerm CLK] getNet]]
+    if {$stage ne "" && [regexp {_(\d+)$} [[[$stage getInst] getMaster] getName] -> strength] && $strength < $weak_strength} {
+      lassign [pin_xy $stage] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set box    [[$gate getMaster] getWidth]
+    set x      [median $xs]
+    set y      [median $ys]
+    $gate setLocation [expr {round($x * $dbu - $box / 2)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend moved_gates $gate
+    puts [format "ECO %s: gate %s moved from (%.1f, %.1f) toward (%.1f, %.1f), %.3f ns at ss" \
+      $clock [$gate getName] {*}$before $x $y $worst]
+  }
+}
+puts "ECO clock gates moved: [llength $moved_gates]"
+
+# ----------------------------------------------------------------------------
 # Setup on the extracted wires
 # ----------------------------------------------------------------------------
 
@@ -453,6 +514,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+lappend changed {*}$moved_gates
 puts "ECO changed cells: [llength $changed]"
 
 # Only the changed cells move: every other placed cell is locked around
@@ -467,6 +529,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# Moved gates after legalization
+foreach gate $moved_gates {
+  set output [$gate findITerm GCLK]
+  set reach  {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend reach [format %.0f [distance [pin_xy $output] [pin_xy $iterm]]] }
+  }
+  puts "ECO gate [$gate getName]: buffers at $reach um"
+}
 
 # ----------------------------------------------------------------------------
 # Nets routed again
