@@ -367,18 +367,10 @@ puts "ECO long-wire pins over $long_slew ns at ss: [llength $long_pins]"
 # gate. The sdlclkp_4 is the strongest gate, and the interval clock gate of
 # the reorder buffer drove 0.05 pF to 0.160 ns at tt against the
 # specification's 0.150 (run final_6). A gate whose buffers see over
-# 0.21 ns at ss is moved to the median of its buffers. A gate behind a
-# delay stage weaker than a clkbuf_4 counts that stage as well, since the
-# longer input wire took four such clock inputs to 0.162 to 0.179 ns at tt
-# when the gates went to the middle of their buffers alone (run eco_7).
-proc median {values} {
-  set sorted [lsort -real $values]
-  set count  [llength $sorted]
-  set middle [expr {$count / 2}]
-  if {$count % 2} { return [lindex $sorted $middle] }
-  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
-}
-
+# 0.21 ns at ss is moved to the middle of its buffers. A gate behind a
+# delay stage weaker than a clkbuf_4 stays, since that stage would then
+# drive the long wire: four such clock inputs reached 0.162 to 0.179 ns at
+# tt once their gates were moved (run eco_7).
 set gate_slew     0.21
 set weak_strength 4
 set moved_gates   {}
@@ -403,13 +395,12 @@ foreach clock [dict keys $insertion_limits] {
     set before [pin_xy $driver]
     set stage  [net_driver [[$gate findITerm CLK] getNet]]
     if {$stage ne "" && [regexp {_(\d+)$} [[[$stage getInst] getMaster] getName] -> strength] && $strength < $weak_strength} {
-      lassign [pin_xy $stage] x y
-      lappend xs $x
-      lappend ys $y
+      puts [format "ECO %s: gate %s left behind %s, %.3f ns at ss" $clock [$gate getName] [[$stage getInst] getName] $worst]
+      continue
     }
     set box    [[$gate getMaster] getWidth]
-    set x      [median $xs]
-    set y      [median $ys]
+    set x      [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     $gate setLocation [expr {round($x * $dbu - $box / 2)}] [expr {round($y * $dbu)}]
     $gate setPlacementStatus PLACED
     lappend moved_gates $gate
