@@ -848,6 +848,43 @@
       note($sformatf("INJECT target %0d written while stopped: %s moved by 1", target, name));
   endtask
 
+  // A reorder entry that waits behind a stopped sink is read by nothing but
+  // the scrubber. With SCRUB_INTERVAL at 0 its error is not counted; at 3
+  // the scrubber reaches it within one pass over the 224 live entries and
+  // counts it once, when it writes the entry back corrected.
+  task automatic scrub_finds_held_entry();
+    longint before_count;
+    longint held_count;
+    longint after_count;
+    apb_write(SCRUB_INTERVAL, 32'd0);
+    settle(40000.0);
+    traffic(OFF, OFF, FULL);
+    read_counter(REORDER_CORRECTED, before_count);
+
+    traffic(OFF, FULL, OFF);
+    core_wait(200);
+    inject(INJECT_REORDER, $urandom % 160);
+    core_wait(2800);
+    if (partner.outstanding() < WINDOW)
+      fail($sformatf("scenario: the reorder buffer did not fill (partner has %0d flits outstanding)",
+                     partner.outstanding()));
+    read_counter(REORDER_CORRECTED, held_count);
+    if (held_count != before_count)
+      fail($sformatf("scrub of a held entry: REORDER_CORRECTED moved by %0d with the scrubber off",
+                     held_count - before_count));
+
+    apb_write(SCRUB_INTERVAL, 32'd3);
+    core_wait(6000);
+    read_counter(REORDER_CORRECTED, after_count);
+    apb_write(SCRUB_INTERVAL, 32'd0);
+    traffic(OFF, OFF, FULL);
+    if (after_count - held_count != 1)
+      fail($sformatf("scrub of a held entry: REORDER_CORRECTED moved by %0d with SCRUB_INTERVAL 3, expected 1",
+                     after_count - held_count));
+    else
+      note("scrub of a held entry: REORDER_CORRECTED moved by 1 with SCRUB_INTERVAL 3");
+  endtask
+
   task automatic test_inject();
     scrub_interval = 16;
     start_up(plusarg_ppm(300));
@@ -874,6 +911,7 @@
     apb_write(SCRUB_INTERVAL, 32'd0);
     inject_while_stopped(LRX,  INJECT_REORDER, REORDER_CORRECTED, "REORDER_CORRECTED");
     inject_while_stopped(CORE, INJECT_REPLAY,  REPLAY_CORRECTED,  "REPLAY_CORRECTED");
+    scrub_finds_held_entry();
     apb_write(SCRUB_INTERVAL, 32'(scrub_interval));
 
     // the same upsets under traffic: words still correct
