@@ -168,8 +168,13 @@ hand.
 
    BENCH FAIL at 534535.268 ns: scrub of a held entry: REORDER_CORRECTED moved by 0 with SCRUB_INTERVAL 3, expected 1
 
-The sign-off command's mutant check was not run again with that test in
-this run.
+The sign-off command's mutant check was then run alone on commit
+14f144d (``signoff run --only mutants``) and caught 27 of 30 and 15 of
+20, with that mutant caught by the ``inject`` run.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3159 s
 
 7 Open and Not Checked
 ======================
