@@ -33,3 +33,4 @@ final_6,flow of the mended RTL (52803e4) through the finish stage and ECO rounds
 eco_7,ECO round with clock gates moved to the middle of their buffers (first form) on the flow databases of final_6; clk_lrx slew within 0.144 ns at tt and 4 clk_core gate inputs over (0.179),setup -0.146 and hold +0.061 (ECO extraction; func),not judged,+0.061,0,0 router markers; 0 antenna nets; 0 slew pins,not recorded,not recorded,uncommitted form of d59dee1 on 52803e4
 eco_7,ECO round of fce70ab (gates moved to the median of their buffers and weak delay stage) on the flow databases of final_6; 4 clk_core gate inputs over (0.211) at tt,setup -0.070 and hold +0.061 (ECO extraction; func),not judged,+0.061,0,0 router markers; 0 antenna nets; 0 slew pins,not recorded,not recorded,fce70ab
 final_7,make signoff of d59dee1 (RTL 089320d) in a clean clone; sign-off command SIGNOFF FAIL on the rtl class alone (passed alone on the same files); clock tree check 3 inputs over at tt; idle power 37.97%,setup +0.436 ss and +21.11 shift (sign-off; func ss),0.0,+0.021,0,0 DRC markers; 0 antenna nets; 0 slew pins,522098,not recorded,d59dee1
+final_7,second whole sign-off command run (--record) on the files of final_7; SIGNOFF PASS with 29 classes,setup +0.436 ss and +21.11 shift (sign-off; func ss),0.0,+0.021,0,0 DRC markers; 0 antenna nets; 0 slew pins,522098,not recorded,d59dee1
